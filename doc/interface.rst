@@ -1,0 +1,674 @@
+viana_tsc interface
+===================
+
+viana_tsc corrects the timing skew, gain and offset of the eight sub-ADCs of
+one time-interleaved ADC. Every core clock cycle it takes one word of eight
+12-bit samples and one reference sample, and delivers one word of eight
+14-bit corrected samples a fixed number of cycles later. A background
+estimator measures one channel at a time against the reference sub-ADC and
+updates that channel's correction. A 257-bit transmit bus passes through the
+block in two register stages. Configuration travels as packets on a 32-bit
+valid/ready stream in its own clock domain.
+
+This document gives what is seen at the ports and registers. The floorplan,
+clocking and the derivation of sizes are in the viana_tsc plan.
+
+Conventions
+-----------
+
+Every sample, tap and register field is two's complement unless it is called
+unsigned. The following integer operations are used throughout, on
+unbounded integers:
+
+``rnd(a, k)``
+   ``a`` divided by ``2**k`` and rounded to the nearest integer, with ties
+   away from zero. For ``k >= 1`` this is ``(a + 2**(k-1) - (1 if a < 0 else 0)) >> k``
+   with an arithmetic shift. ``rnd(a, 0)`` is ``a``.
+
+``sat(a, w)``
+   ``a`` clamped to the range of a signed ``w``-bit number,
+   ``-2**(w-1)`` to ``2**(w-1) - 1``.
+
+``a >> k``
+   arithmetic shift right, which rounds toward minus infinity.
+
+Cycles are counted on the core clock ``clk``. Word ``n`` is the ADC word
+captured by the port register at the ``n``-th rising edge after the core
+leaves reset (the first captured word is word 0). "Cycle ``n``" is the clock
+period that ends with that edge, so the ADC drives word ``n`` during cycle
+``n``. Every cycle is counted, whether ``adc_valid_i`` is high or not.
+
+``TAPS`` is the number of FIR taps per lane, a parameter of the design with
+the values 3, 5 and 7. The chosen value is given in the plan. ``H = (TAPS-1)/2``.
+
+Ports
+-----
+
+All ports of the ADC, DSP and through-bus interfaces are registered at the
+pin, with no logic between the pin and its register, except for the two
+config-stream outputs that a config reset forces low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``adc_sample_i``
+     - in
+     - 96
+     - clk
+     - sample ``k`` of the word in bits ``12k+11:12k``, from sub-ADC ``k``
+   * - ``adc_ref_i``
+     - in
+     - 12
+     - clk
+     - reference sub-ADC sample, taken at the instant of the channel that
+       ``adc_ref_sel_o`` names
+   * - ``adc_valid_i``
+     - in
+     - 1
+     - clk
+     - the word on ``adc_sample_i`` and ``adc_ref_i`` is valid
+   * - ``adc_ref_sel_o``
+     - out
+     - 3
+     - clk
+     - channel that the reference sub-ADC is to sample beside
+   * - ``adc_trim_o``
+     - out
+     - 48
+     - clk
+     - analog skew trim of sub-ADC ``k`` in bits ``6k+5:6k``, unsigned
+   * - ``dsp_sample_o``
+     - out
+     - 112
+     - clk
+     - corrected sample ``k`` in bits ``14k+13:14k``
+   * - ``dsp_valid_o``
+     - out
+     - 1
+     - clk
+     - the word on ``dsp_sample_o`` is valid
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - config clock, 250 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - config reset, active low
+   * - ``cfg_in_data_i``
+     - in
+     - 32
+     - cfg_clk
+     - request stream data
+   * - ``cfg_in_valid_i``
+     - in
+     - 1
+     - cfg_clk
+     - request stream valid
+   * - ``cfg_in_last_i``
+     - in
+     - 1
+     - cfg_clk
+     - last word of a request packet
+   * - ``cfg_in_ready_o``
+     - out
+     - 1
+     - cfg_clk
+     - request stream ready
+   * - ``cfg_out_data_o``
+     - out
+     - 32
+     - cfg_clk
+     - response stream data
+   * - ``cfg_out_valid_o``
+     - out
+     - 1
+     - cfg_clk
+     - response stream valid
+   * - ``cfg_out_last_o``
+     - out
+     - 1
+     - cfg_clk
+     - last word of a response packet
+   * - ``cfg_out_ready_i``
+     - in
+     - 1
+     - cfg_clk
+     - response stream ready
+   * - ``dac_in_data_i``
+     - in
+     - 256
+     - clk
+     - through-bus data from the north
+   * - ``dac_in_valid_i``
+     - in
+     - 1
+     - clk
+     - through-bus valid from the north
+   * - ``dac_out_data_o``
+     - out
+     - 256
+     - clk
+     - through-bus data to the south
+   * - ``dac_out_valid_o``
+     - out
+     - 1
+     - clk
+     - through-bus valid to the south
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; 0 in functional operation
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, bypasses the reset synchronizers; 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - scan chain outputs; 0 in the RTL, driven by the chains after scan insertion
+
+Sample path
+-----------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+The interleaved input stream is ``x[8n+k]``, sample ``k`` of word ``n``. A
+valid-low word is replaced by zeros after offset subtraction, so that the
+corrected samples next to a gap use zeros as neighbours. For word ``n`` and
+channel ``k``:
+
+``x'[8n+k] = x[8n+k] - rnd(offset_k, 7)`` if word ``n`` is valid and channel ``k`` is enabled, else ``0``
+
+where ``offset_k`` is the OFFSET register value of channel ``k`` that applies
+to word ``n`` (see `Update cycle`_). ``x'`` fits in 13 bits.
+
+Lane ``k`` computes, for ``j = 0 .. TAPS-1``:
+
+``y[8n+k] = sat(rnd(sum_j s_k[j] * x'[8n + k + step*(j - H)], 14), 14)``
+
+where ``step`` is 1 at full rate and 2 at half rate, and ``s_k`` is the
+scaled tap set of lane ``k`` that applies to word ``n``. Indices below
+``8n`` or at or above ``8n+8`` reach into words ``n-1`` and ``n+1``. The
+corrected word keeps two fraction bits below the input LSB, so a pass-through
+lane outputs ``4x``.
+
+``dsp_sample_o`` carries ``y`` for word ``n`` in cycle ``n + LATENCY``, with
+``dsp_valid_o`` equal to word ``n``'s ``adc_valid_i``. ``LATENCY`` is 8 cycles
+for ``TAPS`` of 3 and 5, and 9 for 7: the DSP captures the corrected word at
+the eighth (ninth) rising edge after the edge that captured the ADC word.
+While ``dsp_valid_o`` is low, every field of ``dsp_sample_o`` is zero. In
+half-rate mode the fields of the odd lanes are zero in every cycle.
+
+Throughput is one word of eight corrected samples per cycle. The sample path
+cannot be stalled.
+
+Taps and gain
+~~~~~~~~~~~~~
+
+The coefficient SRAM holds 256 entries, indexed by the integer part of a
+channel's delay code. An entry is 128 bits wide and holds seven 18-bit
+fields; field ``f`` is bits ``18f+17:18f`` and bits 127:126 are unused. Field
+``f`` is the tap for stream offset ``f - 3``, in units of ``2**-16``. A lane
+with ``TAPS`` taps uses fields ``3-H`` to ``3+H``: lane tap ``j`` is field
+``3 - H + j``.
+
+Entry ``c`` is expected to hold a fractional-delay filter whose output
+approximates the channel's input delayed by ``(c - 128)/256`` of a stream
+sample period, so codes above 128 delay the channel. The estimator's skew
+update follows this convention.
+
+The loader forms each scaled tap from the entry's tap ``t`` and the
+channel's GAIN value ``g`` (16 bits, units of ``2**-16``):
+
+``s = sat(rnd(t * (65536 + g), 16), 18)``
+
+After a core reset every lane holds the pass-through set: the tap for offset
+0 is 65536 and the others are 0. Offsets and gains are zero, so the output
+is ``4x`` from the first valid word.
+
+Half-rate mode
+~~~~~~~~~~~~~~
+
+With MODE.half_rate set, only the even sub-ADCs (0, 2, 4, 6) carry samples.
+Odd channels count as disabled: their ``x'`` is zero, their lanes are
+stopped and their output fields are zero. Lane ``k`` (even) uses samples
+``k + 2(j - H)``. ``dsp_valid_o`` still follows ``adc_valid_i``.
+
+A write to MODE takes effect at a word boundary: each output word is
+computed entirely in the old or entirely in the new mode, and the first word
+in the new mode lies between the request's last word and the response's
+first word. The estimator restarts its visit sequence after the change (see
+`Visit sequence`_).
+
+Estimation
+----------
+
+The estimator runs a closed loop on the corrected outputs. While
+EST_CTRL.run is set it visits the channels in turn: 0 to 7 at full rate and
+0, 2, 4, 6 at half rate.
+
+Visit sequence
+~~~~~~~~~~~~~~
+
+The sequence is counted in valid words only. It starts with the first valid
+word captured after EST_CTRL.run is set (or after the history clear ends,
+whichever is later) and is made of slots, one per channel in order, wrapping
+around. A slot for channel ``c`` is:
+
+1. Settle: ``G`` valid words (VISIT.settle) that are not used.
+2. Visit: ``L = 2**v`` valid words (VISIT.log2_len) that are accumulated.
+3. Rest: ``D * (G + L)`` valid words (VISIT.duty), not used.
+
+``adc_ref_sel_o`` changes to ``c`` before the first settle word of the slot
+is captured, and stays there until the next slot. Clearing EST_CTRL.run, or
+writing MODE or VISIT, abandons the current slot (its sums are discarded)
+and the sequence restarts with the first channel when the run bit is next
+seen set, at the next valid word. At reset ``adc_ref_sel_o`` is 0.
+
+Correlator
+~~~~~~~~~~
+
+For each word ``n`` in a visit of channel ``c``, with ``r`` the word's
+``adc_ref_i`` sample:
+
+- ``d = y[8n+c] - 4r``
+- ``e = y[8n+c+step] - y[8n+c-step]``, where the neighbours may lie in words
+  ``n+1`` and ``n-1`` (their ``y`` is zero if those words are not valid)
+- ``S_skew += d*e``, ``S_gain += d*r``, ``S_off += d``
+
+The sums start at zero with each visit. At the visit's end they are reduced
+to one 64-bit history word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 63:40
+     - skew
+     - ``sat(rnd(S_skew, v), 24)``
+   * - 39:16
+     - gain
+     - ``sat(rnd(S_gain, v), 24)``
+   * - 15:0
+     - offset
+     - ``sat(rnd(S_off, v - 4), 16)``
+
+History and running sums
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+History SRAM ``j`` (``j`` = 0 to 3) holds channels ``2j`` and ``2j+1``. The
+word of channel ``c`` for its visit count ``i`` (modulo 128) is at row
+``{c[0], i[6:0]}``. Each channel has three running sums ``R_skew``,
+``R_gain`` and ``R_off`` (32 bits each). At a visit's end the word at the
+row is read, and each running sum gains the new field and loses the old
+one, so the sums cover the channel's last 128 visits. The channel's visit
+count then increments; when it first wraps to 0 the channel's bit of
+STATUS.window_full is set.
+
+After each core reset the four history SRAMs are written with zeros, row by
+row, which takes 256 cycles. STATUS.clearing is set meanwhile, and the
+visit sequence and history reads wait for it. Running sums and visit counts
+reset to zero.
+
+LMS update
+~~~~~~~~~~
+
+After the running sums of channel ``c`` are updated, and unless channel
+``c`` is frozen (EST_CTRL.freeze), its parameters move by their running sums
+shifted by the step exponents of STEP:
+
+- ``DELAY = min(max(DELAY + (R_skew >> mu_skew), 0), 65535)``
+- ``GAIN = sat(GAIN - (R_gain >> mu_gain), 16)``
+- ``OFFSET = sat(OFFSET + (R_off >> mu_off), 16)``
+
+DELAY is an unsigned 8.8 code, GAIN a signed gain error in units of
+``2**-16``, OFFSET a signed offset in units of ``2**-7`` of an input LSB.
+The signs drive each running sum toward zero. The stable step exponents,
+found with the reference model, are given in the plan.
+
+Trim sequencer
+~~~~~~~~~~~~~~
+
+After the LMS update the integer part ``i = DELAY[15:8]`` is compared with
+the central range of TRIM_CTRL:
+
+- ``i > hi``: if TRIM is above 0, TRIM decreases by 1 and DELAY decreases
+  by ``back * 256`` (not below 0); else the channel's STATUS.trim_limit bit is
+  set and nothing else changes.
+- ``i < lo``: if TRIM is below 63, TRIM increases by 1 and DELAY increases
+  by ``back * 256`` (not above 65535); else the trim_limit bit is set.
+
+A larger trim code is taken to sample later, so a large positive digital
+delay is traded for an earlier analog sampling instant.
+
+Update cycle
+~~~~~~~~~~~~
+
+Let ``m`` be the index of the last word of a visit of channel ``c``. Every
+change that the visit makes to channel ``c`` takes effect on word
+``m + K``, with ``K = 48``:
+
+- the new OFFSET applies to ``x'[8n+c]`` for ``n >= m + K``;
+- the new scaled taps (from the new DELAY and GAIN) apply to ``y[8n+c]`` for
+  ``n >= m + K``;
+- the new trim appears on ``adc_trim_o`` in cycle ``m + K - T_lat``, where
+  ``T_lat`` is TRIM_CTRL.latency (0 to 15), so that an ADC whose trim acts
+  ``T_lat`` cycles after it is seen changes its sampling on word ``m + K``.
+
+Register reads of DELAY, GAIN, OFFSET and TRIM see the new values from the
+LMS update on, before they take effect on the samples.
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+A write of DELAY, GAIN, OFFSET or TRIM of channel ``c`` is accepted only
+while EST_CTRL.run is clear or channel ``c`` is frozen; otherwise it gets
+REFUSED and changes nothing. An accepted write is applied like a visit end:
+with ``w`` the cycle in which the core performs the write, the sample path
+and ``adc_trim_o`` change on word ``w + K`` as above, using the channel's
+DELAY, GAIN and OFFSET after the write. ``w`` lies between the request's last
+word and the response. A write is never refused for a visit end that is in
+progress: the core performs it when the loader is free.
+
+Configuration
+-------------
+
+Packets
+~~~~~~~
+
+A transfer on ``cfg_in`` or ``cfg_out`` happens at a rising ``cfg_clk`` edge
+with valid and ready both high. A request packet is a header word followed
+by ``count`` data words; ``last`` is high on its final word only. Every
+request gets exactly one response packet.
+
+.. list-table:: Request header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - op
+   * - 27:24
+     - count of data words that follow
+   * - 23:12
+     - reserved, ignored
+   * - 11:0
+     - address
+
+.. list-table:: Operations
+   :header-rows: 1
+
+   * - op
+     - Name
+     - count
+     - Address
+     - Response data
+   * - 1
+     - REG_WRITE
+     - 1
+     - register address
+     - none
+   * - 2
+     - REG_READ
+     - 0
+     - register address
+     - 1 word
+   * - 3
+     - COEF_WRITE
+     - 4
+     - bits 7:0 entry, bits 11:8 zero
+     - none
+   * - 4
+     - COEF_READ
+     - 0
+     - bits 7:0 entry, bits 11:8 zero
+     - 4 words
+   * - 5
+     - HIST_READ
+     - 0
+     - bits 9:8 SRAM, bits 7:0 row, bits 11:10 zero
+     - 2 words
+
+Multi-word data go least significant word first: COEF word 0 is entry bits
+31:0 and word 3 is bits 127:96; HIST word 0 is bits 31:0.
+
+.. list-table:: Response header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - op of the request
+   * - 27:24
+     - count of data words that follow (0 unless the status is OK)
+   * - 23:16
+     - status
+   * - 15:12
+     - zero
+   * - 11:0
+     - address of the request
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+   * - 0
+     - OK
+     - done
+   * - 1
+     - BAD_OP
+     - op is not one of 1 to 5
+   * - 2
+     - BAD_LENGTH
+     - ``last`` came before or after the word that ``count`` implies, or
+       ``count`` is not the op's
+   * - 3
+     - BAD_ADDR
+     - no such register, a write to a read-only register, or reserved
+       address bits set
+   * - 4
+     - REFUSED
+     - write of DELAY, GAIN, OFFSET or TRIM while the channel is estimated
+   * - 5
+     - BAD_VALUE
+     - VISIT.log2_len outside 8 to 12
+   * - 6
+     - CORE_RESET
+     - the core was in reset when the request was complete
+   * - 7
+     - ABORTED
+     - the core was reset while it held the request
+
+Checks go in this order: op, then length, then the core's reset state, then
+the address, the value and refusal. A failed request changes nothing.
+
+Framing and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first word after reset, and the first word after each ``last``, is a
+header. A packet with an unknown op, or with more data words than its count,
+is taken and discarded up to its ``last`` word. Its response (BAD_OP or
+BAD_LENGTH) follows that word. A packet whose ``last`` comes early gets
+BAD_LENGTH after that word. The next word is again a header.
+
+``cfg_in_ready_o`` is high while a packet is being received. After a
+packet's ``last`` word it is low until the last word of the response has
+been taken, so the block holds one request at a time. The response header
+and its data words go out on consecutive cycles while ``cfg_out_ready_i``
+is high, and ``cfg_out_valid_o`` stays high with stable data until each
+word is taken.
+
+Resource order
+~~~~~~~~~~~~~~
+
+The register file and both memories are in the core. A configuration access
+to the coefficient SRAM or a history SRAM waits while the loader or the
+estimator uses it; those units never wait. Where a COEF_WRITE and a loader
+read of the same entry fall in one cycle, the loader reads first and sees
+the old entry. A HIST_READ sees the row as written by every visit end that
+completed before it. Register writes by the LMS and by configuration never
+meet, because of the refusal rule.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Unused bits read as 0 and are
+ignored on write. Any address not listed gives BAD_ADDR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x000
+     - ID
+     - RO
+     - 31:8 ``0x7A5C00``, 7:0 TAPS
+   * - 0x001
+     - MODE
+     - RW
+     - 0 half_rate (0)
+   * - 0x002
+     - EST_CTRL
+     - RW
+     - 0 run (0); 15:8 freeze, one bit per channel (0)
+   * - 0x003
+     - VISIT
+     - RW
+     - 3:0 log2_len ``v``, 8 to 12 (8); 15:8 settle ``G`` (16); 18:16 duty ``D`` (0)
+   * - 0x004
+     - STEP
+     - RW
+     - 4:0 mu_skew; 12:8 mu_gain; 20:16 mu_off (resets in the plan)
+   * - 0x005
+     - TRIM_CTRL
+     - RW
+     - 7:0 lo (64); 15:8 hi (192); 23:16 back (32); 27:24 latency ``T_lat`` (0)
+   * - 0x006
+     - STATUS
+     - RO
+     - 7:0 window_full (0); 15:8 trim_limit (0); 16 clearing (1)
+   * - 0x007
+     - STATUS_CLEAR
+     - WO
+     - 15:8 write 1 to clear trim_limit bits; reads 0
+   * - 0x008
+     - VISITS
+     - RO
+     - 31:0 completed visits, wrapping (0)
+   * - 0x010 + 4c
+     - DELAY c
+     - RW
+     - 15:0 unsigned 8.8 delay code (0x8000)
+   * - 0x011 + 4c
+     - GAIN c
+     - RW
+     - 15:0 gain error, ``2**-16`` units (0)
+   * - 0x012 + 4c
+     - OFFSET c
+     - RW
+     - 15:0 offset, ``2**-7`` LSB units (0)
+   * - 0x013 + 4c
+     - TRIM c
+     - RW
+     - 5:0 analog trim (32)
+   * - 0x040 + 4c
+     - RSUM_SKEW c
+     - RO
+     - 31:0 running sum (0)
+   * - 0x041 + 4c
+     - RSUM_GAIN c
+     - RO
+     - 31:0 running sum (0)
+   * - 0x042 + 4c
+     - RSUM_OFF c
+     - RO
+     - 31:0 running sum (0)
+
+``c`` is the channel, 0 to 7. Reads of GAIN and OFFSET return the 16-bit
+value in bits 15:0 with bits 31:16 zero. STATUS.clearing reads 1 from the
+end of a core reset until the history SRAMs are cleared.
+
+Through bus
+-----------
+
+``dac_in_data_i`` and ``dac_in_valid_i`` are captured by stage one at every
+edge. Stage two captures stage one's valid at every edge and its data only
+when stage one's valid is high. ``dac_out_valid_o`` is therefore the input
+valid two cycles later, and ``dac_out_data_o`` holds the last valid word
+while valid is low. The stages have no reset and are not affected by
+either reset.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own domain. With ``test_mode`` high the synchronizers
+are bypassed. A reset of one domain leaves the other running.
+
+Core reset
+~~~~~~~~~~
+
+While ``rst_n`` is low, and at the first edge after it falls, every core
+register takes its reset value: ``dsp_valid_o`` and ``dsp_sample_o`` are 0,
+``adc_trim_o`` is 32 on every channel, ``adc_ref_sel_o`` is 0, the lanes hold
+the pass-through set and every register of the map its reset value. Words in
+the pipeline are lost. The sample window holds zeros after reset, so the
+first valid word's lanes 0 and 1 see zeros as their earlier neighbours.
+
+The core leaves reset at the second rising edge after ``rst_n`` rises: words
+driven in the first two cycles after ``rst_n`` rises are not captured, and
+the word driven in the third cycle is word 0. The history clear then runs
+for 256 cycles. The through bus keeps running.
+
+Seen from the config side, a core reset works as follows. A request that is
+complete while the core is in reset gets CORE_RESET. A request that the core
+held when the reset came gets exactly one response: ABORTED, or its normal
+response if the core had finished it before the reset. A request is never
+performed twice. The config side sees the core out of reset a few
+``cfg_clk`` cycles after the core leaves it, and requests before that get
+CORE_RESET.
+
+Config reset
+~~~~~~~~~~~~
+
+While ``cfg_rst_n`` is low, ``cfg_in_ready_o`` and ``cfg_out_valid_o`` are
+low, from the moment it falls. A packet being received is discarded and a
+response not yet sent is dropped. A request that the core is performing is
+completed (a write may take effect) but its response is dropped. The config
+side leaves reset at the second rising ``cfg_clk`` edge after ``cfg_rst_n``
+rises; the first word taken after that is a header. The core is not
+affected.
