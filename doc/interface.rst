@@ -240,8 +240,9 @@ with ``TAPS`` taps uses fields ``3-H`` to ``3+H``: lane tap ``j`` is field
 ``3 - H + j``.
 
 Entry ``c`` is expected to hold a fractional-delay filter whose output
-approximates the channel's input delayed by ``(c - 128)/256`` of a stream
-sample period, so codes above 128 delay the channel. The estimator's skew
+approximates the channel's input delayed by ``(c - 128)/256`` of the lane's
+tap spacing (one stream sample period at full rate, two at half rate), so
+codes above 128 delay the channel. The estimator's skew
 update follows this convention.
 
 The loader forms each scaled tap from the entry's tap ``t`` and the
@@ -289,8 +290,8 @@ around. A slot for channel ``c`` is:
 ``adc_ref_sel_o`` changes to ``c`` before the first settle word of the slot
 is captured, and stays there until the next slot. Clearing EST_CTRL.run, or
 writing MODE or VISIT, abandons the current slot (its sums are discarded)
-and the sequence restarts with the first channel when the run bit is next
-seen set, at the next valid word. At reset ``adc_ref_sel_o`` is 0.
+and the sequence restarts with the first channel at the first valid word
+captured after the write, if the run bit is then set. At reset ``adc_ref_sel_o`` is 0.
 
 Correlator
 ~~~~~~~~~~
@@ -352,13 +353,15 @@ shifted by the step exponents of STEP:
 
 DELAY is an unsigned 8.8 code, GAIN a signed gain error in units of
 ``2**-16``, OFFSET a signed offset in units of ``2**-7`` of an input LSB.
-The signs drive each running sum toward zero. The stable step exponents,
-found with the reference model, are given in the plan.
+The signs drive each running sum toward zero. The step exponents that the
+reference model found stable with the 128-visit window are given in the
+plan; the reset values lie inside that range.
 
 Trim sequencer
 ~~~~~~~~~~~~~~
 
-After the LMS update the integer part ``i = DELAY[15:8]`` is compared with
+After each LMS update (so never for a frozen channel, and never after a
+configuration write) the integer part ``i = DELAY[15:8]`` is compared with
 the central range of TRIM_CTRL:
 
 - ``i > hi``: if TRIM is above 0, TRIM decreases by 1 and DELAY decreases
@@ -572,7 +575,7 @@ ignored on write. Any address not listed gives BAD_ADDR.
    * - 0x004
      - STEP
      - RW
-     - 4:0 mu_skew; 12:8 mu_gain; 20:16 mu_off (resets in the plan)
+     - 4:0 mu_skew (19); 12:8 mu_gain (16); 20:16 mu_off (12)
    * - 0x005
      - TRIM_CTRL
      - RW
