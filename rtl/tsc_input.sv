@@ -1,0 +1,204 @@
+module tsc_input (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_en,
+  input  logic [95:0]  adc_sample_i,
+  input  logic [11:0]  adc_ref_i,
+  input  logic         adc_valid_i,
+  output logic [2:0]   adc_ref_sel_o,
+  output logic [47:0]  adc_trim_o,
+  input  logic         lane_run,
+  input  logic         half_rate,
+  input  logic [7:0]   apply,
+  input  logic [9:0]   apply_offset,
+  input  logic [47:0]  trim,
+  input  logic [2:0]   ref_sel,
+  output logic         word_valid,
+  output logic [11:0]  word_ref,
+  output logic [311:0] stream,
+  output logic         next_valid,
+  output logic         next_half_rate
+);
+
+  logic running;
+  logic accepted;
+  logic port_clk;
+  logic [95:0] port_sample;
+  logic [11:0] port_ref;
+  logic port_valid;
+  logic port_half_rate;
+
+  logic [9:0] offset [8];
+  logic [12:0] corrected [8];
+  logic next_clk;
+  logic [12:0] next_word [8];
+
+  logic window_clk;
+  logic [12:0] window_word [8];
+  logic window_valid;
+  logic previous_clk;
+  logic [12:0] previous_word [8];
+  logic previous_valid;
+
+  logic pins_clk;
+  logic pins_change;
+
+  // running flag for the port gate, set in reset
+  always_ff @(posedge clk) begin
+    running <= rst | lane_run;
+  end
+
+  // a word counts only if the gate was open and the core out of reset at its edge
+  always_ff @(posedge clk) begin
+    accepted <= running & ~rst;
+  end
+
+  // stage 1: port registers
+  tsc_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(running | rst),
+    .test_en(test_en),
+    .gclk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_sample <= adc_sample_i;
+    port_ref <= adc_ref_i;
+    port_valid <= adc_valid_i;
+  end
+
+  always_ff @(posedge port_clk) begin
+    if (rst) begin
+      port_half_rate <= 1'b0;
+    end else begin
+      port_half_rate <= half_rate;
+    end
+  end
+
+  assign word_valid = port_valid & accepted;
+  assign word_ref = port_ref;
+
+  // active offsets, loaded on apply
+  for (genvar channel = 0; channel < 8; channel++) begin : g_offset
+    logic gated_clk;
+    logic [9:0] value;
+
+    tsc_clock_gate u_gate (
+      .clk(clk),
+      .enable(apply[channel] | rst),
+      .test_en(test_en),
+      .gclk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        value <= '0;
+      end else begin
+        value <= apply_offset;
+      end
+    end
+
+    assign offset[channel] = value;
+  end
+
+  // stage 2: offset subtraction, zero for invalid words and disabled channels
+  for (genvar channel = 0; channel < 8; channel++) begin : g_correct
+    logic enabled;
+    logic signed [12:0] sample;
+    logic signed [12:0] difference;
+
+    if (channel % 2 == 0) begin : g_even
+      assign enabled = word_valid;
+    end else begin : g_odd
+      assign enabled = word_valid & ~port_half_rate;
+    end
+
+    assign sample = 13'(signed'(port_sample[12*channel +: 12]));
+    assign difference = sample - 13'(signed'(offset[channel]));
+    assign corrected[channel] = enabled ? difference : '0;
+  end
+
+  // stages 2 and 3 are clocked while a valid word enters or leaves them, so a stage
+  // whose valid is low always holds zeros, as the neighbours of a gap need
+  tsc_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(word_valid | next_valid | rst),
+    .test_en(test_en),
+    .gclk(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    if (rst) begin
+      next_word <= '{default: '0};
+      next_valid <= 1'b0;
+      next_half_rate <= 1'b0;
+    end else begin
+      next_word <= corrected;
+      next_valid <= word_valid;
+      next_half_rate <= port_half_rate;
+    end
+  end
+
+  // stage 3: window of word n, with word n-1 beside it
+  tsc_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(next_valid | window_valid | rst),
+    .test_en(test_en),
+    .gclk(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (rst) begin
+      window_word <= '{default: '0};
+      window_valid <= 1'b0;
+    end else begin
+      window_word <= next_word;
+      window_valid <= next_valid;
+    end
+  end
+
+  tsc_clock_gate u_previous_gate (
+    .clk(clk),
+    .enable(window_valid | previous_valid | rst),
+    .test_en(test_en),
+    .gclk(previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    if (rst) begin
+      previous_word <= '{default: '0};
+      previous_valid <= 1'b0;
+    end else begin
+      previous_word <= window_word;
+      previous_valid <= window_valid;
+    end
+  end
+
+  // samples n-1, n and n+1 for the lanes' neighbour select
+  for (genvar channel = 0; channel < 8; channel++) begin : g_stream
+    assign stream[13*channel +: 13] = previous_word[channel];
+    assign stream[13*(channel+8) +: 13] = window_word[channel];
+    assign stream[13*(channel+16) +: 13] = next_word[channel];
+  end
+
+  // trim and reference select pins, clocked only when a value changes
+  assign pins_change = (trim != adc_trim_o) | (ref_sel != adc_ref_sel_o);
+
+  tsc_clock_gate u_pins_gate (
+    .clk(clk),
+    .enable(pins_change | rst),
+    .test_en(test_en),
+    .gclk(pins_clk)
+  );
+
+  always_ff @(posedge pins_clk) begin
+    if (rst) begin
+      adc_trim_o <= {8{6'd32}};
+      adc_ref_sel_o <= '0;
+    end else begin
+      adc_trim_o <= trim;
+      adc_ref_sel_o <= ref_sel;
+    end
+  end
+
+endmodule

@@ -1,0 +1,25 @@
+module tsc_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_n_sync
+);
+
+  logic first;
+  logic second;
+
+  // asserted at once, released on the second edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first <= 1'b1;
+      second <= first;
+    end
+  end
+
+  // scan drives the reset straight from its pin
+  assign rst_n_sync = test_mode ? rst_n : second;
+
+endmodule
