@@ -229,6 +229,11 @@ half-rate mode the fields of the odd lanes are zero in every cycle.
 Throughput is one word of eight corrected samples per cycle. The sample path
 cannot be stalled.
 
+MODE.adc_stop stops the ADC port registers, to save their clock power while
+the ADC is off. From the second word captured after the write, every word
+counts as invalid, whatever ``adc_valid_i`` says, until a write clears the
+bit; words captured from the second cycle after that write count again.
+
 Taps and gain
 ~~~~~~~~~~~~~
 
@@ -287,8 +292,15 @@ around. A slot for channel ``c`` is:
 2. Visit: ``L = 2**v`` valid words (VISIT.log2_len) that are accumulated.
 3. Rest: ``D * (G + L)`` valid words (VISIT.duty), not used.
 
-``adc_ref_sel_o`` changes to ``c`` before the first settle word of the slot
-is captured, and stays there until the next slot. Clearing EST_CTRL.run, or
+``adc_ref_sel_o`` names ``c`` from the slot's second word on, and stays
+there until the next slot; the slot's first word may still be taken beside
+the previous channel. The settle length ``G`` must therefore be at least 1,
+and must also cover the reference sub-ADC's own switching time. With
+``G = 0`` the first visit word is compared with the previous channel's
+reference.
+
+A visit end uses the freeze bits, STEP, TRIM_CTRL and ``T_lat`` as they were
+in the cycle that captured the visit's last word ``m``. Clearing EST_CTRL.run, or
 writing MODE or VISIT, abandons the current slot (its sums are discarded)
 and the sequence restarts with the first channel at the first valid word
 captured after the write, if the run bit is then set. At reset ``adc_ref_sel_o`` is 0.
@@ -400,7 +412,9 @@ with ``w`` the cycle in which the core performs the write, the sample path
 and ``adc_trim_o`` change on word ``w + K`` as above, using the channel's
 DELAY, GAIN and OFFSET after the write. ``w`` lies between the request's last
 word and the response. A write is never refused for a visit end that is in
-progress: the core performs it when the loader is free.
+progress: the core performs it when the loader is free, and while the next
+valid word could end a visit it waits for that word, so that two channels
+never take effect on one word.
 
 Configuration
 -------------
@@ -511,7 +525,8 @@ Multi-word data go least significant word first: COEF word 0 is entry bits
      - the core was in reset when the request was complete
    * - 7
      - ABORTED
-     - the core was reset while it held the request
+     - the core was reset while it held the request; a write may or may not
+       have been performed
 
 Checks go in this order: op, then length, then the core's reset state, then
 the address, the value and refusal. A failed request changes nothing.
@@ -563,7 +578,7 @@ ignored on write. Any address not listed gives BAD_ADDR.
    * - 0x001
      - MODE
      - RW
-     - 0 half_rate (0)
+     - 0 half_rate (0); 1 adc_stop (0)
    * - 0x002
      - EST_CTRL
      - RW
@@ -646,7 +661,9 @@ Core reset
 ~~~~~~~~~~
 
 While ``rst_n`` is low, and at the first edge after it falls, every core
-register takes its reset value: ``dsp_valid_o`` and ``dsp_sample_o`` are 0,
+register that the ports or the register map show takes its reset value
+(pipeline data registers whose contents are replaced before use have no
+reset): ``dsp_valid_o`` and ``dsp_sample_o`` are 0,
 ``adc_trim_o`` is 32 on every channel, ``adc_ref_sel_o`` is 0, the lanes hold
 the pass-through set and every register of the map its reset value. Words in
 the pipeline are lost. The sample window holds zeros after reset, so the
