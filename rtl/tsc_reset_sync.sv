@@ -19,7 +19,22 @@ module tsc_reset_sync (
     end
   end
 
-  // scan drives the reset straight from its pin
-  assign rst_n_sync = test_mode ? rst_n : second;
+  // test_mode takes the reset straight from its pin. The bypass is two kit cells,
+  // because synthesis builds a mux with a consensus term that leaves the raw reset
+  // on an input that test_mode = 0 does not block
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_invert (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_n),
+    .B1(test_mode_n),
+    .B2(second),
+    .Y(rst_n_sync)
+  );
 
 endmodule

@@ -1,0 +1,69 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
+set flow [file dirname [info script]]
+set_thread_count $::env(FLOW_THREADS)
+
+# views: three Vt flavours and the SRAMs, slow corner
+proc read_lefs {} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x64.lef
+  read_lef $platform/lef/fakeram_256x128.lef
+}
+
+proc read_libraries {} {
+  global platform
+  foreach vt {RVT LVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  }
+  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+}
+
+# a stage that starts from the one before
+proc load {stage} {
+  global build
+  read_libraries
+  read_db $build/$stage.odb
+  read_constraints
+  routing_layers
+}
+
+proc read_constraints {} {
+  global flow
+  read_sdc $flow/../constraints/viana_tsc.sdc
+  source $::platform/setRC.tcl
+  # flops keep their scan twins; narrow cells crowd the pins of M1 and M2
+  set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+  if {[info exists ::env(ROUTER_SETUP)] && $::env(ROUTER_SETUP) ne ""} {
+    source $::env(ROUTER_SETUP)
+  }
+}
+
+# signals on M2 to M7, M1 only inside cells
+proc routing_layers {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# every supply pin on its net, every net in one piece
+proc check_supplies {} {
+  global_connect
+  foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+      error "$net is not connected everywhere"
+    }
+  }
+}
+
+proc save {stage} {
+  global build
+  write_db $build/$stage.odb
+  write_def $build/$stage.def
+}
