@@ -36,8 +36,9 @@ The two clocks are asynchronous. Clock uncertainty is 30 ps for setup and
 8 ps for hold in both modes. Setup is signed off at SS (0.63 V, 100 C) and
 hold at FF, with every mode timed at SS, TT and FF and 5% OCV derates.
 
-Every register except the reset synchronizers has a synchronous reset,
-because no ASAP7 scan flop has an asynchronous one. Each domain's reset is
+Every register that the ports or the register map show has a synchronous
+reset, because no ASAP7 scan flop has an asynchronous one; pipeline data
+registers whose contents are replaced before use have none. Each domain's reset is
 asserted asynchronously and released by a two-stage synchronizer
 (``tsc_reset_sync``), which ``test_mode`` bypasses. While a domain's reset is
 asserted every clock-gate enable in it is forced on, so that registers
@@ -184,11 +185,11 @@ Memories
      - Macro
      - Size (um)
      - Use
-   * - ``u_history0`` to ``u_history3``
+   * - ``u_history.g_memory[0..3].u_sram.u_macro``
      - ``fakeram_256x64``
      - 16.72 x 42
      - per-visit words, two channels each
-   * - ``u_coef``
+   * - ``u_loader.u_sram.u_macro``
      - ``fakeram_256x128``
      - 16.72 x 84
      - fractional-delay taps by delay code
@@ -202,3 +203,127 @@ to output), so it is derated by 10%, and every read is registered before
 use. Each wrapper gates the macro's clock with its access request, because
 the Liberty charges energy on every clock edge. Sign-off adds 1.5 mW per
 macro for power and IR drop.
+
+Sizing
+------
+
+``TAPS`` was set from the first synthesis of the whole design at each
+value (synthesis at SS, 1.0 ns, scan flops not yet swapped in):
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - Synthesized cells
+     - Registers
+     - Clock gates
+     - Placed cells
+   * - 3
+     - 34,783
+     - 7,943
+     - 162
+     - not placed
+   * - 5
+     - 46,811
+     - 9,984
+     - 162
+     - 50,750
+   * - 7
+     - 60,423
+     - 12,606
+     - 172
+     - not placed
+
+Each pair of taps moves the block by about 12,000 cells, so 5 taps is the
+value nearest 50,000 placed cells, and ``TAPS = 5`` is the design's value.
+The placed count is before the clock tree and hold repair, which the plan
+expects to add about 4,500 cells.
+
+The estimator's sums are sized from the 14-bit corrected words. ``d`` and
+``e`` are 15 bits, ``d*e`` 30 bits and ``d*r`` 27 bits, so a visit of 4,096
+words needs 42, 39 and 27 bits for the skew, gain and offset sums. The
+history fields (24, 24 and 16 bits) saturate, and the 128-visit running sums
+fit in 31, 31 and 23 bits; they are kept as 32 bits each.
+
+Step exponents
+--------------
+
+The reference model (``model/convergence.py``) ran the closed loop with
+injected skew, gain and offset on several channels, with a half-scale
+multitone. The running sums cover 128 visits, so the loop's time constant is
+at least about 84 visits of a channel, and the estimates settle within about
+290 visits. The stable and converging exponents were the same at
+``L = 256`` and ``L = 4096``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Unstable at
+     - Converges within tolerance in 900 visits
+     - Reset value
+   * - mu_skew
+     - 16 and below
+     - 18 to 20
+     - 19
+   * - mu_gain
+     - 13 and below
+     - 14 to 17
+     - 16
+   * - mu_off
+     - 10 and below
+     - 11 to 13
+     - 12
+
+The tolerances were one delay code, 0.5% of gain and 1 LSB of offset. The
+skew and gain loop gains scale with signal power, so the best exponents rise
+by about one per 3 dB above half scale; a full-scale signal wants 21 and 18.
+Two limits of the arithmetic remain: the offset is applied to the samples
+rounded to whole LSBs, so the corrected output keeps up to 0.5 LSB of offset,
+and ``R >> mu`` rounds toward minus infinity, so each estimate settles up to
+about one step below its true value.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.2 times taller than wide, sized so that the
+standard cells (with scan flops), taps and macros fill 53% of the core. From
+the first synthesis at ``TAPS = 5`` the cells take 7,942 um2, the taps 144
+um2 and the macros 4,213 um2, which gives a die of 141.05 x 169.29 um
+(23,878 um2) with a 1.08 um core margin. The script ``flow/floorplan.py``
+recomputes it from each synthesized netlist.
+
+Data flow west to east. The ADC pins, the port registers, the offset
+subtraction and the sample window sit in the west column. The eight lanes
+are horizontal stripes below the SRAM row, lane 0 in the north and lane 7 in
+the south, with their output registers at the east edge beside the DSP pins.
+The four history SRAMs stand along the north edge in two pairs, each pair a
+``MY`` macro and an ``R0`` macro with their pins facing a shared 5.94 um
+channel, which leaves room for hold buffers. The coefficient SRAM stands in
+the north-east corner in ``R0``, pins facing west, with the config pins and
+logic below it on the east edge.
+
+The through bus enters on the north edge and leaves on the south edge in one
+30 um band between the history row and the coefficient SRAM. Stage one is
+fenced in an 8.1 um strip just inside the north pins and stage two in one
+just inside the south pins, so the run between the stages has a whole
+cycle. The scan and test pins are on the south edge.
+
+Power grid
+----------
+
+M1 and M2 carry the rails, M5 and M6 the straps (with M5 straps over the
+SRAMs' M4 pins), and M8 and M9 a mesh that carries the block's supply pins.
+The grid tool builds no via stack through a layer without straps, so narrow
+M7 straps (0.544 um at a 21.6 um pitch, under the M9 straps) join M6 to M8.
+Signals route on M1 to M7.
+
+Timing of the resets and test ports
+-----------------------------------
+
+A reset must reach every register before the first edge after it falls, so
+the assertion path from ``rst_n`` is bounded to one ``clk`` period and that
+from ``cfg_rst_n`` to one ``cfg_clk`` period, with no hold check; release goes
+through the synchronizers. The scan ports carry no functional data: bits 0
+to 14 of ``scan_in`` and ``scan_out`` are timed against ``clk``, bit 15
+against ``cfg_clk``, and ``scan_en`` and ``test_mode`` against both.
