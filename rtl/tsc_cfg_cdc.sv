@@ -108,7 +108,9 @@ module tsc_cfg_cdc (
 
       case (core_state)
         CORE_WAIT_LOW: begin
-          if (!request_seen) begin
+          // the synchronizer itself was reset, so its low output means nothing until the
+          // config side has seen the reset flag and dropped a request it held
+          if (!request_seen & !reset_flag) begin
             core_state <= CORE_IDLE;
           end
         end

@@ -43,6 +43,7 @@ module tsc_cfg_stream (
   logic [3:0] count;
   logic [7:0] status;
   logic [2:0] answer_index;
+  logic [31:0] answer_word;
   logic [2:0] answer_count;
 
   logic data_clk;
@@ -182,7 +183,7 @@ module tsc_cfg_stream (
               ready <= 1'b1;
               state <= TAKE;
             end else begin
-              cfg_out_data_o <= send_data[32*answer_index +: 32];
+              cfg_out_data_o <= answer_word;
               cfg_out_last_o <= answer_index + 3'd1 == answer_count;
               answer_index <= answer_index + 3'd1;
             end
@@ -190,6 +191,15 @@ module tsc_cfg_stream (
         end
       endcase
     end
+  end
+
+  always_comb begin
+    case (answer_index[1:0])
+      2'd0: answer_word = send_data[31:0];
+      2'd1: answer_word = send_data[63:32];
+      2'd2: answer_word = send_data[95:64];
+      default: answer_word = send_data[127:96];
+    endcase
   end
 
   // request data words in, response data words back in the same register
@@ -206,7 +216,12 @@ module tsc_cfg_stream (
     end else if (receive) begin
       send_data <= receive_data;
     end else begin
-      send_data[32*data_slot +: 32] <= cfg_in_data_i;
+      case (data_slot)
+        2'd0: send_data[31:0] <= cfg_in_data_i;
+        2'd1: send_data[63:32] <= cfg_in_data_i;
+        2'd2: send_data[95:64] <= cfg_in_data_i;
+        default: send_data[127:96] <= cfg_in_data_i;
+      endcase
     end
   end
 
