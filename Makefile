@@ -22,7 +22,7 @@ CELL_LEFS = $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_22
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef $(LEF)/fakeram_256x128.lef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place timing picture check equiv early ci trial cts route finish signoff clean FORCE
+.PHONY: all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
 all: place timing
 
 synth: $(FLOW)/synth.v
@@ -95,9 +95,69 @@ trial:
 	$(MAKE) synth TAPS=7
 	$(PYTHON) flow/cell_counts.py build/flow/taps3 build/flow/taps5 build/flow/taps7
 
-cts route finish signoff:
-	@echo "make $@: this stage is not part of the flow yet" >&2
-	@exit 1
+cts: $(FLOW)/cts.odb
+
+$(FLOW)/cts.inputs: $(FLOW)/placed.odb FORCE
+	@$(STAMP) $@ $(FLOW)/placed.odb flow/cts.tcl flow/clock.tcl $(COMMON)
+
+$(FLOW)/cts.odb: $(FLOW)/cts.inputs
+	$(call layout,cts)
+
+route: $(FLOW)/route.odb
+
+$(FLOW)/route.inputs: $(FLOW)/cts.odb FORCE
+	@$(STAMP) $@ $(FLOW)/cts.odb flow/route.tcl flow/clock.tcl $(COMMON)
+
+$(FLOW)/route.odb: $(FLOW)/route.inputs
+	$(call layout,route)
+
+eco: $(FLOW)/eco.odb
+
+$(FLOW)/eco.inputs: $(FLOW)/route.odb FORCE
+	@$(STAMP) $@ $(FLOW)/route.odb flow/eco.tcl flow/clock.tcl $(COMMON)
+
+$(FLOW)/eco.odb: $(FLOW)/eco.inputs
+	$(call layout,eco)
+
+finish: $(FLOW)/final.odb
+
+$(FLOW)/final.inputs: $(FLOW)/eco.odb FORCE
+	@$(STAMP) $@ $(FLOW)/eco.odb flow/finish.tcl flow/clock.tcl $(COMMON)
+
+$(FLOW)/final.odb: $(FLOW)/final.inputs
+	$(call layout,finish)
+
+# the GDS streamed from the final DEF, with the kit's cell layouts; the SRAMs stay black boxes
+gds: $(FLOW)/final.gds
+
+$(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW)/final.def -rd out_file=$@ > $(FLOW)/gds.log 2>&1 || (tail -20 $(FLOW)/gds.log; exit 1)
+
+$(FLOW)/final.png: $(FLOW)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW) PICTURE_STAGE=final openroad -no_splash -gui -exit flow/picture.tcl > $(FLOW)/final_picture.log 2>&1 || (tail -20 $(FLOW)/final_picture.log; exit 1)
+
+# hand-off views: Liberty and SPEF for each corner, each corner in a session of its own, and LEF, netlist and SDC
+VIEW_CORNERS = SS TT FF
+VIEWS = $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/viana_tsc_$(corner).lib)
+
+views: $(VIEWS) $(FLOW)/final.gds
+
+# the views' constraints drop the ports' driving cells, which name the slow library
+$(FLOW)/views.sdc: constraints/viana_tsc.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(FLOW)/views/viana_tsc_%.lib: $(FLOW)/final.odb $(FLOW)/views.sdc flow/views.tcl
+	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(FLOW)/views_$*.log 2>&1 || (tail -20 $(FLOW)/views_$*.log; exit 1)
+	$(PYTHON) flow/log_check.py $(FLOW)/views_$*.log
+
+# scan chains of the final netlist: structure, and a shift through every chain; then the broken case must fail
+scan: $(FLOW)/final.odb
+	$(PYTHON) scripts/scan_shift.py $(FLOW)/final.v --out build/scan/final
+	$(PYTHON) scripts/scan_shift.py tests/cases/scan/broken_chain.v --out build/scan/broken; test $$? -eq 1
+
+# the whole rebuild from synthesis to GDS and views, the project's own scan check, then sign-off
+signoff: views $(FLOW)/final.png scan
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(FLOW)

@@ -14,23 +14,37 @@ proc read_lefs {} {
   read_lef $platform/lef/fakeram_256x128.lef
 }
 
-proc read_libraries {} {
+proc read_libraries {{corner SS} {scene ""}} {
   global platform
+  set to [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty {*}$to $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$to $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$to $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$to $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$to $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+  # the SRAMs have a typical view only, derated in the constraints
+  read_liberty {*}$to $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty {*}$to $platform/lib/NLDM/fakeram_256x128.lib
+}
+
+# setup at SS, hold at FF, slew at TT: all three loaded for repair after the clock tree
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_libraries $corner $corner
+  }
 }
 
 # a stage that starts from the one before
-proc load {stage} {
+proc load {stage {corners {}}} {
   global build
-  read_libraries
+  if {[llength $corners]} {
+    read_corner_libraries $corners
+  } else {
+    read_libraries
+  }
   read_db $build/$stage.odb
   read_constraints
   routing_layers

@@ -22,6 +22,10 @@ TAP_AREA = 0.108 * 0.27
 # M4 carries the pins of the east and west edges, M5 those of the north and south edges
 HORIZONTAL_PIN = ("M4", 0.012, 0.048)
 VERTICAL_PIN = ("M5", 0.012, 0.048)
+M4_PITCH = HORIZONTAL_PIN[2]
+
+# the macros' M4 obstructions are wide metal, which needs 72 nm to the next macro
+MACRO_SPACING = 0.072
 
 HISTORY = (16.72, 42.0)
 COEF = (16.72, 84.0)
@@ -66,6 +70,10 @@ def snap(value, grid):
     return round(round(value / grid) * grid, 4)
 
 
+def down(value, grid):
+    return round(math.floor(value / grid + 1e-9) * grid, 4)
+
+
 def up(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 4)
 
@@ -106,17 +114,19 @@ def main():
     core = (MARGIN, MARGIN, round(die_width - MARGIN, 4), round(die_height - MARGIN, 4))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-    # north row: two back-to-back history pairs (MY, R0) with pin channels, the through band, the coefficient SRAM
+    # north row: two back-to-back history pairs (MY, R0) with pin channels, the through band, the coefficient SRAM.
+    # The macros' M4 pins sit on the M4 tracks only when the macro's y is a multiple of the track pitch,
+    # so each macro stands just below the core's top edge; off the tracks the router finds no way into them.
     top = core[3]
     history = []
     x = core[0]
     for pair in range(2):
-        history.append((x, round(top - HISTORY[1], 4), "MY"))
+        history.append((x, down(top - HISTORY[1], M4_PITCH), "MY"))
         x = up(x + HISTORY[0] + PIN_CHANNEL, SITE)
-        history.append((x, round(top - HISTORY[1], 4), "R0"))
-        x = up(x + HISTORY[0], SITE)
+        history.append((x, down(top - HISTORY[1], M4_PITCH), "R0"))
+        x = up(x + HISTORY[0] + MACRO_SPACING, SITE)
     history_east = x
-    coef = (snap(core[2] - COEF[0], SITE), round(top - COEF[1], 4), "R0")
+    coef = (snap(core[2] - COEF[0], SITE), down(top - COEF[1], M4_PITCH), "R0")
     spare = coef[0] - history_east - THROUGH_BAND
     if spare < NORTH_SPARE:
         sys.exit(f"floorplan.py: the north row does not fit in {die_width} um: {spare:.1f} um left beside the through band")

@@ -6,7 +6,11 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
-read_def $build/placed.def
+set stage placed
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+read_def $build/$stage.def
 
 # cells and macros, without the supply grid
 gui::set_display_controls "Nets/Power" visible false
@@ -16,4 +20,4 @@ gui::fit
 set die [[ord::get_db_block] getDieArea]
 set unit [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]]
-save_image -area $area -width 800 $build/placed.png
+save_image -area $area -width 800 $build/$stage.png

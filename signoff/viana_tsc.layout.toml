@@ -5,7 +5,8 @@ taps = "5"
 
 [files]
 synth = "build/flow/taps$taps/synth.v"
-def = "build/flow/taps$taps/placed.def"
+def = "build/flow/taps$taps/final.def"
+gds = "build/flow/taps$taps/final.gds"
 
 [[mode]]
 name = "func"
