@@ -552,7 +552,8 @@ module viana_tsc_tb;
     end
 
     if (pending && s > pending_timeout_edge) begin
-      fail($sformatf("cycle %0d: pending change from word %0d never resolved", s, candidate_base));
+      fail($sformatf("cycle %0d: pending change from word %0d never resolved%s", s, candidate_base,
+        (outstanding > 0) ? ", its request still unanswered" : ""));
       params_commit();
     end
 
@@ -1819,6 +1820,46 @@ module viana_tsc_tb;
     end
   endtask
 
+  // the bench's parameter model taken from the channel registers, once every change has applied
+  task automatic params_from_registers();
+    logic [31:0] value;
+    int entry;
+    reg_read(ADDR_MODE, value);
+    model_mode = value;
+    reg_read(ADDR_TRIM_CTRL, value);
+    trim_latency = int'(value[27:24]);
+    params_reset(0);
+    param_half[0] = model_mode[0];
+    param_stop[0] = model_mode[1];
+    for (int c = 0; c < 8; c++) begin
+      reg_read(ADDR_DELAY + 4 * c, value);
+      model_delay[c] = int'(value[15:0]);
+      reg_read(ADDR_GAIN + 4 * c, value);
+      model_gain[c] = int'(signed_field(longint'(value[15:0]), 16));
+      reg_read(ADDR_OFFSET + 4 * c, value);
+      model_offset[c] = int'(signed_field(longint'(value[15:0]), 16));
+      reg_read(ADDR_TRIM + 4 * c, value);
+      model_trim[c] = int'(value[5:0]);
+      entry = model_delay[c] >> 8;
+      if (!coef_known[entry])
+        fail($sformatf("bench: entry %0d of channel %0d not known", entry, c));
+      for (int f = 0; f < 7; f++)
+        param_taps[0][c][f] = scale_tap(entry_field(coef_shadow[entry], f), model_gain[c]);
+      param_offset[0][c] = model_offset[c];
+      param_trim[0][c] = model_trim[c];
+    end
+  endtask
+
+  // every channel register against the bench's model
+  task automatic parameters_check(string what);
+    for (int c = 0; c < 8; c++) begin
+      reg_check(ADDR_DELAY + 4 * c, 32'(model_delay[c]), $sformatf("DELAY %0d %s", c, what));
+      reg_check(ADDR_GAIN + 4 * c, {16'd0, 16'(model_gain[c])}, $sformatf("GAIN %0d %s", c, what));
+      reg_check(ADDR_OFFSET + 4 * c, {16'd0, 16'(model_offset[c])}, $sformatf("OFFSET %0d %s", c, what));
+      reg_check(ADDR_TRIM + 4 * c, 32'(model_trim[c]), $sformatf("TRIM %0d %s", c, what));
+    end
+  endtask
+
   // the three power workloads
   task automatic test_full_load();
     start_up();
@@ -1864,6 +1905,49 @@ module viana_tsc_tb;
   task automatic test_case_only(string name);
     start_up();
     run_case(name, 0);
+  endtask
+
+  // the model's trim case, then configuration writes after the estimator's own loads
+  task automatic test_trim_step();
+    logic [31:0] value;
+    start_up();
+    run_case("trim_step", 0);
+
+    // freeze every channel with estimation running, step exponents 0
+    reg_write(ADDR_EST_CTRL, 32'h0000_FF01);
+    reg_write(ADDR_STEP, 32'h0000_0000);
+    wait_cycles(K_UPDATE + 16);
+    params_from_registers();
+    check_formula = 1'b1;
+    adc_source = SRC_RANDOM;
+    wait_cycles(600);
+
+    // each write is answered and applied on its word, whatever loads came before
+    param_write(2, ADDR_GAIN + 8, 32'h0000_0A00);
+    param_write(5, ADDR_DELAY + 20, 32'h0000_7A40);
+    param_write(1, ADDR_OFFSET + 4, 32'h0000_FE40);
+    param_write(7, ADDR_TRIM + 28, 32'h0000_0011);
+
+    // a full round of frozen visits with non-zero running sums changes nothing
+    wait_cycles(8 * (16 + 256) + 100);
+    for (int c = 0; c < 8; c++) begin
+      reg_read(ADDR_RSUM_GAIN + 4 * c, value);
+      if (value == 32'd0) begin
+        reg_read(ADDR_RSUM_OFF + 4 * c, value);
+        if (value == 32'd0)
+          fail($sformatf("bench: running sums of channel %0d are zero, the frozen visits prove nothing", c));
+      end
+    end
+    parameters_check("after frozen visits");
+
+    // and with estimation stopped
+    adc_source = SRC_IDLE;
+    wait_cycles(40);
+    reg_write(ADDR_EST_CTRL, 32'h0000_0000);
+    adc_source = SRC_RANDOM;
+    param_write(3, ADDR_GAIN + 12, 32'h0000_F600);
+    param_write(6, ADDR_DELAY + 24, 32'h0000_8800);
+    wait_cycles(200);
   endtask
 
   // sample path with estimation paused, expected values from the formulas
@@ -2473,6 +2557,8 @@ module viana_tsc_tb;
     set_entry(140, 60000, 5000);
     reg_write(ADDR_EST_CTRL, 32'h0000_FF00);
     reg_write(ADDR_VISIT, 32'h0000_0408);
+    // step exponents 0, so that any update of a frozen channel would show
+    reg_write(ADDR_STEP, 32'h0000_0000);
     wait_cycles(30);
     sequence_arm(1'b0, 8, 4, 0);
     reg_write(ADDR_EST_CTRL, 32'h0000_FF01);
@@ -2524,6 +2610,10 @@ module viana_tsc_tb;
     sequence_on = 1'b0;
     wait_cycles(300);
     sequence_compare();
+    for (int c = 0; c < 8; c++)
+      if (rsum_model[c][1] == 0 && rsum_model[c][2] == 0)
+        fail($sformatf("bench: running sums of channel %0d are zero, the frozen visits prove nothing", c));
+    parameters_check("after frozen visits");
     mode_write(2'b00);
   endtask
 
@@ -2550,7 +2640,7 @@ module viana_tsc_tb;
       "config_reset": test_config_reset();
       "sequence": test_sequence();
       "gaps": test_case_only("gaps");
-      "trim_step": test_case_only("trim_step");
+      "trim_step": test_trim_step();
       "convergence": test_case_only("convergence");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
