@@ -6,6 +6,8 @@ SIGNOFF_CONFIG ?= signoff/viana_tsc.toml
 PYTHON = python3
 
 include tools/tools.mk
+include tests/tests.mk
+include scripts/scripts.mk
 
 LAYOUT = FLOW_BUILD=$(FLOW) FLOW_THREADS=$(PNR_THREADS) $(PNR)
 
@@ -22,7 +24,7 @@ CELL_LEFS = $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_22
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef $(LEF)/fakeram_256x128.lef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
+.PHONY: own-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
 all: place timing
 
 synth: $(FLOW)/synth.v
@@ -87,6 +89,14 @@ early: $(FLOW)/placed.odb
 
 # continuous integration: synthesis through detailed placement, the floorplan check, equivalence, early sign-off
 ci: place timing check equiv early
+
+# the README's test command: the model's cases, the bench with coverage and mutants, the four-state reset
+# simulation and its fault, then the flow through placement
+test:
+	$(PYTHON) model/gen_cases.py --check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+	$(MAKE) reset-x reset-x-fault script-cases
+	$(MAKE) ci
 
 # trial synthesis at 3, 5 and 7 taps
 trial:
@@ -156,8 +166,17 @@ scan: $(FLOW)/final.odb
 	$(PYTHON) scripts/scan_shift.py tests/cases/scan/broken_chain.v --out build/scan/broken; test $$? -eq 1
 
 # the whole rebuild from synthesis to GDS and views, the project's own scan check, then sign-off
-signoff: views $(FLOW)/final.png scan
+signoff: views $(FLOW)/final.png scan own-checks
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+# the targets that sign-off does not measure, on the final layout
+own-checks: $(FLOW)/final.odb
+	$(MAKE) reset-x
+	$(MAKE) vtmix VT_DESIGN=$(FLOW)/final.def
+	$(MAKE) clockgating GATING_DESIGN=$(FLOW)/final.v
+	$(MAKE) utilization UTILIZATION_DEF=$(FLOW)/floorplan.def
+	$(MAKE) power POWER_DEF=$(FLOW)/final.def
+	$(MAKE) isolation POWER_DEF=$(FLOW)/final.def
 
 clean:
 	rm -rf $(FLOW)
