@@ -5,7 +5,7 @@ The first plan was reviewed against the requirements before any design work,
 in three independent passes: ordinary operation; limits, errors and mode
 changes; and the budgets. Each finding below gives the failing case that was
 shown, its severity, the fix now in the plan and the specification, and the
-test or run that covers it. A row whose cover has not landed says so.
+test or run that covers it. Where a cover is partial, the row says what it leaves out.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,11 @@ test or run that covers it. A row whose cover has not landed says so.
      - high
      - The correlator reads the corrected lane outputs, with the reference
        delayed to match the pipeline.
-     - no cover yet
+     - Reference model closed-loop runs (``model/convergence.py``): every
+       estimate within one code, 0.5% and 1 LSB after about 290 visits. Bench
+       run ``test=convergence`` (800,000 cycles, injected errors on several
+       channels): final registers equal the model's and lie within tolerance
+       of the true values.
    * - R2
      - Offset update sign: subtracting the offset's running sum is positive
        feedback once the loop is closed; rounding the per-visit mean to whole
@@ -31,14 +35,20 @@ test or run that covers it. A row whose cover has not landed says so.
      - high
      - Each update's sign drives its running sum to zero (offset adds, gain
        subtracts); OFFSET keeps 7 fraction bits; stable step range given.
-     - no cover yet
+     - ``model/convergence.py`` swept the exponents and found 18-20, 14-17
+       and 11-13 stable (plan, Step exponents). The bench's convergence run
+       uses the reset exponents only; the smallest and largest stable
+       exponents are covered by the model alone.
    * - R3
      - Synchronous reset behind closed clock gates: a reset in idle gave no
        edge to gated registers, so outputs and trims could be unknown.
      - high
      - Every gate enable is forced on while its domain's reset is asserted;
        lanes reset to the pass-through set.
-     - no cover yet
+     - ``make reset-x`` (four-state, no control output unknown in or after
+       either reset; fails on its planted fault). Bench run
+       ``test=core_reset``: reset in idle followed by valid words checked
+       from the first cycle.
    * - R4
      - Core reset during a config handshake: a reset value went out as a
        normal response, and a short reset could re-run the request.
@@ -46,69 +56,90 @@ test or run that covers it. A row whose cover has not landed says so.
      - Response register resets to ABORTED; the core's reset state is held
        toward the config side until seen; the core waits for the request
        line to fall after reset.
-     - no cover yet
+     - Bench run ``test=core_reset``: twelve requests in flight at -60 to +55
+       ns around a core reset, reads and writes, exactly one response each;
+       it found a write re-run after a three-edge reset, fixed in the
+       crossing.
    * - R5
      - Power ratios against the through bus: about 2 mW of bus power in
        every workload put idle near 20% and partial load near 59%.
      - high
      - Root-level gates for the lane array and the estimator, gated SRAM
        clocks, port registers behind a running flag, SLVT only where needed.
-     - no cover yet
+     - Power of the three workloads by ``scripts/power_ratio.py`` on the
+       bench's activity (README, Results); sign-off power of full load in run
+       9.
    * - R6
      - No packet framing: a truncated packet or unknown operation misaligned
        the parser, and later words landed as writes.
      - medium
      - ``last`` on both streams; a malformed packet is discarded up to its
        ``last`` word and answered with an error.
-     - no cover yet
+     - Bench run ``test=config``: truncated, over-long and unknown-op
+       packets, each followed by a good packet that succeeds.
    * - R7
      - Ports accepting transfers in reset: ``cfg_in_ready_o`` stayed high one
        edge into a config reset; a core reset dropped through-bus traffic.
      - medium
      - Ready and valid forced low by the asynchronously asserted internal
        reset; the through-bus stages have no reset.
-     - no cover yet
+     - Bench run ``test=config_reset`` (ready and valid low in the cycle the
+       reset falls); ``test=core_reset`` checks every through-bus word during
+       core resets.
    * - R8
      - Valid gaps: lanes next to a gap took neighbours from an invalid or
        stale word, and no rule let a model match.
      - medium
      - Valid-low words enter the window as zeros; each output carries its own
        word's valid.
-     - no cover yet
+     - Bench runs ``test=gaps`` (model case, word by word) and
+       ``test=datapath`` (formulas, with gaps).
    * - R9
      - Update cycle not fixed: trim step, offset change and tap swap of one
        channel landed on different cycles.
      - medium
      - Every change of a channel takes effect ``K`` cycles after the visit's
        last word; the trim leads by a programmable latency.
-     - no cover yet
+     - Bench run ``test=trim_step`` (model case, outputs bit-exact across the
+       trim steps, ``T_lat`` = 5) and ``test=datapath`` (trims at ``T_lat``
+       0, 5 and 15).
    * - R10
      - Two writers: the LMS and a configuration write could change the same
        register in one cycle, with an OK response for a lost write.
      - medium
      - Writes of channel parameters are accepted only for a frozen channel
        or with estimation paused, and start the loader; else REFUSED.
-     - no cover yet
+     - Bench run ``test=config``: REFUSED while estimating, OK when frozen,
+       with the lane outputs checked against the new taps.
    * - R11
      - Sizing step: a tap costs about 800 cells per lane, so a pair of taps
        moves the block by about 12,800 cells; tree and repair add about 4,500.
      - medium
      - All three TAPS values are synthesized before TAPS is set.
-     - no cover yet
+     - Run 1 (``runs/01_trial_synthesis.rst``): 34,783, 46,811 and 60,423
+       cells at 3, 5 and 7 taps.
    * - R12
      - Sum stage at 7 taps came to about 1,015 ps at SS against 1,000.
      - medium
      - Two sum stages at 7 taps, latency nine cycles.
-     - no cover yet
+     - ``TAPS = 5`` has one sum stage, which meets timing in run 9. The two-
+       stage sum at 7 taps was only simulated in the sample path's unit
+       benches and synthesized in run 1; it is not in the committed bench,
+       which runs the default ``TAPS``.
    * - R13
      - Through-bus stage one gated by its own valid would put a port on a
        clock-gate enable and break the port-register skew window.
      - medium
      - Stage one ungated; stage two's data gated by stage one's valid.
-     - no cover yet
+     - Sign-off clocks check in run 9: port registers within 10.1 ps of the
+       mean arrival (window 30 ps). ``scripts/clock_gating.py`` leaves the
+       through-bus flops out of the block's own.
    * - R14
      - SRAM power: the macros' Liberty charges energy on every clock edge, so
        free-running SRAM clocks showed about 2.8 mW each.
      - medium
      - SRAM clocks gated in the wrappers on the access request.
-     - no cover yet
+     - Sign-off power in run 9: 8.26 mW for the five SRAMs, of which 7.5 mW
+       is the 1.5 mW per macro that sign-off adds, so each macro's own
+       Liberty figure is about 0.15 mW (an estimate: the view is typical
+       only).

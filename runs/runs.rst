@@ -1,0 +1,131 @@
+Runs
+====
+
+One row per run of the flow at ``TAPS = 5`` (run 1 also at 3 and 7). Timing
+is in ps at SS for setup and at FF for hold; TNS is setup TNS at SS. The
+commit is the one that holds the scripts and RTL of the run. Records of the
+runs that decided something are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Commit
+     - Record
+   * - 1
+     - synthesis at 3, 5, 7 taps
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 34,783 / 46,811 / 60,423 cells
+     - 8a36459
+     - ``01_trial_synthesis.rst``
+   * - 2a
+     - detailed placement
+     - -125
+     -
+     -
+     -
+     -
+     -
+     - 8a36459 (before the repair step)
+     - ``02_first_placement.rst``
+   * - 2b
+     - detailed placement
+     - +25.3
+     - 0
+     - +0.8 (ideal clocks)
+     - 0 (216 first pass)
+     -
+     - 50,750 cells, 53.0% at floorplan
+     - 8a36459
+     - ``02_first_placement.rst``
+   * - 3a
+     - clock tree
+     - +25.5
+     - 0
+     - +5.8
+     -
+     -
+     - 3,320 hold buffers
+     - 4c24ba0 (before the SRAM gate move)
+     - ``03_clock_tree.rst``
+   * - 3b
+     - clock tree
+     - +26.6
+     - 0
+     - +6.0
+     -
+     -
+     - 2,017 hold buffers
+     - 4c24ba0
+     - ``03_clock_tree.rst``
+   * - 4a
+     - global route
+     - +16.2
+     - 0
+     - +8.3
+     - 0 (550 first pass)
+     - stopped, DRT-0073
+     -
+     - 4c24ba0 (SRAMs off the M4 grid)
+     - ``04_routing.rst``
+   * - 4b
+     - detailed route
+     - +28.4
+     - 0
+     - +7.3
+     - 0
+     - 1 + 220 uncounted
+     -
+     - 4c24ba0 (SRAM pairs 20 nm apart)
+     - ``04_routing.rst``
+   * - 4c
+     - detailed route
+     - +25.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     -
+     - 4c24ba0
+     - ``04_routing.rst``
+   * - 5
+     - full sign-off, FAIL
+     - +37.3 func, -2,998.5 shift
+     - 0 func
+     - +5.2
+     - 0
+     - 0
+     - 54,088 cells, 55.7%
+     - 4c24ba0 without the reset and crossing fixes
+     - ``05_first_signoff.rst``
+   * - 6
+     - full sign-off, FAIL (record only)
+     - +25.5
+     - 0
+     - +8.6
+     - 0 (1,070 first pass)
+     - 0
+     - 54,556 cells, 55.5%, die 141.37 x 169.83 um
+     - 4c24ba0
+     - ``06_signoff.rst``
+   * - 7
+     - full sign-off with --record
+     - +25.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - as run 6
+     - dab26dd
+     - ``06_signoff.rst``
