@@ -62,5 +62,48 @@ The scan shift simulation passed on all 16 chains of the final netlist
 (1,675 cycles, 0 wrong bits) and failed as it must on the broken-chain case
 (chain 5: 510 of 1,024 bits wrong).
 
-Not run in these runs: the power ratios on the final layout (see the README
-for the run that gave them).
+Run 8 was the whole sign-off again on the layout of runs 6 and 7, after the
+bench gained the tests for two surviving mutants (commit a3b4c87) and the
+pending row was removed, with ``runs/signoff.csv`` in place. It took 30
+minutes and ended SIGNOFF PASS (commit 8954d6d, layout built from dab26dd's
+scripts and RTL). Its report, the verdict lines and the figures::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 92 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  structure    6 of 6 items passed, 102 s
+   PASS  placement    4 of 4 items passed, 140 s
+   PASS  bench        15 of 15 items passed, 182 s
+   PASS  grid         7 of 7 items passed, 223 s
+   PASS  coverage     3 of 3 items passed, 227 s
+   PASS  macros       11 of 11 items passed, 259 s
+   PASS  equiv        6 of 6 items passed, 374 s
+   PASS  crossings    8 of 8 items passed, 377 s
+   PASS  parasitics   3 of 3 items passed, 573 s
+   PASS  electrical   13 of 13 items passed, 576 s
+   PASS  slack        42 of 42 items passed, 591 s
+   PASS  corners      11 of 11 items passed, 592 s
+   PASS  lvs          7 of 7 items passed, 661 s
+   PASS  routing      6 of 6 items passed, 1123 s
+   PASS  drc          3 of 3 items passed, 1435 s
+   PASS  mutants      2 of 2 items passed, 1529 s
+   PASS  power        4 of 4 items passed, 1543 s
+   PASS  rtl          7 of 7 items passed, 1638 s
+   PASS  gatesim      22 of 22 items passed, 1711 s
+   PASS  ir           2 of 2 items passed, 1729 s
+   PASS  exceptions   3 of 3 items passed, 1804 s
+   PASS  clocks       16 of 16 items passed, 1804 s
+   PASS  constrained  19 of 19 items passed, 1804 s
+   PASS  sdc          21 of 21 items passed, 1805 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_samples_per_cycle=8 bench_latency_cycles=8 bench_window_start_ns=18099 bench_window_end_ns=34739 synth_cells=47456 die_area_um2=24009 c ...
+   SIGNOFF PASS viana_tsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The power ratios are not measured by sign-off; the README gives the run of
+``scripts/power_ratio.py`` on this layout.

@@ -129,3 +129,13 @@ runs that decided something are beside this table.
      - as run 6
      - dab26dd
      - ``06_signoff.rst``
+   * - 8
+     - full sign-off, PASS
+     - +25.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - as run 6
+     - 8954d6d
+     - ``06_signoff.rst``
