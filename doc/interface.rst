@@ -267,8 +267,10 @@ Odd channels count as disabled: their ``x'`` is zero, their lanes are
 stopped and their output fields are zero. Lane ``k`` (even) uses samples
 ``k + 2(j - H)``. ``dsp_valid_o`` still follows ``adc_valid_i``.
 
-A write to MODE takes effect at a word boundary: each output word is
-computed entirely in the old or entirely in the new mode, and the first word
+A write to MODE takes effect at a word boundary. Each input word's odd
+samples are zeroed by that word's own mode, and each output word's tap
+spacing follows the output word's mode, so every output word is computed
+entirely in the old or entirely in the new mode, and the first word
 in the new mode lies between the request's last word and the response's
 first word. The estimator restarts its visit sequence after the change (see
 `Visit sequence`_).
@@ -680,7 +682,10 @@ held when the reset came gets exactly one response: ABORTED, or its normal
 response if the core had finished it before the reset. A request is never
 performed twice. The config side sees the core out of reset a few
 ``cfg_clk`` cycles after the core leaves it, and requests before that get
-CORE_RESET.
+CORE_RESET. A request whose last word comes within a few ``cfg_clk`` cycles
+of the reset's start may get CORE_RESET, ABORTED or its normal response. A
+core reset does not clear the coefficient SRAM; its contents are undefined
+after power-up until written.
 
 Config reset
 ~~~~~~~~~~~~
