@@ -24,7 +24,7 @@ CELL_LEFS = $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_22
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef $(LEF)/fakeram_256x128.lef
 
 .DELETE_ON_ERROR:
-.PHONY: own-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
+.PHONY: layout-picture own-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
 all: place timing
 
 synth: $(FLOW)/synth.v
@@ -168,6 +168,10 @@ scan: $(FLOW)/final.odb
 # the whole rebuild from synthesis to GDS and views, the project's own scan check, then sign-off
 signoff: views $(FLOW)/final.png scan own-checks
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+# the README's small copy of the final picture
+layout-picture: $(FLOW)/final.png
+	convert $(FLOW)/final.png -resize 400x -colors 64 PNG8:doc/images/layout.png
 
 # the targets that sign-off does not measure, on the final layout
 own-checks: $(FLOW)/final.odb
