@@ -204,20 +204,22 @@ valid-low word is replaced by zeros after offset subtraction, so that the
 corrected samples next to a gap use zeros as neighbours. For word ``n`` and
 channel ``k``:
 
-``x'[8n+k] = x[8n+k] - rnd(offset_k, 7)`` if word ``n`` is valid and channel ``k`` is enabled, else ``0``
+``x'[8n+k] = 4 * x[8n+k] - rnd(offset_k, 5)`` if word ``n`` is valid and channel ``k`` is enabled, else ``0``
 
 where ``offset_k`` is the OFFSET register value of channel ``k`` that applies
-to word ``n`` (see `Update cycle`_). ``x'`` fits in 13 bits.
+to word ``n`` (see `Update cycle`_). ``x'`` is in units of a quarter input
+LSB and fits in 15 bits, so an offset is subtracted to a quarter LSB and the
+offset loop can settle between whole input codes.
 
 Lane ``k`` computes, for ``j = 0 .. TAPS-1``:
 
-``y[8n+k] = sat(rnd(sum_j s_k[j] * x'[8n + k + step*(j - H)], 14), 14)``
+``y[8n+k] = sat(rnd(sum_j s_k[j] * x'[8n + k + step*(j - H)], 16), 14)``
 
 where ``step`` is 1 at full rate and 2 at half rate, and ``s_k`` is the
 scaled tap set of lane ``k`` that applies to word ``n``. Indices below
 ``8n`` or at or above ``8n+8`` reach into words ``n-1`` and ``n+1``. The
-corrected word keeps two fraction bits below the input LSB, so a pass-through
-lane outputs ``4x``.
+corrected word keeps the two fraction bits of ``x'``, so a pass-through lane
+outputs ``4x - rnd(offset, 5)``.
 
 ``dsp_sample_o`` carries ``y`` for word ``n`` in cycle ``n + LATENCY``, with
 ``dsp_valid_o`` equal to word ``n``'s ``adc_valid_i``. ``LATENCY`` is 8 cycles
@@ -237,8 +239,8 @@ bit; words captured from the second cycle after that write count again.
 Taps and gain
 ~~~~~~~~~~~~~
 
-The coefficient SRAM holds 256 entries, indexed by the integer part of a
-channel's delay code. An entry is 128 bits wide and holds seven 18-bit
+The coefficient SRAM holds 256 entries, indexed by a channel's delay code
+(see below). An entry is 128 bits wide and holds seven 18-bit
 fields; field ``f`` is bits ``18f+17:18f`` and bits 127:126 are unused. Field
 ``f`` is the tap for stream offset ``f - 3``, in units of ``2**-16``. A lane
 with ``TAPS`` taps uses fields ``3-H`` to ``3+H``: lane tap ``j`` is field
@@ -247,8 +249,16 @@ with ``TAPS`` taps uses fields ``3-H`` to ``3+H``: lane tap ``j`` is field
 Entry ``c`` is expected to hold a fractional-delay filter whose output
 approximates the channel's input delayed by ``(c - 128)/256`` of the lane's
 tap spacing (one stream sample period at full rate, two at half rate), so
-codes above 128 delay the channel. The estimator's skew
-update follows this convention.
+codes above 128 delay the channel. DELAY is a time in both modes: the code
+``D`` asks for a delay of ``(D/256 - 128)/256`` of the full-rate sample
+period. The entry index is therefore
+
+- ``D[15:8]`` at full rate, and
+- ``(D + 32768) >> 9`` at half rate, which is ``128 + (D/256 - 128)/2``
+  rounded down and lies between 64 and 191.
+
+Every load of a lane uses the index of the mode in force when its taps take
+effect. The estimator's skew update follows this convention.
 
 The loader forms each scaled tap from the entry's tap ``t`` and the
 channel's GAIN value ``g`` (16 bits, units of ``2**-16``):
@@ -272,8 +282,17 @@ samples are zeroed by that word's own mode, and each output word's tap
 spacing follows the output word's mode, so every output word is computed
 entirely in the old or entirely in the new mode, and the first word
 in the new mode lies between the request's last word and the response's
-first word. The estimator restarts its visit sequence after the change (see
-`Visit sequence`_).
+first word.
+
+A write that changes ``half_rate`` also changes the entry index of every
+channel. The core performs it like a parameter write (it waits for the
+loader and for a visit end in progress), stops the visit sequence, and
+reloads the scaled taps of all eight lanes from their DELAY and GAIN with the
+new mode's index. It then switches the sample path's mode and the taps of
+all eight lanes on one word, and responds. The reload takes about 130
+cycles. Offsets and trims do not change. A write that leaves ``half_rate`` as
+it is acts at once. The estimator restarts its visit sequence after either
+(see `Visit sequence`_).
 
 Estimation
 ----------
@@ -303,9 +322,12 @@ reference.
 
 A visit end uses the freeze bits, STEP, TRIM_CTRL and ``T_lat`` as they were
 in the cycle that captured the visit's last word ``m``. Clearing EST_CTRL.run, or
-writing MODE or VISIT, abandons the current slot (its sums are discarded)
-and the sequence restarts with the first channel at the first valid word
-captured after the write, if the run bit is then set. At reset ``adc_ref_sel_o`` is 0.
+writing MODE or VISIT, abandons the current slot (its sums are discarded,
+nothing is written to the history and no visit is counted), and the sequence
+restarts with the first channel of the mode then in force at the first valid
+word captured after the write, if the run bit is then set. A MODE write that
+changes ``half_rate`` stops the sequence when the core starts it, and the
+restart follows its response. At reset ``adc_ref_sel_o`` is 0.
 
 Correlator
 ~~~~~~~~~~
@@ -655,17 +677,21 @@ either reset.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer in their own domain. With ``test_mode`` high the synchronizers
-are bypassed. A reset of one domain leaves the other running.
+Both resets are asserted and released through a two-stage synchronizer in
+their own domain, so a domain enters and leaves reset on a clock edge and
+its clock must run while its reset pin is low. With ``test_mode`` high the
+synchronizers are bypassed. A reset of one domain leaves the other running.
 
 Core reset
 ~~~~~~~~~~
 
-While ``rst_n`` is low, and at the first edge after it falls, every core
-register that the ports or the register map show takes its reset value
-(pipeline data registers whose contents are replaced before use have no
-reset): ``dsp_valid_o`` and ``dsp_sample_o`` are 0,
+The core enters reset at the second rising edge after ``rst_n`` falls, so
+``rst_n`` must be low for at least two ``clk`` edges. Words driven before
+then are taken as usual, and may be lost with the pipeline. From that edge
+until the core leaves reset, every core register that the ports or the
+register map show holds its reset value (pipeline data registers whose
+contents are replaced before use have no reset): ``dsp_valid_o`` and
+``dsp_sample_o`` are 0,
 ``adc_trim_o`` is 32 on every channel, ``adc_ref_sel_o`` is 0, the lanes hold
 the pass-through set and every register of the map its reset value. Words in
 the pipeline are lost. The sample window holds zeros after reset, so the
@@ -684,15 +710,18 @@ performed twice. The config side sees the core out of reset a few
 ``cfg_clk`` cycles after the core leaves it, and requests before that get
 CORE_RESET. A request whose last word comes within a few ``cfg_clk`` cycles
 of the reset's start may get CORE_RESET, ABORTED or its normal response. A
-core reset does not clear the coefficient SRAM; its contents are undefined
-after power-up until written.
+core reset does not change the coefficient SRAM, including a word whose
+write is in flight when the reset comes, which keeps its old or its new
+value. Its contents are undefined after power-up until written.
 
 Config reset
 ~~~~~~~~~~~~
 
 While ``cfg_rst_n`` is low, ``cfg_in_ready_o`` and ``cfg_out_valid_o`` are
-low, from the moment it falls. A packet being received is discarded and a
-response not yet sent is dropped. A request that the core is performing is
+low, from the moment it falls. The rest of the config side enters reset at
+the second rising ``cfg_clk`` edge after the fall. A packet being received is
+discarded, even if its last word was offered after the fall, and a response
+not yet sent is dropped. A request that the core is performing is
 completed (a write may take effect) but its response is dropped. The config
 side leaves reset at the second rising ``cfg_clk`` edge after ``cfg_rst_n``
 rises; the first word taken after that is a header. The core is not

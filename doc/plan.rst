@@ -39,11 +39,17 @@ hold at FF, with every mode timed at SS, TT and FF and 5% OCV derates.
 Every register that the ports or the register map show has a synchronous
 reset, because no ASAP7 scan flop has an asynchronous one; pipeline data
 registers whose contents are replaced before use have none. Each domain's reset is
-asserted asynchronously and released by a two-stage synchronizer
-(``tsc_reset_sync``), which ``test_mode`` bypasses. While a domain's reset is
-asserted every clock-gate enable in it is forced on, so that registers
-behind closed gates still take their reset. The through-bus stages have no
-reset.
+asserted and released by a two-stage synchronizer of plain flops
+(``tsc_reset_sync``), which ``test_mode`` bypasses. An asynchronous assertion
+would reach the data inputs of the synchronously reset registers and the
+clock-gate enables at any point of the cycle, so that one edge could see some
+of them reset and others not, and an SRAM could be written at an address
+half cleared. While a domain's reset is asserted every clock-gate enable in
+it is forced on, so that registers behind closed gates still take their
+reset; the SRAM gates are the exception, their enables are blocked in reset.
+Only ``cfg_in_ready_o`` and ``cfg_out_valid_o`` are forced low by the
+``cfg_rst_n`` pin directly, which drives nothing else in functional mode. The
+through-bus stages have no reset.
 
 Pipeline
 --------
@@ -65,7 +71,7 @@ The sample path is eight register stages from ADC word to corrected word
    * - 2
      - n+1
      - ``tsc_input``
-     - offset-corrected 13-bit samples ``x'``, zero for invalid words and disabled channels
+     - offset-corrected 15-bit samples ``x'`` in quarter LSBs, zero for invalid words and disabled channels
    * - 3
      - n+2
      - ``tsc_input``
@@ -81,7 +87,7 @@ The sample path is eight register stages from ADC word to corrected word
    * - 6
      - n+5
      - ``tsc_lane``
-     - multiplier stage two: 31-bit products
+     - multiplier stage two: 33-bit products
    * - 7
      - n+6
      - ``tsc_lane``
@@ -152,15 +158,15 @@ The sample path (``tsc_input``, ``tsc_lane``) and the estimator
    * - ``out_valid``, ``out_sample`` (112)
      - lanes
      - the output registers (stage 8), the same values as ``dsp_valid_o`` and ``dsp_sample_o``
-   * - ``half_rate``
-     - ``tsc_regs``
-     - MODE.half_rate; ``tsc_input`` takes it with each word at stage 1
+   * - ``mode_switch``, ``switch_half_rate``
+     - ``tsc_lms``
+     - the rate of a MODE change, high in the cycle that also swaps every lane's taps; ``tsc_input`` takes it at the next edge
    * - ``shadow_we`` (8), ``shadow_taps`` (TAPS x 18)
      - ``tsc_loader``
      - writes one lane's shadow tap registers
-   * - ``apply`` (8), ``apply_offset`` (10)
+   * - ``apply`` (8), ``apply_offset`` (12)
      - ``tsc_loader``
-     - ``apply[c]`` is high in cycle ``m+K`` (the cycle that ends with edge ``m+K``); with it, ``apply_offset`` is ``rnd(OFFSET_c, 7)``
+     - ``apply[c]`` is high in cycle ``m+K`` (the cycle that ends with edge ``m+K``); with it, ``apply_offset`` is ``rnd(OFFSET_c, 5)``
    * - ``trim`` (48), ``ref_sel`` (3)
      - ``tsc_lms``
      - next values of ``adc_trim_o`` and ``adc_ref_sel_o``, registered at the pins by ``tsc_input``
@@ -174,6 +180,15 @@ word ``m+K`` uses it, and lane ``c`` moves its shadow taps into its active
 registers at edge ``m+K+3``, so that its multipliers see the new taps from
 word ``m+K`` on. The loader writes the shadow registers at least two cycles
 before ``apply``.
+
+A MODE write that changes the rate runs the loader once for each lane with
+the new rate's entry index. These jobs are held: they write the shadow
+registers but raise no ``apply`` and no trim. ``tsc_lms`` issues them one at a
+time while the visit sequence is stopped, and then raises ``mode_switch`` for
+one cycle. Every lane swaps on it as on ``apply``, and ``tsc_input`` takes the
+new rate at the same edge at which it would load an offset, so the rate and
+the taps change on one word. The register file answers the write in that
+cycle.
 
 Memories
 --------
@@ -278,10 +293,13 @@ at least about 84 visits of a channel, and the estimates settle within about
 The tolerances were one delay code, 0.5% of gain and 1 LSB of offset. The
 skew and gain loop gains scale with signal power, so the best exponents rise
 by about one per 3 dB above half scale; a full-scale signal wants 21 and 18.
-Two limits of the arithmetic remain: the offset is applied to the samples
-rounded to whole LSBs, so the corrected output keeps up to 0.5 LSB of offset,
-and ``R >> mu`` rounds toward minus infinity, so each estimate settles up to
-about one step below its true value.
+The offset is applied to the samples rounded to a quarter LSB, the
+resolution of the corrected word, so the corrected output keeps at most an
+eighth of an LSB of offset. With whole LSBs, as first planned, a channel
+whose offset lies halfway between two codes never settles: the loop moves
+the subtracted value back and forth by one LSB. ``R >> mu`` rounds toward
+minus infinity, so each estimate settles up to about one step below its true
+value.
 
 Floorplan
 ---------
@@ -321,9 +339,10 @@ Signals route on M1 to M7.
 Timing of the resets and test ports
 -----------------------------------
 
-A reset must reach every register before the first edge after it falls, so
-the assertion path from ``rst_n`` is bounded to one ``clk`` period and that
-from ``cfg_rst_n`` to one ``cfg_clk`` period, with no hold check; release goes
-through the synchronizers. The scan ports carry no functional data: bits 0
+In functional mode each reset pin reaches only its synchronizer's first
+stage, and ``cfg_rst_n`` also the two handshake outputs. In test mode the pins
+drive every register's reset directly, so the path from ``rst_n`` is bounded
+to one ``clk`` period and that from ``cfg_rst_n`` to one ``cfg_clk`` period,
+with no hold check. The scan ports carry no functional data: bits 0
 to 14 of ``scan_in`` and ``scan_out`` are timed against ``clk``, bit 15
 against ``cfg_clk``, and ``scan_en`` and ``test_mode`` against both.

@@ -1,6 +1,7 @@
 module tsc_cfg_stream (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_reset_n,
   input  logic         test_en,
   input  logic [31:0]  cfg_in_data_i,
   input  logic         cfg_in_valid_i,
@@ -56,11 +57,13 @@ module tsc_cfg_stream (
   logic [4:0] last_index;
   logic [7:0] local_status;
 
-  // the config reset forces ready and valid low at once; it is asserted asynchronously
-  assign cfg_in_ready_o = ready & ~rst;
-  assign cfg_out_valid_o = cfg_out_valid & ~rst;
+  // the reset pin forces ready and valid low at once, and nothing else. A word taken inside before
+  // the synchronized reset arrives is dropped with its packet: a request needs two more edges to
+  // reach the core, and the reset clears it first
+  assign cfg_in_ready_o = ready & ~rst & port_reset_n;
+  assign cfg_out_valid_o = cfg_out_valid & ~rst & port_reset_n;
 
-  assign taken = cfg_in_valid_i & cfg_in_ready_o;
+  assign taken = cfg_in_valid_i & ready & ~rst;
   assign data_taken = taken & ~header_next & word_index <= 5'd4;
   assign data_slot = word_index[1:0] - 2'd1;
 

@@ -8,14 +8,15 @@ module tsc_input (
   output logic [2:0]   adc_ref_sel_o,
   output logic [47:0]  adc_trim_o,
   input  logic         lane_run,
-  input  logic         half_rate,
+  input  logic         mode_switch,
+  input  logic         switch_half_rate,
   input  logic [7:0]   apply,
-  input  logic [9:0]   apply_offset,
+  input  logic [11:0]  apply_offset,
   input  logic [47:0]  trim,
   input  logic [2:0]   ref_sel,
   output logic         word_valid,
   output logic [11:0]  word_ref,
-  output logic [311:0] stream,
+  output logic [359:0] stream,
   output logic         next_valid,
   output logic         next_half_rate
 );
@@ -26,18 +27,19 @@ module tsc_input (
   logic [95:0] port_sample;
   logic [11:0] port_ref;
   logic port_valid;
+  logic mode_clk;
   logic port_half_rate;
 
-  logic [9:0] offset [8];
-  logic [12:0] corrected [8];
+  logic [11:0] offset [8];
+  logic [14:0] corrected [8];
   logic next_clk;
-  logic [12:0] next_word [8];
+  logic [14:0] next_word [8];
 
   logic window_clk;
-  logic [12:0] window_word [8];
+  logic [14:0] window_word [8];
   logic window_valid;
   logic previous_clk;
-  logic [12:0] previous_word [8];
+  logic [14:0] previous_word [8];
   logic previous_valid;
 
   logic pins_clk;
@@ -67,11 +69,19 @@ module tsc_input (
     port_valid <= adc_valid_i;
   end
 
-  always_ff @(posedge port_clk) begin
+  // the rate switches with the taps, on the word captured at the edge after the switch
+  tsc_clock_gate u_mode_gate (
+    .clk(clk),
+    .enable(mode_switch | rst),
+    .test_en(test_en),
+    .gclk(mode_clk)
+  );
+
+  always_ff @(posedge mode_clk) begin
     if (rst) begin
       port_half_rate <= 1'b0;
     end else begin
-      port_half_rate <= half_rate;
+      port_half_rate <= switch_half_rate;
     end
   end
 
@@ -81,7 +91,7 @@ module tsc_input (
   // active offsets, loaded on apply
   for (genvar channel = 0; channel < 8; channel++) begin : g_offset
     logic gated_clk;
-    logic [9:0] value;
+    logic [11:0] value;
 
     tsc_clock_gate u_gate (
       .clk(clk),
@@ -104,8 +114,8 @@ module tsc_input (
   // stage 2: offset subtraction, zero for invalid words and disabled channels
   for (genvar channel = 0; channel < 8; channel++) begin : g_correct
     logic enabled;
-    logic signed [12:0] sample;
-    logic signed [12:0] difference;
+    logic signed [14:0] sample;
+    logic signed [14:0] difference;
 
     if (channel % 2 == 0) begin : g_even
       assign enabled = word_valid;
@@ -113,8 +123,8 @@ module tsc_input (
       assign enabled = word_valid & ~port_half_rate;
     end
 
-    assign sample = 13'(signed'(port_sample[12*channel +: 12]));
-    assign difference = sample - 13'(signed'(offset[channel]));
+    assign sample = 15'(signed'(port_sample[12*channel +: 12])) <<< 2;
+    assign difference = sample - 15'(signed'(offset[channel]));
     assign corrected[channel] = enabled ? difference : '0;
   end
 
@@ -176,9 +186,9 @@ module tsc_input (
 
   // samples n-1, n and n+1 for the lanes' neighbour select
   for (genvar channel = 0; channel < 8; channel++) begin : g_stream
-    assign stream[13*channel +: 13] = previous_word[channel];
-    assign stream[13*(channel+8) +: 13] = window_word[channel];
-    assign stream[13*(channel+16) +: 13] = next_word[channel];
+    assign stream[15*channel +: 15] = previous_word[channel];
+    assign stream[15*(channel+8) +: 15] = window_word[channel];
+    assign stream[15*(channel+16) +: 15] = next_word[channel];
   end
 
   // trim and reference select pins, clocked only when a value changes

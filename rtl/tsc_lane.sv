@@ -5,7 +5,7 @@ module tsc_lane #(
   input  logic               clk,
   input  logic               rst,
   input  logic               test_en,
-  input  logic [311:0]       stream,
+  input  logic [359:0]       stream,
   input  logic               next_valid,
   input  logic               next_half_rate,
   input  logic               shadow_we,
@@ -19,8 +19,10 @@ module tsc_lane #(
   localparam bit ODD = LANE % 2 == 1;
   localparam bit TWO_SUM_STAGES = TAPS == 7;
   localparam int LAST = TWO_SUM_STAGES ? 9 : 8;
-  localparam int SUM_WIDTH = 31 + $clog2(TAPS);
+  localparam int SUM_WIDTH = 33 + $clog2(TAPS);
   localparam int FIRST_PART = (TAPS + 1) / 2;
+  localparam int PARTS = TWO_SUM_STAGES ? 2 : 1;
+  localparam int ROW_SUM_WIDTH = 23 + $clog2(TAPS);
 
   // pass-through set: 1.0 on the tap for offset 0
   localparam logic [TAPS*18-1:0] PASS = (TAPS*18)'(65536) << (18 * HALF);
@@ -35,16 +37,19 @@ module tsc_lane #(
   logic output_enable;
 
   logic operand_clk;
-  logic signed [12:0] operand [TAPS];
+  logic signed [14:0] operand [TAPS];
   logic row_clk;
-  logic signed [21:0] low_row [TAPS];
-  logic signed [21:0] high_row [TAPS];
-  logic product_clk;
-  logic signed [30:0] product [TAPS];
+  logic signed [22:0] low_row [TAPS];
+  logic signed [22:0] middle_row [TAPS];
+  logic signed [22:0] high_row [TAPS];
+  logic row_sum_clk;
+  logic signed [ROW_SUM_WIDTH-1:0] low_sum [PARTS];
+  logic signed [ROW_SUM_WIDTH-1:0] middle_sum [PARTS];
+  logic signed [ROW_SUM_WIDTH-1:0] high_sum [PARTS];
   logic sum_clk;
   logic signed [SUM_WIDTH-1:0] sum;
   logic signed [SUM_WIDTH-1:0] rounded;
-  logic signed [SUM_WIDTH-15:0] quotient;
+  logic signed [SUM_WIDTH-17:0] quotient;
   logic signed [13:0] saturated;
   logic output_clk;
 
@@ -115,7 +120,7 @@ module tsc_lane #(
       localparam int FULL = LANE + tap - HALF + 8;
 
       always_ff @(posedge operand_clk) begin
-        operand[tap] <= stream[13*FULL +: 13];
+        operand[tap] <= stream[15*FULL +: 15];
       end
     end
   end else begin : g_even
@@ -135,15 +140,15 @@ module tsc_lane #(
 
       always_ff @(posedge operand_clk) begin
         if (window_half_rate) begin
-          operand[tap] <= stream[13*SPREAD +: 13];
+          operand[tap] <= stream[15*SPREAD +: 15];
         end else begin
-          operand[tap] <= stream[13*FULL +: 13];
+          operand[tap] <= stream[15*FULL +: 15];
         end
       end
     end
   end
 
-  // stage 5: each product as two rows, on the low and high halves of its tap
+  // stage 5: each product as three rows, on five-bit parts of its operand
   tsc_clock_gate u_row_gate (
     .clk(clk),
     .enable(stage_valid[4] | rst),
@@ -152,33 +157,57 @@ module tsc_lane #(
   );
 
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_row
-    logic signed [9:0] low_tap;
-    logic signed [8:0] high_tap;
+    logic signed [17:0] full_tap;
+    logic signed [5:0] low_operand;
+    logic signed [5:0] middle_operand;
+    logic signed [4:0] high_operand;
 
-    assign low_tap = {1'b0, active[18*tap +: 9]};
-    assign high_tap = active[18*tap+9 +: 9];
+    assign full_tap = active[18*tap +: 18];
+    assign low_operand = {1'b0, operand[tap][4:0]};
+    assign middle_operand = {1'b0, operand[tap][9:5]};
+    assign high_operand = operand[tap][14:10];
 
     always_ff @(posedge row_clk) begin
-      low_row[tap] <= operand[tap] * low_tap;
-      high_row[tap] <= operand[tap] * high_tap;
+      low_row[tap] <= full_tap * low_operand;
+      middle_row[tap] <= full_tap * middle_operand;
+      high_row[tap] <= full_tap * high_operand;
     end
   end
 
-  // stage 6: products
-  tsc_clock_gate u_product_gate (
+  // stage 6: each row summed over the taps, over each half of them at seven taps
+  tsc_clock_gate u_row_sum_gate (
     .clk(clk),
     .enable(stage_valid[5] | rst),
     .test_en(test_en),
-    .gclk(product_clk)
+    .gclk(row_sum_clk)
   );
 
-  for (genvar tap = 0; tap < TAPS; tap++) begin : g_product
-    always_ff @(posedge product_clk) begin
-      product[tap] <= 31'(low_row[tap]) + (31'(high_row[tap]) <<< 9);
+  for (genvar part = 0; part < PARTS; part++) begin : g_row_sum
+    localparam int FIRST = part == 0 ? 0 : FIRST_PART;
+    localparam int LIMIT = PARTS == 1 ? TAPS : (part == 0 ? FIRST_PART : TAPS);
+    logic signed [ROW_SUM_WIDTH-1:0] low_total;
+    logic signed [ROW_SUM_WIDTH-1:0] middle_total;
+    logic signed [ROW_SUM_WIDTH-1:0] high_total;
+
+    always_comb begin
+      low_total = '0;
+      middle_total = '0;
+      high_total = '0;
+      for (int tap = FIRST; tap < LIMIT; tap++) begin
+        low_total += ROW_SUM_WIDTH'(low_row[tap]);
+        middle_total += ROW_SUM_WIDTH'(middle_row[tap]);
+        high_total += ROW_SUM_WIDTH'(high_row[tap]);
+      end
+    end
+
+    always_ff @(posedge row_sum_clk) begin
+      low_sum[part] <= low_total;
+      middle_sum[part] <= middle_total;
+      high_sum[part] <= high_total;
     end
   end
 
-  // stage 7: sum of the products, in two stages at seven taps
+  // stage 7: the three rows' sums joined, in two stages at seven taps
   tsc_clock_gate u_sum_gate (
     .clk(clk),
     .enable(stage_valid[6] | rst),
@@ -187,26 +216,15 @@ module tsc_lane #(
   );
 
   if (TWO_SUM_STAGES) begin : g_two_sums
-    logic signed [SUM_WIDTH-1:0] first_part;
-    logic signed [SUM_WIDTH-1:0] second_part;
-    logic signed [SUM_WIDTH-1:0] first_total;
-    logic signed [SUM_WIDTH-1:0] second_total;
+    logic signed [ROW_SUM_WIDTH-1:0] low_joined;
+    logic signed [ROW_SUM_WIDTH-1:0] middle_joined;
+    logic signed [ROW_SUM_WIDTH-1:0] high_joined;
     logic total_clk;
 
-    always_comb begin
-      first_total = '0;
-      second_total = '0;
-      for (int tap = 0; tap < FIRST_PART; tap++) begin
-        first_total += SUM_WIDTH'(product[tap]);
-      end
-      for (int tap = FIRST_PART; tap < TAPS; tap++) begin
-        second_total += SUM_WIDTH'(product[tap]);
-      end
-    end
-
     always_ff @(posedge sum_clk) begin
-      first_part <= first_total;
-      second_part <= second_total;
+      low_joined <= low_sum[0] + low_sum[1];
+      middle_joined <= middle_sum[0] + middle_sum[1];
+      high_joined <= high_sum[0] + high_sum[1];
     end
 
     tsc_clock_gate u_total_gate (
@@ -217,26 +235,17 @@ module tsc_lane #(
     );
 
     always_ff @(posedge total_clk) begin
-      sum <= first_part + second_part;
+      sum <= SUM_WIDTH'(low_joined) + (SUM_WIDTH'(middle_joined) <<< 5) + (SUM_WIDTH'(high_joined) <<< 10);
     end
   end else begin : g_one_sum
-    logic signed [SUM_WIDTH-1:0] total;
-
-    always_comb begin
-      total = '0;
-      for (int tap = 0; tap < TAPS; tap++) begin
-        total += SUM_WIDTH'(product[tap]);
-      end
-    end
-
     always_ff @(posedge sum_clk) begin
-      sum <= total;
+      sum <= SUM_WIDTH'(low_sum[0]) + (SUM_WIDTH'(middle_sum[0]) <<< 5) + (SUM_WIDTH'(high_sum[0]) <<< 10);
     end
   end
 
   // last stage: round half away from zero to two fraction bits, saturate, output register
-  assign rounded = sum + (sum[SUM_WIDTH-1] ? SUM_WIDTH'(8191) : SUM_WIDTH'(8192));
-  assign quotient = rounded[SUM_WIDTH-1:14];
+  assign rounded = sum + (sum[SUM_WIDTH-1] ? SUM_WIDTH'(32767) : SUM_WIDTH'(32768));
+  assign quotient = rounded[SUM_WIDTH-1:16];
 
   always_comb begin
     if (quotient > 8191) begin

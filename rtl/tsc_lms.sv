@@ -32,8 +32,15 @@ module tsc_lms (
   input  logic [31:0] update_offset,
   output logic        update_busy,
   output logic        visit_ending,
+  input  logic        mode_reload,
+  input  logic        mode_target,
+  output logic        mode_switch,
+  output logic        switch_half_rate,
+  output logic        reload_busy,
+  input  logic        loader_busy,
   output logic        load_request,
   output logic        load_config,
+  output logic        load_hold,
   output logic [2:0]  load_channel,
   output logic [7:0]  load_entry,
   output logic [15:0] load_gain,
@@ -54,6 +61,9 @@ module tsc_lms (
 
   // cycles from the edge after a visit's last word to the edge that applies its changes
   localparam int APPLY_LEAD = 46;
+
+  // a held job stays in the loader until its shadow write is done
+  localparam int RELOAD_WAIT = 16;
 
   logic sequence_clk;
   logic enabled;
@@ -104,6 +114,10 @@ module tsc_lms (
   logic signed [17:0] offset_step;
   logic [15:0] delay_moved;
 
+  logic reload_issue;
+  logic reload_load;
+  logic [2:0] reload_channel;
+
   logic [2:0] select;
   logic [15:0] selected_delay;
   logic signed [15:0] selected_gain;
@@ -126,7 +140,7 @@ module tsc_lms (
 
   // visit sequence, counted in valid words; word n is seen in cycle n+1
   // a slot is settle and visit, then D more parts of the same length as rest
-  assign counted = enabled & word_valid;
+  assign counted = enabled & word_valid & ~reload_busy;
   assign settling = position < 13'(settle);
   assign visiting = repeat_count == 3'd0 & ~settling;
   assign part_end = position == visit_last;
@@ -188,7 +202,7 @@ module tsc_lms (
       tag_log2_len <= '0;
       visit_ending <= 1'b0;
     end else begin
-      enabled <= est_run & ~clearing;
+      enabled <= est_run & ~clearing & ~reload_busy;
       restart <= sequence_restart;
       position <= position_next;
       repeat_count <= repeat_next;
@@ -252,7 +266,7 @@ module tsc_lms (
   // update pipeline: shift, add, trim, load; the visit end is seen while visit_ending is high
   tsc_clock_gate u_update_gate (
     .clk(clk),
-    .enable(visit_ending | visit_busy | update_valid | stage_add | stage_trim | stage_load | config_load | param_write | rst),
+    .enable(visit_ending | visit_busy | update_valid | stage_add | stage_trim | stage_load | config_load | param_write | mode_reload | reload_busy | mode_switch | rst),
     .test_en(test_en),
     .gclk(update_clk)
   );
@@ -275,6 +289,12 @@ module tsc_lms (
     end else begin
       return value[15:0];
     end
+  endfunction
+
+  function automatic logic [7:0] entry_index(input logic [15:0] code, input logic half);
+    logic [16:0] centred;
+    centred = 17'(code) + 17'h08000;
+    return half ? centred[16:9] : code[15:8];
   endfunction
 
   function automatic logic [15:0] code16(input logic signed [18:0] value);
@@ -335,21 +355,54 @@ module tsc_lms (
     end
   end
 
+  // rate change: every lane gets taps for the new rate, one loader job at a time, and the switch
+  // follows the last job, so that mode and taps change on the same word
+  always_ff @(posedge update_clk) begin
+    if (rst) begin
+      reload_busy <= 1'b0;
+      reload_issue <= 1'b0;
+      reload_channel <= '0;
+      switch_half_rate <= 1'b0;
+      mode_switch <= 1'b0;
+    end else begin
+      mode_switch <= 1'b0;
+      if (mode_reload) begin
+        reload_busy <= 1'b1;
+        reload_issue <= 1'b1;
+        reload_channel <= '0;
+        switch_half_rate <= mode_target;
+      end else if (reload_issue) begin
+        reload_issue <= 1'b0;
+      end else if (reload_busy & ~loader_busy) begin
+        if (reload_channel == 3'd7) begin
+          reload_busy <= 1'b0;
+          mode_switch <= 1'b1;
+        end else begin
+          reload_channel <= reload_channel + 3'd1;
+          reload_issue <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign reload_load = reload_busy & reload_issue;
+
   // the configuration's load request follows its write by a cycle; busy covers it, so a clock gate
   // that follows update_busy stays open for it
   assign update_busy = visit_busy | config_load;
 
-  assign load_request = (stage_load & ~pipe_frozen) | config_load;
-  assign load_config = config_load;
-  assign load_channel = config_load ? config_channel : pipe_channel;
-  assign load_entry = selected_delay[15:8];
+  assign load_request = (stage_load & ~pipe_frozen) | config_load | reload_load;
+  assign load_config = config_load | reload_load;
+  assign load_hold = reload_load;
+  assign load_channel = config_load ? config_channel : (reload_load ? reload_channel : pipe_channel);
+  assign load_entry = entry_index(selected_delay, reload_load ? switch_half_rate : half_rate);
   assign load_gain = selected_gain;
   assign load_offset = selected_offset;
-  assign load_wait = config_load ? 6'(APPLY_LEAD + 1) : remaining;
+  assign load_wait = config_load ? 6'(APPLY_LEAD + 1) : (reload_load ? 6'(RELOAD_WAIT) : remaining);
   assign load_latency = config_load ? trim_latency : context_latency;
 
   // parameters of one channel for the update pipeline, the loader and register reads
-  assign select = (stage_add | stage_trim | stage_load) ? pipe_channel : (config_load ? config_channel : param_channel);
+  assign select = (stage_add | stage_trim | stage_load) ? pipe_channel : (config_load ? config_channel : (reload_load ? reload_channel : param_channel));
   assign selected_delay = delay[select];
   assign selected_gain = gain[select];
   assign selected_offset = offset[select];

@@ -6,6 +6,7 @@ module tsc_loader #(
   input  logic               test_en,
   input  logic               load_request,
   input  logic               load_config,
+  input  logic               load_hold,
   input  logic [2:0]         load_channel,
   input  logic [7:0]         load_entry,
   input  logic [15:0]        load_gain,
@@ -16,7 +17,7 @@ module tsc_loader #(
   output logic [7:0]         shadow_we,
   output logic [TAPS*18-1:0] shadow_taps,
   output logic [7:0]         apply,
-  output logic [9:0]         apply_offset,
+  output logic [11:0]        apply_offset,
   output logic               busy,
   input  logic               coef_request,
   input  logic               coef_write,
@@ -33,10 +34,11 @@ module tsc_loader #(
   logic job_clk;
   logic [1:0] pending;
   logic [1:0] unscaled;
+  logic [1:0] held;
   logic [1:0][2:0] job_channel;
   logic [1:0][7:0] job_entry;
   logic [1:0][15:0] job_gain;
-  logic [1:0][9:0] job_offset;
+  logic [1:0][11:0] job_offset;
   logic [1:0][5:0] job_remaining;
   logic [1:0][5:0] job_trim_at;
 
@@ -52,7 +54,7 @@ module tsc_loader #(
   logic coef_return;
   logic coef_read;
   logic [7:0] apply_next;
-  logic [9:0] apply_offset_next;
+  logic [11:0] apply_offset_next;
   logic [7:0] trim_apply_next;
 
   logic memory_request;
@@ -81,10 +83,10 @@ module tsc_loader #(
   logic [TAPS*18-1:0] scaled;
   logic [2:0] shadow_channel;
 
-  function automatic logic [9:0] round_offset(input logic [15:0] value);
+  function automatic logic [11:0] round_offset(input logic [15:0] value);
     logic signed [16:0] biased;
-    biased = 17'(signed'(value)) + 17'sd64 - 17'(value[15]);
-    return 10'(biased >>> 7);
+    biased = 17'(signed'(value)) + 17'sd16 - 17'(value[15]);
+    return 12'(biased >>> 5);
   endfunction
 
   // jobs and their apply cycles
@@ -106,6 +108,7 @@ module tsc_loader #(
       if (rst) begin
         pending[slot] <= 1'b0;
         unscaled[slot] <= 1'b0;
+        held[slot] <= 1'b0;
         job_channel[slot] <= '0;
         job_entry[slot] <= '0;
         job_gain[slot] <= '0;
@@ -115,6 +118,7 @@ module tsc_loader #(
       end else if (taken) begin
         pending[slot] <= 1'b1;
         unscaled[slot] <= 1'b1;
+        held[slot] <= load_hold;
         job_channel[slot] <= load_channel;
         job_entry[slot] <= load_entry;
         job_gain[slot] <= load_gain;
@@ -143,11 +147,11 @@ module tsc_loader #(
     apply_offset_next = '0;
     trim_apply_next = '0;
     for (int slot = 1; slot >= 0; slot--) begin
-      if (pending[slot] & job_remaining[slot] == 6'd1) begin
+      if (pending[slot] & ~held[slot] & job_remaining[slot] == 6'd1) begin
         apply_next[job_channel[slot]] = 1'b1;
         apply_offset_next = job_offset[slot];
       end
-      if (pending[slot] & job_remaining[slot] == job_trim_at[slot]) begin
+      if (pending[slot] & ~held[slot] & job_remaining[slot] == job_trim_at[slot]) begin
         trim_apply_next[job_channel[slot]] = 1'b1;
       end
     end

@@ -36,6 +36,9 @@ module tsc_regs #(
   input  logic         update_busy,
   input  logic         visit_ending,
   input  logic         loader_busy,
+  output logic         mode_reload,
+  output logic         mode_target,
+  input  logic         mode_switch,
   output logic [2:0]   sum_channel,
   output logic [1:0]   sum_field,
   input  logic [31:0]  sum_data,
@@ -91,6 +94,8 @@ module tsc_regs #(
   logic [7:0] check_status;
   logic ready;
   logic [31:0] register_data;
+  logic mode_change;
+  logic reloading;
 
   // request decode; the command words stay held until the response
   assign writing = request_op == REG_WRITE;
@@ -141,10 +146,17 @@ module tsc_regs #(
   // a write of a channel parameter waits for the loader and for a visit end in progress or about to
   // happen, so its apply cycle never meets one; reads of the shared parameter and sum selects wait
   // while the update pipeline holds them
+  assign mode_change = writing & request_address == 12'h001 & request_data[0] != half_rate;
+  assign mode_target = request_data[0];
+  assign mode_reload = executing & check_status == OK & mode_change & ~reloading & ~update_busy & ~visit_ending & ~loader_busy;
+
+  // a change of rate reloads every lane first, and answers on the word that switches mode and taps
   always_comb begin
     ready = 1'b1;
     if (check_status == OK) begin
-      if (writing & parameter_register) begin
+      if (mode_change) begin
+        ready = mode_switch;
+      end else if (writing & parameter_register) begin
         ready = ~update_busy & ~visit_ending & ~loader_busy;
       end else if (reading & (parameter_register | sum_register)) begin
         ready = ~update_busy;
@@ -222,6 +234,16 @@ module tsc_regs #(
       executing <= 1'b1;
     end else if (respond) begin
       executing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      reloading <= 1'b0;
+    end else if (respond) begin
+      reloading <= 1'b0;
+    end else if (mode_reload) begin
+      reloading <= 1'b1;
     end
   end
 

@@ -8,15 +8,11 @@ module tsc_reset_sync (
   logic first;
   logic second;
 
-  // asserted at once, released on the second edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first <= 1'b0;
-      second <= 1'b0;
-    end else begin
-      first <= 1'b1;
-      second <= first;
-    end
+  // assertion is synchronized too, so that every register, clock-gate enable and SRAM control sees
+  // the reset from the same edge, two edges after the pin
+  always_ff @(posedge clk) begin
+    first <= rst_n;
+    second <= first;
   end
 
   // test_mode takes the reset straight from its pin. The bypass is two kit cells,

@@ -41,7 +41,7 @@ module viana_tsc #(
 
   logic word_valid;
   logic [11:0] word_ref;
-  logic [311:0] stream;
+  logic [359:0] stream;
   logic next_valid;
   logic next_half_rate;
   logic [7:0] lane_valid;
@@ -121,7 +121,14 @@ module viana_tsc #(
   logic [7:0] shadow_we;
   logic [TAPS*18-1:0] shadow_taps;
   logic [7:0] apply;
-  logic [9:0] apply_offset;
+  logic [7:0] lane_apply;
+  logic load_hold;
+  logic mode_reload;
+  logic mode_target;
+  logic mode_switch;
+  logic switch_half_rate;
+  logic reload_busy;
+  logic [11:0] apply_offset;
   logic loader_busy;
   logic coef_request;
   logic coef_write;
@@ -178,7 +185,8 @@ module viana_tsc #(
     .adc_ref_sel_o(adc_ref_sel_o),
     .adc_trim_o(adc_trim_o),
     .lane_run(lane_run),
-    .half_rate(half_rate),
+    .mode_switch(mode_switch),
+    .switch_half_rate(switch_half_rate),
     .apply(apply),
     .apply_offset(apply_offset),
     .trim(trim),
@@ -190,6 +198,9 @@ module viana_tsc #(
     .next_half_rate(next_half_rate)
   );
 
+  // a rate change swaps every lane's taps on the word that switches mode
+  assign lane_apply = apply | {8{mode_switch}};
+
   // lane array root gate: the registered enable covers a word from stage 1 until it leaves the
   // output register and a swap until three edges after apply, and shadow writes open it at once
   always_ff @(posedge clk) begin
@@ -199,14 +210,14 @@ module viana_tsc #(
       lanes_enable <= 1'b0;
     end else begin
       flight <= {flight[LATENCY-4:1], next_valid};
-      applied <= {applied[1], |apply};
-      lanes_enable <= word_valid | next_valid | (|flight) | (|apply) | (|applied);
+      applied <= {applied[1], |lane_apply};
+      lanes_enable <= word_valid | next_valid | (|flight) | (|lane_apply) | (|applied);
     end
   end
 
   tsc_clock_gate u_lanes_gate (
     .clk(clk),
-    .enable(lanes_enable | (|apply) | (|shadow_we) | rst),
+    .enable(lanes_enable | (|lane_apply) | (|shadow_we) | rst),
     .test_en(scan_en),
     .gclk(lanes_clk)
   );
@@ -224,7 +235,7 @@ module viana_tsc #(
       .next_half_rate(next_half_rate),
       .shadow_we(shadow_we[lane]),
       .shadow_taps(shadow_taps),
-      .apply(apply[lane]),
+      .apply(lane_apply[lane]),
       .out_valid(lane_valid[lane]),
       .out_sample(dsp_sample_o[14*lane +: 14])
     );
@@ -235,8 +246,8 @@ module viana_tsc #(
 
   // estimator root gate: requests from outside the subtree open it at once, and it stays open
   // for 127 cycles after the last sign of work inside, so that its pipelines drain after a pause
-  assign estimator_request = est_run | sequence_restart | param_write | (|trim_limit_clear) | hist_request | coef_request;
-  assign estimator_work = tag_active | visit_ending | history_valid | update_valid | update_busy | clearing | loader_busy | (|trim_apply) | (|shadow_we) | (|apply);
+  assign estimator_request = est_run | sequence_restart | param_write | mode_reload | (|trim_limit_clear) | hist_request | coef_request;
+  assign estimator_work = tag_active | visit_ending | history_valid | update_valid | update_busy | clearing | loader_busy | reload_busy | mode_switch | (|trim_apply) | (|shadow_we) | (|apply);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -332,8 +343,15 @@ module viana_tsc #(
     .update_offset(update_offset),
     .update_busy(update_busy),
     .visit_ending(visit_ending),
+    .mode_reload(mode_reload),
+    .mode_target(mode_target),
+    .mode_switch(mode_switch),
+    .switch_half_rate(switch_half_rate),
+    .reload_busy(reload_busy),
+    .loader_busy(loader_busy),
     .load_request(load_request),
     .load_config(load_config),
+    .load_hold(load_hold),
     .load_channel(load_channel),
     .load_entry(load_entry),
     .load_gain(load_gain),
@@ -360,6 +378,7 @@ module viana_tsc #(
     .test_en(scan_en),
     .load_request(load_request),
     .load_config(load_config),
+    .load_hold(load_hold),
     .load_channel(load_channel),
     .load_entry(load_entry),
     .load_gain(load_gain),
@@ -419,6 +438,9 @@ module viana_tsc #(
     .update_busy(update_busy),
     .visit_ending(visit_ending),
     .loader_busy(loader_busy),
+    .mode_reload(mode_reload),
+    .mode_target(mode_target),
+    .mode_switch(mode_switch),
     .sum_channel(sum_channel),
     .sum_field(sum_field),
     .sum_data(sum_data),
@@ -465,6 +487,7 @@ module viana_tsc #(
   tsc_cfg_stream u_cfg_stream (
     .clk(cfg_clk),
     .rst(cfg_rst),
+    .port_reset_n(cfg_rst_n),
     .test_en(scan_en),
     .cfg_in_data_i(cfg_in_data_i),
     .cfg_in_valid_i(cfg_in_valid_i),
