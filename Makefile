@@ -87,8 +87,10 @@ equiv: $(FLOW)/placed.odb
 early: $(FLOW)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def
 
-# continuous integration: synthesis through detailed placement, the floorplan check, equivalence, early sign-off
+# continuous integration: synthesis through detailed placement, the floorplan check, equivalence, early sign-off,
+# and the reset pins' fanout in the synthesized netlist
 ci: place timing check equiv early
+	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/synth.v
 
 # the README's test command: the model's cases, the bench with coverage and mutants, the four-state reset
 # simulation and its fault, then the flow through placement
@@ -176,6 +178,7 @@ layout-picture: $(FLOW)/final.png
 # the targets that sign-off does not measure, on the final layout
 own-checks: $(FLOW)/final.odb
 	$(MAKE) reset-x
+	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/final.v
 	$(MAKE) vtmix VT_DESIGN=$(FLOW)/final.def
 	$(MAKE) clockgating GATING_DESIGN=$(FLOW)/final.v
 	$(MAKE) utilization UTILIZATION_DEF=$(FLOW)/floorplan.def

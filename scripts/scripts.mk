@@ -10,9 +10,10 @@ GATING_DESIGN ?= $(FLOW)/synth.v
 UTILIZATION_DEF ?= $(FLOW)/floorplan.def
 UTILIZATION_TARGET ?= 53
 UTILIZATION_TOLERANCE ?= 1
+RESET_NETLIST ?= $(FLOW)/synth.v
 SCRIPT_CASES = tests/cases/scripts
 
-.PHONY: power isolation vtmix clockgating utilization script-cases
+.PHONY: power isolation vtmix clockgating utilization reset-assertion script-cases
 
 # bench runs on the RTL, replayed on the netlist; the partial-load trace stays for the isolation check
 power:
@@ -32,12 +33,16 @@ clockgating:
 utilization:
 	$(PYTHON) scripts/utilization.py $(UTILIZATION_DEF) --target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE)
 
+reset-assertion:
+	$(PYTHON) scripts/reset_assertion.py $(RESET_NETLIST)
+
 # each check must fail on its own bad case with exit code 1; 2 would mean that it could not run
 script-cases:
 	$(PYTHON) scripts/vt_mix.py $(SCRIPT_CASES)/vt_mix_slvt.v; test $$? -eq 1
 	$(PYTHON) scripts/clock_gating.py $(SCRIPT_CASES)/clock_gating_ungated.v; test $$? -eq 1
 	$(PYTHON) scripts/utilization.py $(SCRIPT_CASES)/utilization_sparse.def --target $(UTILIZATION_TARGET); test $$? -eq 1
 	$(PYTHON) scripts/operand_isolation.py $(SCRIPT_CASES)/isolation_toggles.vcd; test $$? -eq 1
+	$(PYTHON) scripts/reset_assertion.py $(SCRIPT_CASES)/reset_async.v; test $$? -eq 1
 	$(PYTHON) scripts/power_ratio.py --netlist $(SCRIPT_CASES)/power_ratio/netlist.v --top power_case \
 	  --sdc $(SCRIPT_CASES)/power_ratio/power_case.sdc --traces $(SCRIPT_CASES)/power_ratio \
 	  --window-from 0 --window-to end --out build/power/cases --openroad $(POWER_TIMER); test $$? -eq 1
