@@ -119,12 +119,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clo
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # asynchronous resets
-# rst_n is asserted asynchronously and released through its reset synchronizer, so assertion is bounded to one core
-# period from the pin, whatever the clock tree adds. In shift mode test_mode bypasses the synchronizers and the pin
-# drives every register's reset directly, so the bound there is the scan clock's period.
+# in functional mode rst_n reaches only its synchronizer's first stage, which is bounded to one core period from the
+# pin, whatever the clock tree adds. In shift mode test_mode bypasses the synchronizers and the pin drives every
+# register's reset directly, so the bound there is the scan clock's period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-# cfg_rst_n is asserted the same way and also forces the config stream's ready and valid low with no register
-# between, so its bound is one config period, which leaves the stream's output budget
+# cfg_rst_n also forces the config stream's ready and valid low with no register between, so its bound is one
+# config period, which leaves the stream's output budget
 set_max_delay $config_period -ignore_clock_latency -from [get_ports cfg_rst_n]
-# assertion is asynchronous and release is synchronized, so no hold check applies to the reset pins
+# the pins are asynchronous and both edges are synchronized, so no hold check applies to them
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

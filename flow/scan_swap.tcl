@@ -1,8 +1,10 @@
-# every DFFHQNxN becomes its scan twin SDFHxN, enable on scan_en; chains are stitched after global placement
+# every DFFHQNxN becomes its scan twin SDFHxN, enable on scan_en; chains are stitched after global placement.
+# The reset synchronizers stay plain flops outside the chains, because test_mode bypasses them in test.
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 set plain {}
 foreach inst [$block getInsts] {
+  if {[string match {u_co*_reset.*} [$inst getName]]} continue
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} {
     lappend plain $inst
   }

@@ -22,7 +22,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched by location after global placement"
 
-# resets: asserted at once, released through tsc_reset_sync
+# resets: asserted and released through tsc_reset_sync; cfg_rst_n also forces the two handshake outputs low
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
