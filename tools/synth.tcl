@@ -27,7 +27,7 @@ read_lef $lef_dir/fakeram_256x64.lef
 read_lef $lef_dir/fakeram_256x128.lef
 
 # flops must have a scan twin (DFFHQNxN to SDFHxN after the floorplan), so the Q flops go.
-# The asynchronous-reset flop stays for the reset synchronizers, the only flops outside the chains.
+# The reset synchronizers are plain flops too, and the only ones left outside the chains.
 # Narrow cells crowd the pins of M1 and M2, as in the kit's own flow.
 set_dont_use {DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
