@@ -19,7 +19,7 @@ SWEEP = {"skew": range(15, 24), "gain": range(12, 21), "offset": range(9, 17)}
 
 
 def closed_loop(steps, log2_len=8, visits=600, skew=SKEW, gain=GAIN, offset=OFFSET, taps=5, seed=1,
-                half_rate=False, peak=gen_cases.HALF_SCALE):
+                half_rate=False, peak=gen_cases.HALF_SCALE, model_class=tsc.Model):
     band = 0.15 if half_rate else 0.3
     source = gen_cases.Multitone(gen_cases.PERIOD, band, 13, peak, seed)
     samples, refs = gen_cases.adc_words(source, gen_cases.PERIOD, skew, gain, offset)
@@ -27,7 +27,7 @@ def closed_loop(steps, log2_len=8, visits=600, skew=SKEW, gain=GAIN, offset=OFFS
     settle = 16
     channels = tsc.CHANNELS // 2 if half_rate else tsc.CHANNELS
     cycles = visits * channels * (settle + (1 << log2_len)) + 64
-    model = tsc.Model(taps, coef_table.table(taps), stimulus, cycles)
+    model = model_class(taps, coef_table.table(taps), stimulus, cycles)
     model.setup([
         (tsc.MODE, int(half_rate)),
         (tsc.VISIT, log2_len | settle << 8),
@@ -118,14 +118,18 @@ def print_sweep(results):
 
 
 def print_run(model, truth, visits_per_channel):
+    # a half-rate table entry spans two delay codes
+    tolerance = dict(TOLERANCE)
+    if model.half_rate:
+        tolerance["skew"] *= 2
     print("channel  true DELAY GAIN OFFSET   final DELAY GAIN OFFSET   error     visits to converge")
     for channel in range(tsc.CHANNELS):
         error = errors(model, truth, channel)
-        settled = [converged_at(error[:, index], TOLERANCE[name]) for index, name in enumerate(NAMES)]
+        settled = [converged_at(error[:, index], tolerance[name]) for index, name in enumerate(NAMES)]
         print("%7d  %10d %5d %6d   %11d %5d %6d   %5d %5d %5d   %s"
               % (channel, *truth[channel], *(truth[channel] + error[-1]), *error[-1],
                  " ".join("-" if visit is None else str(visit) for visit in settled)))
-    print("visits per channel: %d" % visits_per_channel)
+    print("visits per channel: %d, DELAY tolerance %d" % (visits_per_channel, tolerance["skew"]))
 
 
 def main():

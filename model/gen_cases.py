@@ -63,7 +63,8 @@ def lane_response(source, channel, delay, skew, gain, taps, step):
 
 def true_values(source, skew, gain, offset, taps, half_rate=False):
     # registers at which the expected correlator sums are zero, in floating point;
-    # the skew's second-order droop is part of the true gain
+    # the skew's second-order droop is part of the true gain. The delay is found in tap spacings
+    # and DELAY counts full-rate sample periods.
     step = 2 if half_rate else 1
     delays, gains, offsets = [], [], []
     for channel in range(tsc.CHANNELS):
@@ -88,7 +89,7 @@ def true_values(source, skew, gain, offset, taps, half_rate=False):
         delay = (low + high) / 2
         omega, response = lane_response(source, channel, delay, skew, gain, taps, step)
         correction = len(omega) / np.sum(response.real)
-        delays.append(int(round(0x8000 + 65536 * delay)))
+        delays.append(int(round(0x8000 + 65536 * step * delay)))
         gains.append(int(round(65536 * (correction - 1))))
         offsets.append(int(round(128 * offset[channel])))
     return delays, gains, offsets
@@ -208,7 +209,8 @@ def slow_corrected(model, word, lane):
             return 0
         if model.mode_words.lookup(source_word) and channel % 2:
             return 0
-        return int(model.stimulus.samples[row, channel]) - int(model.lane_offset[channel].lookup(source_word))
+        sample = int(model.stimulus.samples[row, channel]) * 4
+        return sample - tsc.rnd(int(model.lane_offset[channel].lookup(source_word)), 5)
 
     half_rate = int(model.mode_words.lookup(word))
     if not model.stimulus.valid[word % model.stimulus.period] or (half_rate and lane % 2):
@@ -218,7 +220,7 @@ def slow_corrected(model, word, lane):
     total = 0
     for j in range(model.taps):
         total += int(taps[j]) * primed(8 * word + lane + step * (j - model.half))
-    return tsc.sat(tsc.rnd(total, 14), 14)
+    return tsc.sat(tsc.rnd(total, 16), 14)
 
 
 def parse_case(path):
@@ -355,13 +357,21 @@ def partial_load(taps, table):
     rng = np.random.default_rng(12)
     samples[:, 1::2] = rng.integers(-FULL_SCALE, FULL_SCALE, (PERIOD, 4))
     stimulus = tsc.Stimulus(samples, refs, np.ones(PERIOD, dtype=bool))
+
+    # channel 2's taps come from the reload of the mode change, channels 4 and 6 from half-rate loads
+    delays = {2: 0x87C0, 4: 0x7AE0, 6: 0x83D0}
     writes = [
+        (channel_register(tsc.DELAY, 2), delays[2]),
         (tsc.MODE, 1),
+        (channel_register(tsc.DELAY, 4), delays[4]),
+        (channel_register(tsc.DELAY, 6), delays[6]),
         (tsc.VISIT, visit_value(8, 16, 7)),
         (tsc.STEP, step_value(STEPS)),
         (tsc.EST_CTRL, run_value()),
     ]
     notes = ["half rate, even lanes, estimation one visit in eight (L = 256, G = 16, D = 7)",
+             "DELAY 2 written before MODE, 4 and 6 after; half-rate entries %s"
+             % ", ".join(str((delay + 32768) >> 9) for delay in delays.values()),
              "odd samples are random full-scale values"]
     notes += source_notes(0.15, 11, HALF_SCALE, 12) + error_notes(skew, gain, offset)
     return Case("partial_load", taps, stimulus, 16384, writes, table, notes)
@@ -491,7 +501,7 @@ def extremes(taps, table):
     stimulus = extreme_stimulus(PERIOD, 17)
     delays = [250 << 8, 5 << 8, 130 << 8, 131 << 8, 132 << 8, 0x8000, 133 << 8, 250 << 8 | 0xFF]
     gains = [0, 0, 0, 0x7FFF, 0, 0x7FFF, 0x8000, 0x7FFF]
-    offsets = [0x7FFF, 0x8000, 64, -64, 192, -192, 0, 0]
+    offsets = [0x7FFF, 0x8000, 64, -64, 192, -192, 16, -16]
     trims = [0, 63, 32, 32, 1, 62, 32, 32]
     writes = [(tsc.VISIT, visit_value(8, 16, 0)), (tsc.STEP, step_value(STEPS))]
     for channel in range(tsc.CHANNELS):
@@ -501,7 +511,7 @@ def extremes(taps, table):
         writes.append((channel_register(tsc.TRIM, channel), trims[channel]))
     notes = ["full rate, estimation paused (EST_CTRL.run clear), taps loaded by DELAY, GAIN and OFFSET writes",
              "own table coef.hex: entries 250 and 5 at the tap limits, 131 alternating limits,",
-             "130, 132 and 133 with taps that put sums on rounding ties",
+             "130, 132 and 133 with taps that put sums on rounding ties; OFFSET 16 and -16 are ties too",
              "samples: full-scale noise, runs at -2048 and 2047, values -4 to 4, a full-scale sine; 24 words invalid"]
     return Case("extremes", taps, stimulus, PERIOD, writes, table, notes, table_file="coef.hex")
 

@@ -114,7 +114,11 @@ class Schedule:
 
 
 class Model:
-    # setup() writes are in effect from word 0; events are (cycle, address, value) during traffic
+    # setup() writes are in effect from word 0; events are (cycle, address, value) during traffic,
+    # and a MODE event that changes half_rate adds its switch and restart words, see write()
+
+    # fraction bits of x' below the input LSB
+    fraction = 2
 
     def __init__(self, taps, table, stimulus, cycles, events=()):
         assert taps in (3, 5, 7)
@@ -209,12 +213,18 @@ class Model:
     def estimating(self, channel):
         return self.run_bit and not (self.freeze >> channel) & 1
 
-    def write(self, address, value, cycle=None):
+    def write(self, address, value, cycle=None, switch=None, restart_word=None):
+        # cycle is the cycle in which the core performs the write, None before traffic. A MODE write
+        # that changes half_rate in traffic also needs switch, its first word in the new mode, and
+        # restart_word, the first word after its response. Only the bench can give these two.
         value &= 0xFFFFFFFF
         restart = False
+        first = None if cycle is None else cycle + 1
         if address == MODE:
-            self.half_rate = value & 1
-            self.mode_words.set(BEFORE if cycle is None else cycle + 1, self.half_rate)
+            if (value >> 1) & 1:
+                raise NotImplementedError("MODE.adc_stop is not modelled")
+            if value & 1 != self.half_rate:
+                first = self.switch_mode(value & 1, cycle, switch, restart_word)
             restart = True
         elif address == EST_CTRL:
             restart = self.run_bit != value & 1
@@ -258,20 +268,51 @@ class Model:
         if restart:
             self.origin = None
             if self.run_bit:
-                start = 0 if cycle is None else cycle + 1
-                self.origin = self.stimulus.valid_before(start)
+                self.origin = self.stimulus.valid_before(0 if first is None else first)
                 self.slot = 0
         return OK
+
+    def switch_mode(self, half_rate, cycle, switch, restart_word):
+        # every lane reloads with the new mode's index; mode and taps switch on one word
+        self.half_rate = half_rate
+        if cycle is None:
+            switch = BEFORE
+            restart_word = None
+        elif switch is None or restart_word is None:
+            raise ValueError("a half_rate change at cycle %d needs its switch and restart words" % cycle)
+        elif not cycle < switch <= restart_word:
+            raise ValueError("MODE write at cycle %d: switch %d and restart %d out of order"
+                             % (cycle, switch, restart_word))
+        else:
+            # the write waits for the loader, so every earlier change is in effect by the switch
+            for schedule in self.lane_taps + self.lane_offset:
+                if schedule.times[-1] >= switch:
+                    raise ValueError("a lane change at word %d is not in effect by the switch at word %d"
+                                     % (schedule.times[-1], switch))
+
+        self.mode_words.set(switch, half_rate)
+        for channel in range(CHANNELS):
+            self.lane_taps[channel].set(switch, self.scaled_taps(channel))
+        return restart_word
 
     def setup(self, writes):
         for address, value in writes:
             status = self.write(address, value)
             assert status == OK, "setup write 0x%03x refused (%d)" % (address, status)
 
+    def entry_index(self, delay):
+        # DELAY is a time in 1/256 of the full-rate sample period; an entry is in tap spacings
+        if self.half_rate:
+            return (delay + 32768) >> 9
+        return delay >> 8
+
+    def scaled_taps(self, channel):
+        entry = self.table[self.entry_index(self.delay[channel]), 3 - self.half:4 + self.half]
+        return tuple(scale_taps(entry, self.gain[channel]))
+
     def apply(self, channel, word):
-        entry = self.table[self.delay[channel] >> 8, 3 - self.half:4 + self.half]
-        self.lane_taps[channel].set(word, tuple(scale_taps(entry, self.gain[channel])))
-        self.lane_offset[channel].set(word, rnd(self.offset[channel], 7))
+        self.lane_taps[channel].set(word, self.scaled_taps(channel))
+        self.lane_offset[channel].set(word, self.offset[channel])
         self.trim_pins[channel].set(word - self.trim_latency, self.trim[channel])
 
     # sample path
@@ -287,7 +328,9 @@ class Model:
 
         primed = np.empty((len(words), CHANNELS), dtype=np.int64)
         for channel in range(CHANNELS):
-            primed[:, channel] = self.stimulus.samples[rows, channel] - self.lane_offset[channel].lookup(words)
+            samples = self.stimulus.samples[rows, channel] << self.fraction
+            offsets = rnd_array(self.lane_offset[channel].lookup(words), 7 - self.fraction)
+            primed[:, channel] = samples - offsets
         primed = np.where(valid[:, None] & enabled, primed, 0)
         stream = primed.reshape(-1)
 
@@ -299,7 +342,7 @@ class Model:
             total = np.zeros(len(inner), dtype=np.int64)
             for j in range(self.taps):
                 total += taps[:, j] * stream[CHANNELS * inner + lane + step * (j - self.half)]
-            result[:, lane] = sat_array(rnd_array(total, 14), 14)
+            result[:, lane] = sat_array(rnd_array(total, 14 + self.fraction), 14)
         keep = valid[inner][:, None] & enabled[inner]
         return np.where(keep, result, 0)
 
@@ -384,8 +427,8 @@ class Model:
             visit = self.next_visit()
             end = self.cycles if visit is None else int(visit[1][-1])
             if pending and pending[0][0] < end:
-                cycle, address, value = pending.pop(0)
-                self.write(address, value, cycle)
+                cycle, address, value, *words = pending.pop(0)
+                self.write(address, value, cycle, *words)
                 continue
             if visit is None or end >= self.cycles:
                 break
