@@ -143,3 +143,95 @@ test or run that covers it. Where a cover is partial, the row says what it leave
        is the 1.5 mW per macro that sign-off adds, so each macro's own
        Liberty figure is about 0.15 mW (an estimate: the view is typical
        only).
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised six more
+cases. Each was turned into a directed check and run on the design as it
+stood (the RTL of the first sign-off pass) before anything was changed. Three
+failed and were fixed in the design and the specification; three passed and
+the design was left alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - R15
+     - Lane clock gates follow valid and the rate, so a coefficient load to
+       a lane stopped at half rate, or to any lane in idle with estimation
+       paused, might be lost while the write reports success.
+     - held
+     - None needed: shadow writes and swaps open the lane array's root gate
+       and the lane's own tap gates whatever the valid and the rate.
+     - Bench block ``gated_loads`` (run ``mode_and_loads``): a frozen odd
+       channel written at half rate filters with its new taps after the
+       return to full rate; writes in idle are in use on the first valid
+       word. Passed before and after the changes below.
+   * - R16
+     - A visit's pending update could overwrite a DELAY write accepted for a
+       channel frozen after the visit ended, leaving the channel frozen at
+       the estimator's value.
+     - held
+     - None needed: a parameter write waits for the loader and for a visit
+       end in progress, so it always follows the visit's own update. A write
+       cannot even reach the core before ``m + K``, because the response to
+       the freeze takes 55 to 60 cycles.
+     - Bench block ``override_sweep``: DELAY writes from 3 cycles before to
+       103 cycles after a visit's last word, the register and the taps in
+       use keep the written value. Passed before and after.
+   * - R17
+     - At half rate the taps are twice as far apart, so the same table entry
+       delays twice as much and a channel corrected at full rate is left
+       with an equal error of the other sign.
+     - fixed
+     - DELAY is a time in both rates. At half rate the entry index is
+       ``(DELAY + 32768) >> 9``, and a rate change reloads all eight lanes
+       and switches rate and taps on one word before it is answered.
+     - Bench block ``mode_taps``: failed on the earlier RTL (lane 2 off by
+       the doubled delay), passes now; ``model/half_rate_delay.py``: a 7.8
+       ps skew stays within 0.5 ps across a switch (8.35 ps with one index).
+   * - R18
+     - The asynchronously asserted reset reached the data inputs of
+       synchronously reset registers and clock-gate enables, so one edge
+       could take some address bits cleared and a write enable set, and
+       overwrite an unrelated coefficient word.
+     - fixed
+     - Both reset synchronizers are plain flops, so assertion is
+       synchronous. Only the config handshake outputs are forced low by the
+       pin, and the SRAM gates stay closed in reset.
+     - ``scripts/reset_assertion.py`` on the netlist: fails on the earlier
+       synthesis (asynchronous synchronizer flops) and passes on the new
+       one and on the final netlist. Bench block ``reset_coefficients``
+       (core resets at three phases around a coefficient write, every other
+       entry unchanged) passes on both RTL versions, because a zero-delay
+       simulation cannot show the race.
+   * - R19
+     - A rate change in the middle of an odd channel's visit could stall the
+       visit sequence or store a history word of zeros against the
+       reference.
+     - held
+     - None needed: a MODE write abandons the slot and discards its sums,
+       and the sequence restarts with channel 0. With R17 the restart
+       follows the response.
+     - Bench block ``mode_abandon``: no visit counted and channel 3's sums
+       unchanged by the abandoned visit, then 0, 2, 4, 6, and channel 3
+       visited again after the return to full rate. Passed before and after.
+   * - R20
+     - ``x'`` kept no fraction bits, so only whole LSBs of offset were
+       subtracted and a channel half an LSB off moved between two codes
+       forever.
+     - fixed
+     - ``x' = 4x - rnd(OFFSET, 5)`` in quarter LSBs (15 bits); the lane's
+       multiplier forms three rows on five-bit parts of the operand and
+       sums each row over the taps in the next stage, which keeps the
+       stages within the cycle.
+     - Bench block ``offset_fraction`` (OFFSET of 64, 32, 16, -16 and -64 on
+       a ramp with both limits): failed on the earlier RTL, passes now;
+       ``model/offset_settling.py``: offsets of 1/8 to 1/2 LSB settle with no
+       movement (the whole-LSB rule alternates).

@@ -290,7 +290,7 @@ loader and for a visit end in progress), stops the visit sequence, and
 reloads the scaled taps of all eight lanes from their DELAY and GAIN with the
 new mode's index. It then switches the sample path's mode and the taps of
 all eight lanes on one word, and responds. The reload takes about 130
-cycles. Offsets and trims do not change. A write that leaves ``half_rate`` as
+cycles, and ``adc_ref_sel_o`` is 0 while the sequence is stopped for it. Offsets and trims do not change. A write that leaves ``half_rate`` as
 it is acts at once. The estimator restarts its visit sequence after either
 (see `Visit sequence`_).
 
@@ -685,10 +685,11 @@ synchronizers are bypassed. A reset of one domain leaves the other running.
 Core reset
 ~~~~~~~~~~
 
-The core enters reset at the second rising edge after ``rst_n`` falls, so
+The synchronizer sees ``rst_n`` low at the second rising edge after it
+falls, and the core's registers take their reset values at the third, so
 ``rst_n`` must be low for at least two ``clk`` edges. Words driven before
-then are taken as usual, and may be lost with the pipeline. From that edge
-until the core leaves reset, every core register that the ports or the
+then are taken as usual, and may be lost with the pipeline. From the third
+edge until the core leaves reset, every core register that the ports or the
 register map show holds its reset value (pipeline data registers whose
 contents are replaced before use have no reset): ``dsp_valid_o`` and
 ``dsp_sample_o`` are 0,
@@ -718,8 +719,8 @@ Config reset
 ~~~~~~~~~~~~
 
 While ``cfg_rst_n`` is low, ``cfg_in_ready_o`` and ``cfg_out_valid_o`` are
-low, from the moment it falls. The rest of the config side enters reset at
-the second rising ``cfg_clk`` edge after the fall. A packet being received is
+low, from the moment it falls. The rest of the config side takes its reset
+values at the third rising ``cfg_clk`` edge after the fall. A packet being received is
 discarded, even if its last word was offered after the fall, and a response
 not yet sent is dropped. A request that the core is performing is
 completed (a write may take effect) but its response is dropped. The config
