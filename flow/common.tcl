@@ -61,6 +61,15 @@ proc read_constraints {} {
   }
 }
 
+# hold repair may also take the kit's delay cells, which give about twice a BUFx2's delay at FF, so that the
+# inputs behind a 0 ps minimum budget need half the cells, and the through bus's chains draw less power
+proc repair_hold {margin} {
+  set delay_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}
+
 # signals on M2 to M7, M1 only inside cells
 proc routing_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7

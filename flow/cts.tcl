@@ -67,7 +67,7 @@ estimate_parasitics -placement
 # slew and load, then setup at SS and hold at FF, with the SRAM inputs' 50 ps among the hold checks
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_hold 5
 
 detailed_placement
 optimize_mirroring

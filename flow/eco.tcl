@@ -37,7 +37,7 @@ if {[misses] == 0} {
 
   repair_design
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 3
+  repair_hold 3
 
   # endpoints that hold repair left behind get a buffer of their own ahead of the pin
   set added 0
