@@ -24,7 +24,7 @@ CELL_LEFS = $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_22
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef $(LEF)/fakeram_256x128.lef
 
 .DELETE_ON_ERROR:
-.PHONY: layout-picture own-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
+.PHONY: layout-picture own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
 all: place timing
 
 synth: $(FLOW)/synth.v
@@ -92,10 +92,16 @@ early: $(FLOW)/placed.odb
 ci: place timing check equiv early
 	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/synth.v
 
+# the model's closed loops on the offset's fraction and the rate change, each against its earlier rule
+model-checks:
+	$(PYTHON) model/offset_settling.py
+	$(PYTHON) model/half_rate_delay.py
+
 # the README's test command: the model's cases, the bench with coverage and mutants, the four-state reset
 # simulation and its fault, then the flow through placement
 test:
 	$(PYTHON) model/gen_cases.py --check
+	$(MAKE) model-checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 	$(MAKE) reset-x reset-x-fault script-cases
 	$(MAKE) ci
