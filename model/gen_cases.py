@@ -336,12 +336,19 @@ def full_load(taps, table):
     source = Multitone(PERIOD, 0.30, 13, HALF_SCALE, 11)
     samples, refs = adc_words(source, PERIOD, SMALL_SKEW, SMALL_GAIN, SMALL_OFFSET)
     stimulus = tsc.Stimulus(samples, refs, np.ones(PERIOD, dtype=bool))
-    writes = [
+
+    # the lanes start from the delay codes that the loop settles at, as in a calibrated converter,
+    # so that their multipliers carry real filters and not the pass-through set
+    delays, _, _ = true_values(source, SMALL_SKEW, SMALL_GAIN, SMALL_OFFSET, taps)
+    writes = [(channel_register(tsc.DELAY, channel), delay) for channel, delay in enumerate(delays) if delay != 0x8000]
+    writes += [
         (tsc.VISIT, visit_value(8, 16, 0)),
         (tsc.STEP, step_value(STEPS)),
         (tsc.EST_CTRL, run_value()),
     ]
-    notes = ["full rate, every lane, estimation with L = 256, G = 16, D = 0"]
+    notes = ["full rate, every lane, estimation with L = 256, G = 16, D = 0",
+             "DELAY written at the settled codes: %s" % ", ".join(
+                 "%d: 0x%04X" % (channel, delay) for channel, delay in enumerate(delays) if delay != 0x8000)]
     notes += source_notes(0.30, 13, HALF_SCALE, 11) + error_notes(SMALL_SKEW, SMALL_GAIN, SMALL_OFFSET)
     return Case("full_load", taps, stimulus, 16384, writes, table, notes)
 
