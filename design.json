@@ -45,7 +45,8 @@
       "+test=sequence",
       "+test=gaps",
       "+test=trim_step",
-      "+test=convergence"
+      "+test=convergence",
+      "+test=mode_and_loads"
     ]
   },
   "spec": "doc/interface.rst",

@@ -449,7 +449,8 @@ Packets
 A transfer on ``cfg_in`` or ``cfg_out`` happens at a rising ``cfg_clk`` edge
 with valid and ready both high. A request packet is a header word followed
 by ``count`` data words; ``last`` is high on its final word only. Every
-request gets exactly one response packet.
+request gets exactly one response packet. ``cfg_clk`` may stop while no
+packet is being received and no response is pending; the core runs on.
 
 .. list-table:: Request header
    :header-rows: 1

@@ -44,6 +44,9 @@ package tsc_bench_pkg;
   localparam int K_UPDATE = 48;
   localparam int UNITY = 65536;
 
+  // a MODE write that changes half_rate reloads every lane first, about 130 cycles
+  localparam int MODE_RESPONSE_BOUND = 400;
+
   function automatic longint rnd(longint a, int k);
     if (k <= 0)
       return a;
@@ -74,6 +77,13 @@ package tsc_bench_pkg;
   // loader scaling of one tap by the gain error
   function automatic int scale_tap(int tap, int gain);
     return int'(sat(rnd(longint'(tap) * (UNITY + gain), 16), 18));
+  endfunction
+
+  // coefficient entry of a delay code in the mode in force
+  function automatic int entry_index(int delay, bit half);
+    if (half)
+      return (delay + 32768) >> 9;
+    return delay >> 8;
   endfunction
 
   function automatic int entry_field(logic [127:0] entry, int f);

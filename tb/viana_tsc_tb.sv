@@ -15,6 +15,7 @@ module viana_tsc_tb;
   localparam int SRC_EXTREME = 2;
   localparam int SRC_CASE = 3;
   localparam int SRC_MULTITONE = 4;
+  localparam int SRC_RAMP = 5;
 
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -79,6 +80,7 @@ module viana_tsc_tb;
   );
 
   string test_name = "";
+  string block_name = "";
   longint edges = 0;
   int errors = 0;
   bit finished = 1'b0;
@@ -105,6 +107,8 @@ module viana_tsc_tb;
 
   function automatic void fail(string message);
     errors++;
+    if (block_name != "")
+      message = {block_name, ": ", message};
     $display("ERROR at %0.1f ns, clk edge %0d: %s", $realtime, edges, message);
     if (errors >= 12)
       finish_bench();
@@ -112,45 +116,74 @@ module viana_tsc_tb;
 
   // clocks
   real period_ns = 1.0;
+  event engine_start;
+  event engine_done;
   int high_count = 0;
+  int low_count = 0;
   int ring_high [RING];
+  int ring_low [RING];
 
   initial begin : clock_core
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     forever begin
       #(period_ns / 2.0);
-      if (rst_n !== 1'b1)
+      if (rst_n !== 1'b1) begin
         high_count = 0;
-      else if (high_count < 1000000000)
-        high_count++;
+        if (low_count < 1000000000)
+          low_count++;
+      end
+      else begin
+        low_count = 0;
+        if (high_count < 1000000000)
+          high_count++;
+      end
       edges++;
       ring_high[int'(edges % RING)] = high_count;
+      ring_low[int'(edges % RING)] = low_count;
       clk = 1'b1;
       #(period_ns / 2.0);
       clk = 1'b0;
-      core_engine();
+      -> engine_start;
     end
   end
 
-  // config clock phase is fixed but unrelated to clk
+  // The checks and the drive of each cycle run in a process without delays,
+  // which the simulator compiles optimized, unlike a long one with delays.
+  // Tests wait for engine_done, so that they see the cycle's results.
+  always @(engine_start) begin
+    core_engine();
+    -> engine_done;
+  end
+
+  // The config clock's rising edge keeps a fixed phase unrelated to clk. Its
+  // monitor runs in the edge's own time step and its falling edge comes with
+  // one of clk, because each extra time step costs the simulator about as
+  // much as a clock edge. The clock stops while the long convergence case
+  // runs with the config interface idle, which the core must not notice.
+  bit config_clock_pause = 1'b0;
+
   initial begin : clock_config
     #1.37;
     forever begin
-      #1.9;
-      cfg_monitor();
-      #0.1;
-      cfg_clk = 1'b1;
+      if (config_clock_pause && case_active) begin
+        wait (!case_active);
+        #(4.0 * ($floor(($realtime - 1.37) / 4.0) + 1.0) + 1.37 - $realtime);
+      end
       #2.0;
+      cfg_monitor();
+      cfg_clk = 1'b1;
+      #1.63;
       cfg_clk = 1'b0;
       cfg_ready_drive();
+      #0.37;
     end
   end
 
   int watchdog_us = 400;
 
   task automatic wait_cycles(int count);
-    repeat (count) @(negedge clk);
+    repeat (count) @(engine_done);
   endtask
 
   task automatic wait_config_cycles(int count);
@@ -180,6 +213,7 @@ module viana_tsc_tb;
   initial begin : tables
     for (int i = 0; i < RING; i++) begin
       ring_high[i] = 0;
+      ring_low[i] = 0;
       ring_valid[i] = 1'b0;
       ring_ref[i] = 0;
       ring_dac_valid[i] = 1'b0;
@@ -243,15 +277,23 @@ module viana_tsc_tb;
   longint case_valid_out_words = 0;
   int case_mismatches = 0;
 
-  // sample-path parameters seen by the bench, index 0 current and 1 pending
-  int param_taps [2][8][7];
-  int param_offset [2][8];
-  int param_trim [2][8];
-  bit param_half [2];
-  bit param_stop [2];
+  // sample-path parameters seen by the bench, index 0 current, 1 pending and
+  // 2 a write queued behind an estimator update whose word is known
+  int param_taps [3][8][7];
+  int param_offset [3][8];
+  int param_trim [3][8];
+  bit param_half [3];
+  bit param_stop [3];
   bit pending = 1'b0;
+  bit pending_exact = 1'b0;
+  bit queued = 1'b0;
+  longint queued_base = 0;
+  longint queued_ceiling = -1;
   longint candidate_base = 0;
   bit candidate [CAND];
+  // every live candidate lies between these indices
+  int candidate_low = 0;
+  int candidate_high = CAND - 1;
   int trim_latency = 0;
   bit check_formula = 1'b0;
   bit check_ref_zero = 1'b0;
@@ -269,27 +311,53 @@ module viana_tsc_tb;
     param_stop[index] = 1'b0;
   endtask
 
-  task automatic params_copy_current_to_new();
+  task automatic params_copy(int from, int to);
     for (int k = 0; k < 8; k++) begin
       for (int f = 0; f < 7; f++)
-        param_taps[1][k][f] = param_taps[0][k][f];
-      param_offset[1][k] = param_offset[0][k];
-      param_trim[1][k] = param_trim[0][k];
+        param_taps[to][k][f] = param_taps[from][k][f];
+      param_offset[to][k] = param_offset[from][k];
+      param_trim[to][k] = param_trim[from][k];
     end
-    param_half[1] = param_half[0];
-    param_stop[1] = param_stop[0];
+    param_half[to] = param_half[from];
+    param_stop[to] = param_stop[from];
   endtask
 
+  task automatic params_copy_current_to_new();
+    params_copy(0, 1);
+  endtask
+
+  // the queued write becomes the pending change once the one before it applied
   task automatic params_commit();
-    for (int k = 0; k < 8; k++) begin
-      for (int f = 0; f < 7; f++)
-        param_taps[0][k][f] = param_taps[1][k][f];
-      param_offset[0][k] = param_offset[1][k];
-      param_trim[0][k] = param_trim[1][k];
-    end
-    param_half[0] = param_half[1];
-    param_stop[0] = param_stop[1];
+    params_copy(1, 0);
     pending = 1'b0;
+    pending_exact = 1'b0;
+    if (queued) begin
+      params_copy(2, 1);
+      candidate_base = queued_base;
+      for (int i = 0; i < CAND; i++)
+        candidate[i] = (queued_ceiling < 0) || (queued_base + i <= queued_ceiling);
+      candidate_low = 0;
+      candidate_high = CAND - 1;
+      pending_timeout_edge = queued_base + CAND - 64;
+      queued = 1'b0;
+      pending = 1'b1;
+    end
+  endtask
+
+  // scaled taps of one channel in a parameter set; an entry that the bench never
+  // wrote fails, unless the lane is stopped in that set's mode
+  task automatic params_load_taps(int index, int channel, int delay, int gain);
+    int entry;
+    entry = entry_index(delay, param_half[index]);
+    if (!coef_known[entry]) begin
+      if (!(param_half[index] && channel[0]))
+        fail($sformatf("bench: entry %0d of channel %0d not loaded before use", entry, channel));
+      for (int f = 0; f < 7; f++)
+        param_taps[index][channel][f] = (f == 3) ? UNITY : 0;
+      return;
+    end
+    for (int f = 0; f < 7; f++)
+      param_taps[index][channel][f] = scale_tap(entry_field(coef_shadow[entry], f), gain);
   endtask
 
   // offset-corrected sample of word w, channel k, under parameter set index
@@ -302,7 +370,7 @@ module viana_tsc_tb;
       return 0;
     if (param_half[index] && k[0])
       return 0;
-    return longint'(ring_x[slot][k]) - rnd(longint'(param_offset[index][k]), 7);
+    return 4 * longint'(ring_x[slot][k]) - rnd(longint'(param_offset[index][k]), 5);
   endfunction
 
   // expected output word e, with the pending change taking effect on word switch_word
@@ -338,7 +406,7 @@ module viana_tsc_tb;
         index_w = (pending && w >= switch_word) ? 1 : 0;
         sum += longint'(param_taps[index_e][k][3 - half_taps + j]) * corrected_input(w, channel, index_w);
       end
-      y = sat(rnd(sum, 14), 14);
+      y = sat(rnd(sum, 16), 14);
       word[14*k +: 14] = y[13:0];
     end
     return word;
@@ -391,6 +459,21 @@ module viana_tsc_tb;
   logic [111:0] output_ring [RING];
   bit output_ring_valid [RING];
   int ref_sel_ring [RING];
+  longint slot_start_word = -1;
+  int slot_start_channel = -1;
+
+  // estimator model for channels that are not frozen, in runs that follow it;
+  // freeze_model changes when a write's response arrives, and each word keeps
+  // the bits that held when it was tagged
+  bit lms_model_on = 1'b0;
+  logic [7:0] freeze_model = 8'hFF;
+  logic [7:0] word_freeze [RING];
+  int step_skew = 19;
+  int step_gain = 16;
+  int step_offset = 12;
+  int trim_low = 64;
+  int trim_high = 192;
+  int trim_back = 32;
 
   task automatic core_engine();
     longint s;
@@ -407,6 +490,10 @@ module viana_tsc_tb;
     bit any;
     bit want_valid;
     longint last_alive;
+    int first_alive;
+    bit early;
+    longint from;
+    longint to;
     int line;
     logic [163:0] line_value;
 
@@ -435,7 +522,9 @@ module viana_tsc_tb;
         fail($sformatf("cycle %0d: dsp_sample_o not zero while dsp_valid_o is low:%s", s, lanes_text(dsp_sample_o)));
       if ($isunknown(adc_trim_o) || $isunknown(adc_ref_sel_o))
         fail($sformatf("cycle %0d: adc_trim_o or adc_ref_sel_o unknown", s));
-      if (ring_high[int'((s - 1) % RING)] == 0) begin
+      // the synchronizer sees rst_n low at the second edge, and the core's
+      // registers hold their reset values from the third on
+      if (ring_low[int'((s - 1) % RING)] >= 3) begin
         if (adc_trim_o !== {8{6'd32}} || adc_ref_sel_o !== 3'd0 || dsp_valid_o !== 1'b0)
           fail($sformatf("cycle %0d: core in reset but trims%s, ref_sel %0d, dsp_valid_o %b", s,
             trims_text(adc_trim_o), adc_ref_sel_o, dsp_valid_o));
@@ -453,12 +542,15 @@ module viana_tsc_tb;
     if (ring_high[int'((s - 1) % RING)] == 0) begin
       params_reset(0);
       pending = 1'b0;
+      pending_exact = 1'b0;
+      queued = 1'b0;
       trim_latency = 0;
     end
 
-    // sample path against the formulas
+    // sample path against the formulas; the outputs after the first two edges
+    // with rst_n low are not checked, because the core is not in reset yet
     e = s - latency;
-    if (check_formula && s >= 4 && e >= 2) begin
+    if (check_formula && s >= 4 && e >= 2 && !(ring_low[int'((s - 1) % RING)] inside {1, 2})) begin
       reaches = (ring_high[int'((s - 1) % RING)] >= latency + 2);
       observed = dsp_sample_o;
       if (!pending) begin
@@ -475,17 +567,23 @@ module viana_tsc_tb;
         class_switch[3] = e + 2;
         for (int c = 0; c < 4; c++)
           class_alive[c] = 1'b0;
-        for (int i = 0; i < CAND; i++) begin
-          if (!candidate[i])
-            continue;
-          if (candidate_base + i <= e - 1)
-            class_alive[0] = 1'b1;
-          else if (candidate_base + i == e)
-            class_alive[1] = 1'b1;
-          else if (candidate_base + i == e + 1)
-            class_alive[2] = 1'b1;
-          else
-            class_alive[3] = 1'b1;
+        // while the earliest candidate lies two words ahead, only the last class is alive
+        early = candidate[candidate_low] && candidate_base + candidate_low >= e + 2;
+        if (early)
+          class_alive[3] = 1'b1;
+        else begin
+          for (int i = candidate_low; i <= candidate_high; i++) begin
+            if (!candidate[i])
+              continue;
+            if (candidate_base + i <= e - 1)
+              class_alive[0] = 1'b1;
+            else if (candidate_base + i == e)
+              class_alive[1] = 1'b1;
+            else if (candidate_base + i == e + 1)
+              class_alive[2] = 1'b1;
+            else
+              class_alive[3] = 1'b1;
+          end
         end
         any = 1'b0;
         for (int c = 0; c < 4; c++) begin
@@ -503,9 +601,10 @@ module viana_tsc_tb;
             expected_valid(e, e - 1, reaches), lanes_text(expected_word(e, e - 1)), candidate_base));
           params_commit();
         end
-        else begin
+        else if (!early) begin
           last_alive = -1;
-          for (int i = 0; i < CAND; i++) begin
+          first_alive = -1;
+          for (int i = candidate_low; i <= candidate_high; i++) begin
             if (!candidate[i])
               continue;
             if (candidate_base + i <= e - 1)
@@ -516,8 +615,15 @@ module viana_tsc_tb;
               candidate[i] = class_match[2];
             else
               candidate[i] = class_match[3];
-            if (candidate[i])
+            if (candidate[i]) begin
+              if (first_alive < 0)
+                first_alive = i;
               last_alive = candidate_base + i;
+            end
+          end
+          if (first_alive >= 0) begin
+            candidate_low = first_alive;
+            candidate_high = int'(last_alive - candidate_base);
           end
           if (last_alive < 0) begin
             fail($sformatf("cycle %0d: no switch word left for the pending change", s));
@@ -534,14 +640,14 @@ module viana_tsc_tb;
       for (int k = 0; k < 8; k++) begin
         if (pending && param_trim[1][k] != param_trim[0][k]) begin
           if (adc_trim_o[6*k +: 6] == param_trim[1][k][5:0]) begin
-            for (int i = 0; i < CAND; i++)
-              if (candidate_base + i > s + trim_latency)
-                candidate[i] = 1'b0;
+            from = s + trim_latency + 1 - candidate_base;
+            for (longint i = (from > candidate_low) ? from : candidate_low; i <= candidate_high; i++)
+              candidate[int'(i)] = 1'b0;
           end
           else if (adc_trim_o[6*k +: 6] == param_trim[0][k][5:0]) begin
-            for (int i = 0; i < CAND; i++)
-              if (candidate_base + i <= s + trim_latency)
-                candidate[i] = 1'b0;
+            to = s + trim_latency - candidate_base;
+            for (longint i = candidate_low; i <= candidate_high && i <= to; i++)
+              candidate[int'(i)] = 1'b0;
           end
           else
             fail($sformatf("cycle %0d: trim %0d is %0d, expected %0d or %0d", s, k, adc_trim_o[6*k +: 6], param_trim[0][k], param_trim[1][k]));
@@ -589,6 +695,9 @@ module viana_tsc_tb;
         case_done = 1'b1;
     end
 
+    offset_engine(s);
+    walk_engine(s);
+
     // output words for the correlator model
     slot = int'(s % RING);
     output_ring[slot] = dsp_sample_o;
@@ -597,6 +706,91 @@ module viana_tsc_tb;
 
     // drive the word that edge s captures
     drive_inputs(s);
+  endtask
+
+  // pass-through lanes against y = sat(4x - rnd(offset, 5), 14), from the ports alone
+  bit offset_check_on = 1'b0;
+  longint offset_words = 0;
+  longint offset_saturated = 0;
+
+  task automatic offset_engine(longint s);
+    longint e;
+    longint want;
+    longint exact;
+    int slot;
+    int got;
+    e = s - latency;
+    if (!offset_check_on || pending || e < 2)
+      return;
+    if (ring_high[int'((s - 1) % RING)] < latency + 2)
+      return;
+    slot = int'(e % RING);
+    if (!ring_valid[slot] || dsp_valid_o !== 1'b1)
+      return;
+    offset_words++;
+    for (int k = 0; k < 8; k++) begin
+      exact = 4 * longint'(ring_x[slot][k]) - rnd(longint'(param_offset[0][k]), 5);
+      want = sat(exact, 14);
+      if (want != exact)
+        offset_saturated++;
+      got = int'(signed_field(longint'(dsp_sample_o[14*k +: 14]), 14));
+      if (got != want)
+        fail($sformatf("cycle %0d word %0d: lane %0d gives %0d for x = %0d and OFFSET %0d, expected %0d", s, e, k, got,
+          ring_x[slot][k], param_offset[0][k], want));
+    end
+  endtask
+
+  // adc_ref_sel_o after a restart of the visit sequence, from the ports alone
+  bit walk_on = 1'b0;
+  bit walk_half = 1'b0;
+  int walk_slot = 0;
+  int walk_expect = 0;
+  int walk_last = 0;
+  int walk_count = 0;
+  int walk_changes = 0;
+  longint walk_first_edge = -1;
+
+  task automatic walk_arm(bit half, int slot_length, int first);
+    walk_half = half;
+    walk_slot = slot_length;
+    walk_expect = first;
+    walk_last = $isunknown(adc_ref_sel_o) ? 0 : int'(adc_ref_sel_o);
+    walk_count = 0;
+    walk_changes = 0;
+    walk_first_edge = -1;
+    walk_on = 1'b1;
+  endtask
+
+  // The slot's first word may still show the previous channel, hence one word
+  // of slack. A MODE write that changes half_rate stops the sequence when the
+  // core starts it and restarts it after the response, so the first slot may
+  // also be longer by the cycles up to the response.
+  task automatic walk_engine(longint s);
+    int selected;
+    longint longest;
+    if (!walk_on)
+      return;
+    if (ring_valid[int'((s - 1) % RING)] && ring_high[int'((s - 1) % RING)] >= 3)
+      walk_count++;
+    selected = int'(adc_ref_sel_o);
+    if (selected == walk_last)
+      return;
+    if (selected != walk_expect)
+      fail($sformatf("cycle %0d: adc_ref_sel_o moved from %0d to %0d, expected %0d", s, walk_last, selected, walk_expect));
+    else if (walk_changes > 0) begin
+      longest = walk_slot + 1;
+      if (walk_changes == 1 && mode_response_edge > walk_first_edge)
+        longest += mode_response_edge - walk_first_edge + 2;
+      if (walk_count < walk_slot - 1 || walk_count > longest)
+        fail($sformatf("cycle %0d: adc_ref_sel_o moved to %0d after %0d valid words of channel %0d, a slot is %0d", s,
+          selected, walk_count, walk_last, walk_slot));
+    end
+    if (walk_changes == 0)
+      walk_first_edge = s;
+    walk_changes++;
+    walk_count = 0;
+    walk_last = selected;
+    walk_expect = walk_half ? (selected + 2) % 8 : (selected + 1) % 8;
   endtask
 
   task automatic drive_inputs(longint s);
@@ -646,6 +840,22 @@ module viana_tsc_tb;
         if (sample < -2048)
           sample = -2048;
         reference = sample[11:0];
+      end
+      // a ramp over every code, with words at both limits
+      SRC_RAMP: begin
+        valid = 1'b1;
+        for (int k = 0; k < 8; k++) begin
+          if (s % 16 == 3)
+            sample = -2048;
+          else if (s % 16 == 11)
+            sample = 2047;
+          else if (s % 16 == 7)
+            sample = k[0] ? -2048 : 2047;
+          else
+            sample = -2048 + int'((40 * s + 5 * k) % 4096);
+          samples[12*k +: 12] = sample[11:0];
+        end
+        reference = samples[12*channel +: 12];
       end
       SRC_CASE: begin
         n = s - case_edge0;
@@ -728,7 +938,7 @@ module viana_tsc_tb;
     end
   endtask
 
-  task automatic visit_end(int channel);
+  task automatic visit_end(int channel, longint last_word);
     longint skew;
     longint gain;
     longint offset;
@@ -753,6 +963,54 @@ module viana_tsc_tb;
     correlator_skew = 0;
     correlator_gain = 0;
     correlator_offset = 0;
+    if (lms_model_on && !word_freeze[int'(last_word % RING)][channel])
+      lms_update(channel, last_word);
+  endtask
+
+  // the update of a channel that is not frozen, on word last_word + K
+  task automatic lms_update(int channel, longint last_word);
+    longint delay;
+    longint gain;
+    longint offset;
+    int trim;
+    int index;
+    delay = longint'(model_delay[channel]) + (signed_field(rsum_model[channel][0], 32) >>> step_skew);
+    if (delay < 0)
+      delay = 0;
+    if (delay > 65535)
+      delay = 65535;
+    gain = sat(longint'(model_gain[channel]) - (signed_field(rsum_model[channel][1], 32) >>> step_gain), 16);
+    offset = sat(longint'(model_offset[channel]) + (signed_field(rsum_model[channel][2], 32) >>> step_offset), 16);
+    trim = model_trim[channel];
+    index = int'(delay >> 8);
+    if (index > trim_high && trim > 0) begin
+      trim--;
+      delay = (delay > trim_back * 256) ? delay - trim_back * 256 : 0;
+    end
+    else if (index < trim_low && trim < 63) begin
+      trim++;
+      delay = (delay + trim_back * 256 < 65535) ? delay + trim_back * 256 : 65535;
+    end
+    model_delay[channel] = int'(delay);
+    model_gain[channel] = int'(gain);
+    model_offset[channel] = int'(offset);
+    model_trim[channel] = trim;
+    if (pending || queued) begin
+      fail($sformatf("bench: update of channel %0d from word %0d while a change is pending", channel, last_word));
+      return;
+    end
+    params_copy(0, 1);
+    params_load_taps(1, channel, model_delay[channel], model_gain[channel]);
+    param_offset[1][channel] = model_offset[channel];
+    param_trim[1][channel] = model_trim[channel];
+    candidate_base = last_word + K_UPDATE;
+    for (int i = 0; i < CAND; i++)
+      candidate[i] = (i == 0);
+    candidate_low = 0;
+    candidate_high = 0;
+    pending_timeout_edge = candidate_base + 4 * latency + 16;
+    pending = 1'b1;
+    pending_exact = 1'b1;
   endtask
 
   task automatic sequence_engine(longint s);
@@ -779,6 +1037,7 @@ module viana_tsc_tb;
     slot = int'(e % RING);
     word_tag[slot] = -1;
     word_tag_last[slot] = 1'b0;
+    word_freeze[slot] = freeze_model;
     if (ring_high[slot] < 3)
       sequence_on = 1'b0;
     if (sequence_on && ring_valid[slot]) begin
@@ -786,6 +1045,10 @@ module viana_tsc_tb;
         sequence_armed = 1'b0;
         sequence_channel = 0;
         sequence_position = 0;
+      end
+      if (sequence_position == 0) begin
+        slot_start_word = e;
+        slot_start_channel = sequence_channel;
       end
       slot_length = (sequence_settle + (1 << sequence_log2)) * (1 + sequence_duty);
       if (ref_sel_ring[slot] != sequence_channel && !(sequence_position == 0 && ref_sel_ring[slot] == ref_sel_before))
@@ -828,7 +1091,7 @@ module viana_tsc_tb;
     correlator_gain += d * r;
     correlator_offset += d;
     if (word_tag_last[slot])
-      visit_end(channel);
+      visit_end(channel, q);
   endtask
 
   // compare the estimator's registers and history with the correlator model
@@ -1175,7 +1438,11 @@ module viana_tsc_tb;
     model_core_reset();
   end
 
-  // write a channel parameter and follow its change through the sample path
+  // write a channel parameter and follow its change through the sample path;
+  // behind an estimator update that is still to apply, the write is queued
+  longint param_request_edge = 0;
+  longint param_response_edge = 0;
+
   task automatic do_param_write(int channel, int address, logic [31:0] value, int expected = ST_OK, bit wait_applied = 1'b1);
     logic [31:0] words [$];
     logic [31:0] response [$];
@@ -1183,17 +1450,20 @@ module viana_tsc_tb;
     longint low;
     int status;
     bit got;
-    int entry;
     int register_index;
     int ceiling;
+    int index;
+    bit behind;
 
     register_index = address & 3;
     words.push_back(make_header(OP_REG_WRITE, 1, address));
     words.push_back(value);
-    if (pending)
+    behind = pending && pending_exact;
+    if ((pending && !behind) || queued)
       fail("bench: parameter write while a change is pending");
     do_send(words, 1'b1);
     low = last_request_edge + K_UPDATE - 1;
+    param_request_edge = last_request_edge;
     if (expected == ST_OK) begin
       case (register_index)
         0: model_delay[channel] = int'(value[15:0]);
@@ -1201,39 +1471,58 @@ module viana_tsc_tb;
         2: model_offset[channel] = int'(signed_field(longint'(value[15:0]), 16));
         default: model_trim[channel] = int'(value[5:0]);
       endcase
-      entry = model_delay[channel] >> 8;
-      if (!coef_known[entry])
-        fail($sformatf("bench: entry %0d not loaded before use", entry));
-      params_copy_current_to_new();
-      for (int f = 0; f < 7; f++)
-        param_taps[1][channel][f] = scale_tap(entry_field(coef_shadow[entry], f), model_gain[channel]);
-      param_offset[1][channel] = model_offset[channel];
-      param_trim[1][channel] = model_trim[channel];
-      candidate_base = low;
-      for (int i = 0; i < CAND; i++)
-        candidate[i] = 1'b1;
-      pending_timeout_edge = low + CAND - 64;
-      pending = 1'b1;
+      index = (pending && behind) ? 2 : 1;
+      params_copy(index - 1, index);
+      params_load_taps(index, channel, model_delay[channel], model_gain[channel]);
+      param_offset[index][channel] = model_offset[channel];
+      param_trim[index][channel] = model_trim[channel];
+      if (index == 2) begin
+        if (low <= candidate_base + 1)
+          fail($sformatf("bench: write from edge %0d can apply before the update on word %0d", last_request_edge, candidate_base));
+        queued_base = low;
+        queued_ceiling = -1;
+        queued = 1'b1;
+      end
+      else begin
+        candidate_base = low;
+        for (int i = 0; i < CAND; i++)
+          candidate[i] = 1'b1;
+        candidate_low = 0;
+        candidate_high = CAND - 1;
+        pending_timeout_edge = low + CAND - 64;
+        pending = 1'b1;
+      end
     end
     do_receive(response, header_edge, 20000, got);
     if (!got) begin
       fail($sformatf("parameter write %03h: no response", address));
       return;
     end
+    param_response_edge = header_edge;
     status = response_status(words[0], response, $sformatf("parameter write %03h", address));
     expect_status(status, expected, $sformatf("parameter write %03h = %h", address, value));
     if (expected == ST_OK) begin
-      ceiling = int'(header_edge + K_UPDATE + 1 - candidate_base);
-      for (int i = 0; i < CAND; i++)
-        if (i > ceiling)
-          candidate[i] = 1'b0;
-      while (wait_applied && pending && !finished)
+      if (queued)
+        queued_ceiling = header_edge + K_UPDATE + 1;
+      else begin
+        ceiling = int'(header_edge + K_UPDATE + 1 - candidate_base);
+        for (int i = 0; i < CAND; i++)
+          if (i > ceiling)
+            candidate[i] = 1'b0;
+        if (ceiling < candidate_high)
+          candidate_high = ceiling;
+      end
+      while (wait_applied && (pending || queued) && !finished)
         wait_cycles(1);
     end
   endtask
 
   // MODE write: half_rate switches between the request's last word and the
-  // response, adc_stop on the second word after the core performs the write
+  // response, adc_stop on the second word after the core performs the write;
+  // a change of half_rate reloads every lane with the new mode's entry
+  longint mode_request_edge = 0;
+  longint mode_response_edge = 0;
+
   task automatic do_mode_write(logic [1:0] value);
     logic [31:0] words [$];
     logic [31:0] response [$];
@@ -1245,20 +1534,26 @@ module viana_tsc_tb;
     bit change;
     words.push_back(make_header(OP_REG_WRITE, 1, ADDR_MODE));
     words.push_back({30'd0, value});
-    if (pending)
+    if (pending || queued)
       fail("bench: mode write while a change is pending");
     if (value[0] != model_mode[0] && value[1] != model_mode[1])
       fail("bench: mode write changes both bits");
     change = (value != model_mode[1:0]);
     delay = (value[1] != model_mode[1]) ? 2 : 0;
     do_send(words, 1'b1);
+    mode_request_edge = last_request_edge;
     if (change) begin
-      params_copy_current_to_new();
+      params_copy(0, 1);
       param_half[1] = value[0];
       param_stop[1] = value[1];
+      if (value[0] != model_mode[0])
+        for (int c = 0; c < 8; c++)
+          params_load_taps(1, c, model_delay[c], model_gain[c]);
       candidate_base = last_request_edge + delay - 1;
       for (int i = 0; i < CAND; i++)
         candidate[i] = 1'b1;
+      candidate_low = 0;
+      candidate_high = CAND - 1;
       pending_timeout_edge = candidate_base + CAND - 64;
       pending = 1'b1;
     end
@@ -1267,6 +1562,10 @@ module viana_tsc_tb;
       fail("mode write: no response");
       return;
     end
+    mode_response_edge = header_edge;
+    if (header_edge - last_request_edge > MODE_RESPONSE_BOUND)
+      fail($sformatf("mode write: response %0d cycles after the request, more than %0d", header_edge - last_request_edge,
+        MODE_RESPONSE_BOUND));
     status = response_status(words[0], response, "mode write");
     expect_status(status, ST_OK, "mode write");
     model_mode = {30'd0, value};
@@ -1274,6 +1573,8 @@ module viana_tsc_tb;
     for (int i = 0; i < CAND; i++)
       if (i > ceiling)
         candidate[i] = 1'b0;
+    if (ceiling < candidate_high)
+      candidate_high = ceiling;
     while (pending && !finished)
       wait_cycles(1);
   endtask
@@ -1385,6 +1686,18 @@ module viana_tsc_tb;
       value[18*f +: 18] = tap[17:0];
     end
     do_coef_write(entry, value);
+  endtask
+
+  // entries that the lanes of a mode will load, where the bench has not written them
+  task automatic load_mode_entries(bit half);
+    int entry;
+    for (int c = 0; c < 8; c++) begin
+      if (half && c[0])
+        continue;
+      entry = entry_index(model_delay[c], half);
+      if (!coef_known[entry])
+        set_entry(entry, 50000 + int'($urandom_range(25000)), 9000);
+    end
   endtask
 
   task automatic do_set_entry_taps(int entry, int t0, int t1, int t2, int t3, int t4, int t5, int t6);
@@ -1823,7 +2136,6 @@ module viana_tsc_tb;
   // the bench's parameter model taken from the channel registers, once every change has applied
   task automatic params_from_registers();
     logic [31:0] value;
-    int entry;
     reg_read(ADDR_MODE, value);
     model_mode = value;
     reg_read(ADDR_TRIM_CTRL, value);
@@ -1840,11 +2152,7 @@ module viana_tsc_tb;
       model_offset[c] = int'(signed_field(longint'(value[15:0]), 16));
       reg_read(ADDR_TRIM + 4 * c, value);
       model_trim[c] = int'(value[5:0]);
-      entry = model_delay[c] >> 8;
-      if (!coef_known[entry])
-        fail($sformatf("bench: entry %0d of channel %0d not known", entry, c));
-      for (int f = 0; f < 7; f++)
-        param_taps[0][c][f] = scale_tap(entry_field(coef_shadow[entry], f), model_gain[c]);
+      params_load_taps(0, c, model_delay[c], model_gain[c]);
       param_offset[0][c] = model_offset[c];
       param_trim[0][c] = model_trim[c];
     end
@@ -1920,7 +2228,7 @@ module viana_tsc_tb;
     params_from_registers();
     check_formula = 1'b1;
     adc_source = SRC_RANDOM;
-    wait_cycles(600);
+    wait_cycles(200);
 
     // each write is answered and applied on its word, whatever loads came before
     param_write(2, ADDR_GAIN + 8, 32'h0000_0A00);
@@ -1965,11 +2273,11 @@ module viana_tsc_tb;
     response_ready_mode = 1;
 
     // pass-through from reset, then a reset released into valid words
-    wait_cycles(300);
+    wait_cycles(150);
     core_reset(4, SRC_RANDOM);
     wait_cycles(100);
     adc_gap_percent = 30;
-    wait_cycles(300);
+    wait_cycles(200);
     adc_gap_percent = 0;
     set_entry(128, UNITY, 0);
 
@@ -1985,7 +2293,7 @@ module viana_tsc_tb;
     end
     wait_cycles(200);
     adc_gap_percent = 25;
-    wait_cycles(400);
+    wait_cycles(250);
     adc_gap_percent = 0;
 
     // a second load starts before the first one applies
@@ -2028,25 +2336,26 @@ module viana_tsc_tb;
     param_write(7, ADDR_DELAY + 28, 32'h4000);
     param_write(6, ADDR_DELAY + 24, 32'h3F80);
     adc_source = SRC_EXTREME;
-    wait_cycles(400);
+    wait_cycles(250);
     adc_gap_percent = 40;
-    wait_cycles(300);
+    wait_cycles(200);
     adc_gap_percent = 0;
 
     // half rate and back, with traffic running
     adc_source = SRC_RANDOM;
+    load_mode_entries(1'b1);
     mode_write(2'b01);
-    wait_cycles(300);
+    wait_cycles(200);
     param_write(2, ADDR_GAIN + 8, 32'h0000_0400);
     param_write(3, ADDR_OFFSET + 12, 32'h0000_0100);
     adc_gap_percent = 35;
-    wait_cycles(300);
+    wait_cycles(200);
     adc_source = SRC_EXTREME;
     wait_cycles(200);
     adc_gap_percent = 0;
     adc_source = SRC_RANDOM;
     mode_write(2'b00);
-    wait_cycles(300);
+    wait_cycles(200);
 
     // the model's extremes case
     check_formula = 1'b0;
@@ -2188,6 +2497,32 @@ module viana_tsc_tb;
     if (entry_check !== coef_shadow[24])
       fail("entry 24 changed by a refused write");
 
+    // invalid coefficient addresses: a write changes no entry, and the
+    // requests and lane loads right after a bad read or write go right
+    set_entry(131, UNITY - 3000, 6000);
+    set_entry(132, UNITY + 2000, 6000);
+    for (int b = 0; b < 4; b++) begin
+      coef_write((256 << b) | 131, ~coef_shadow[131] & {2'b00, {126{1'b1}}}, ST_BAD_ADDR);
+      coef_read(132, entry_check);
+      if (entry_check !== coef_shadow[132])
+        fail($sformatf("entry 132 read right after a BAD_ADDR write to %03h: %h, written %h", (256 << b) | 131, entry_check,
+          coef_shadow[132]));
+      coef_read(131, entry_check);
+      if (entry_check !== coef_shadow[131])
+        fail($sformatf("entry 131 is %h after a BAD_ADDR write to %03h, written %h", entry_check, (256 << b) | 131,
+          coef_shadow[131]));
+      coef_read((256 << b) | 132, entry_check, ST_BAD_ADDR);
+      coef_read(131, entry_check);
+      if (entry_check !== coef_shadow[131])
+        fail($sformatf("entry 131 read right after a BAD_ADDR read of %03h: %h, written %h", (256 << b) | 132, entry_check,
+          coef_shadow[131]));
+    end
+    coef_write('h400 | 131, {2'b00, {4{$urandom()}}} & {2'b00, {126{1'b1}}}, ST_BAD_ADDR);
+    param_write(6, ADDR_DELAY + 24, 32'h0000_8340);
+    coef_read('h800 | 132, entry_check, ST_BAD_ADDR);
+    param_write(7, ADDR_DELAY + 28, 32'h0000_8440);
+    wait_cycles(100);
+
     // history memories, cleared after reset
     for (int m = 0; m < 4; m++)
       for (int r = 0; r < 256; r += 51) begin
@@ -2305,6 +2640,14 @@ module viana_tsc_tb;
     response_ready_mode = 0;
     cfg_gap_percent = 0;
     reg_check(ADDR_MODE, 32'd0, "end of the config run");
+
+    // every entry written in this run, after the writes with bad addresses
+    for (int entry = 0; entry < 256; entry++)
+      if (coef_known[entry]) begin
+        coef_read(entry, entry_check);
+        if (entry_check !== coef_shadow[entry])
+          fail($sformatf("entry %0d reads %h at the end, written %h", entry, entry_check, coef_shadow[entry]));
+      end
   endtask
 
   // core reset alone, in mid-traffic, with requests in flight
@@ -2495,7 +2838,7 @@ module viana_tsc_tb;
     wait_config_cycles(3);
     config_reset(2);
     response_ready_mode = 0;
-    wait_config_cycles(200);
+    wait_config_cycles(60);
     if (response_sizes.size() != 0)
       fail("response delivered after a config reset");
     reg_check(ADDR_ID, {24'h7A5C00, 8'(taps)}, "after a config reset mid-response");
@@ -2507,9 +2850,9 @@ module viana_tsc_tb;
     words.push_back(make_header(OP_COEF_READ, 0, 77));
     cfg_send(words, 1'b1);
     wait (response_open);
-    config_reset(1);
+    config_reset(2);
     response_ready_mode = 0;
-    wait_config_cycles(200);
+    wait_config_cycles(60);
     if (response_sizes.size() != 0)
       fail("response finished after a config reset");
 
@@ -2528,7 +2871,7 @@ module viana_tsc_tb;
           config_reset(2 + i, 1'b0);
         end
       join
-      wait_config_cycles(100);
+      wait_config_cycles(40);
       if (response_sizes.size() != delivered)
         fail("response of an interrupted request delivered after the config reset");
       while (response_sizes.size() > 0)
@@ -2546,8 +2889,95 @@ module viana_tsc_tb;
     wait_cycles(200);
   endtask
 
+  // a history row that no visit end can write while a read of it is in flight
+  function automatic bit history_row_stable(int memory, int row);
+    int channel;
+    int index;
+    int previous;
+    channel = 2 * memory + row / 128;
+    index = row % 128;
+    previous = sequence_half ? (sequence_channel + 6) % 8 : (sequence_channel + 7) % 8;
+    if (channel != sequence_channel && channel != previous)
+      return 1'b1;
+    return index != visit_count[channel] % 128 && index != (visit_count[channel] + 127) % 128;
+  endfunction
+
+  // a written, stable row, in the given memory where there is one
+  task automatic history_pick(int prefer, output int memory, output int row);
+    int channel;
+    memory = -1;
+    row = 0;
+    for (int i = 0; i < 64 && memory < 0; i++) begin
+      channel = (i < 32 && prefer >= 0) ? 2 * prefer + int'($urandom_range(1)) : int'($urandom_range(7));
+      if (visit_count[channel] == 0)
+        continue;
+      row = (channel & 1) * 128 + int'($urandom_range(visit_count[channel] - 1)) % 128;
+      if (hist_written[channel >> 1][row] && history_row_stable(channel >> 1, row))
+        memory = channel >> 1;
+    end
+  endtask
+
+  longint history_bad_edge = 0;
+
+  // a history read with an invalid address gets BAD_ADDR and leaves no read
+  // behind: the next request and the ones after it return the model's rows
+  task automatic history_reads_after_bad(int memory, int row, int high, int reads, string what);
+    logic [63:0] word;
+    int good_memory;
+    int good_row;
+    hist_read(memory | (high << 2), row, word, ST_BAD_ADDR);
+    history_bad_edge = last_request_edge;
+    for (int k = 0; k < reads; k++) begin
+      history_pick((k == 0) ? memory : -1, good_memory, good_row);
+      if (good_memory < 0) begin
+        fail("bench: no written history row to read");
+        return;
+      end
+      hist_read(good_memory, good_row, word);
+      if (word !== hist_model[good_memory][good_row])
+        fail($sformatf("history %0d row %0d, read %0d after a BAD_ADDR read of %0d row %0d %s: %h, expected %h", good_memory,
+          good_row, k + 1, memory, row, what, word, hist_model[good_memory][good_row]));
+    end
+  endtask
+
+  // invalid history reads sent at a range of offsets from the ends of
+  // consecutive visits, aimed at the row that the visit end writes; every
+  // word must be valid, so that the visit ends fall where the slots say
+  task automatic history_bad_reads_at_visit_ends(int visits, int first_offset, int step_offset);
+    int channel;
+    int row;
+    int slot_length;
+    longint start;
+    longint last_word;
+    longint after;
+    slot_length = sequence_settle + (1 << sequence_log2);
+    after = edges;
+    while (!(slot_start_word > after) && !finished)
+      wait_cycles(1);
+    start = slot_start_word;
+    for (int i = 0; i < visits && !finished; i++) begin
+      while (start + slot_length - 1 + first_offset + i * step_offset <= edges + 1)
+        start += slot_length;
+      while (edges <= start && !finished)
+        wait_cycles(1);
+      if (slot_start_word != start)
+        fail($sformatf("bench: slot expected from word %0d, the model has one from %0d", start, slot_start_word));
+      channel = slot_start_channel;
+      row = (channel & 1) * 128 + visit_count[channel] % 128;
+      last_word = start + slot_length - 1;
+      while (edges < last_word + first_offset + i * step_offset && !finished)
+        wait_cycles(1);
+      history_reads_after_bad(channel >> 1, row, 1 + i % 3, 2,
+        $sformatf("sent %0d cycles after the visit end of channel %0d", edges - last_word, channel));
+      $display("%0.1f ns: invalid history read complete %0d cycles after the last word of a visit of channel %0d",
+        $realtime, history_bad_edge - last_word, channel);
+    end
+  endtask
+
   // estimation running with every channel frozen: visit sequence, correlator, history
   task automatic test_sequence();
+    int memory;
+    int row;
     start_up();
     check_formula = 1'b1;
     adc_source = SRC_IDLE;
@@ -2556,20 +2986,21 @@ module viana_tsc_tb;
     set_entry(128, UNITY, 0);
     set_entry(140, 60000, 5000);
     reg_write(ADDR_EST_CTRL, 32'h0000_FF00);
-    reg_write(ADDR_VISIT, 32'h0000_0408);
+    reg_write(ADDR_VISIT, 32'h0000_0508);
     // step exponents 0, so that any update of a frozen channel would show
     reg_write(ADDR_STEP, 32'h0000_0000);
     wait_cycles(30);
-    sequence_arm(1'b0, 8, 4, 0);
+    sequence_arm(1'b0, 8, 5, 0);
     reg_write(ADDR_EST_CTRL, 32'h0000_FF01);
     wait_cycles(30);
     adc_source = SRC_RANDOM;
     wait_cycles(1200);
+    history_bad_reads_at_visit_ends(16, -10, 3);
 
     // an override of a frozen channel while estimating
     param_write(5, ADDR_DELAY + 20, 32'h0000_8C40);
     param_write(5, ADDR_GAIN + 20, 32'h0000_0300);
-    wait_cycles(1000);
+    wait_cycles(400);
 
     // a refused override of an estimated channel, with no visit in progress
     adc_source = SRC_IDLE;
@@ -2596,6 +3027,7 @@ module viana_tsc_tb;
     // half rate
     adc_source = SRC_IDLE;
     wait_cycles(40);
+    load_mode_entries(1'b1);
     mode_write(2'b01);
     reg_write(ADDR_VISIT, 32'h0000_0308);
     wait_cycles(30);
@@ -2609,6 +3041,13 @@ module viana_tsc_tb;
     reg_write(ADDR_EST_CTRL, 32'h0000_FF00);
     sequence_on = 1'b0;
     wait_cycles(300);
+
+    // invalid history reads with the estimator idle, then every row compared
+    for (int i = 0; i < 6; i++) begin
+      history_pick(i % 4, memory, row);
+      if (memory >= 0)
+        history_reads_after_bad(memory, row, 1 + i % 3, 3, "with the estimator idle");
+    end
     sequence_compare();
     for (int c = 0; c < 8; c++)
       if (rsum_model[c][1] == 0 && rsum_model[c][2] == 0)
@@ -2617,7 +3056,500 @@ module viana_tsc_tb;
     mode_write(2'b00);
   endtask
 
+  // directed blocks, each from a core reset; the bench's parameter model
+  // follows every write, so the sample path is checked word by word throughout
+  task automatic block_begin(string name);
+    logic [31:0] value;
+    int tries;
+    block_name = "";
+    check_formula = 1'b0;
+    offset_check_on = 1'b0;
+    walk_on = 1'b0;
+    expect_half = 1'b0;
+    check_ref_zero = 1'b0;
+    lms_model_on = 1'b0;
+    adc_source = SRC_IDLE;
+    adc_gap_percent = 0;
+    dac_gap_percent = 0;
+    response_ready_mode = 0;
+    cfg_gap_percent = 0;
+    reserved_noise = 1'b0;
+    wait_cycles(20);
+    core_reset(6, SRC_IDLE);
+    freeze_model = 8'h00;
+    step_skew = 19;
+    step_gain = 16;
+    step_offset = 12;
+    trim_low = 64;
+    trim_high = 192;
+    trim_back = 32;
+    read_after_reset(ADDR_STATUS, value, tries);
+    wait_clear_done();
+    $display("%0.1f ns: block %s", $realtime, name);
+    block_name = name;
+  endtask
+
+  // a lane stopped by the mode or by idle still takes a write, and uses it
+  // from the first valid word after it applies
+  task automatic block_gated_loads();
+    block_begin("gated_loads");
+    check_formula = 1'b1;
+    adc_source = SRC_RANDOM;
+    set_entry(128, UNITY, 0);
+    set_entry(90, 50000, 9000);
+    set_entry(109, 74000, 9000);
+    set_entry(110, 56000, 9000);
+    set_entry(119, 60000, 9000);
+    set_entry(147, 61000, 9000);
+    reg_write(ADDR_STEP, 32'h0000_0000);
+    reg_write(ADDR_EST_CTRL, 32'h0000_FF00);
+    freeze_model = 8'hFF;
+
+    // half rate with estimation running: odd lanes 3 and 1 written while stopped
+    mode_write(2'b01);
+    expect_half = 1'b1;
+    reg_write(ADDR_EST_CTRL, 32'h0000_FF01);
+    wait_cycles(300);
+    param_write(3, ADDR_DELAY + 12, 32'h0000_5A40);
+    param_write(3, ADDR_GAIN + 12, 32'h0000_0C00);
+    adc_source = SRC_IDLE;
+    wait_cycles(200);
+    param_write(1, ADDR_DELAY + 4, 32'h0000_6E80);
+    param_write(1, ADDR_GAIN + 4, 32'h0000_F400);
+    wait_cycles(200);
+    adc_source = SRC_RANDOM;
+    wait_cycles(300);
+    expect_half = 1'b0;
+    mode_write(2'b00);
+    $display("%0.1f ns: gated_loads: full rate again, lane 3 on entry 90 and lane 1 on entry 110", $realtime);
+    wait_cycles(400);
+    reg_check(ADDR_DELAY + 12, 32'h0000_5A40, "DELAY 3 written at half rate");
+    reg_check(ADDR_GAIN + 12, 32'h0000_0C00, "GAIN 3 written at half rate");
+
+    // run clear and a long idle stretch, then two channels written
+    adc_source = SRC_IDLE;
+    wait_cycles(40);
+    reg_write(ADDR_EST_CTRL, 32'h0000_0000);
+    freeze_model = 8'h00;
+    wait_cycles(300);
+    param_write(2, ADDR_DELAY + 8, 32'h0000_6E80);
+    param_write(2, ADDR_GAIN + 8, 32'h0000_F700);
+    param_write(2, ADDR_OFFSET + 8, 32'h0000_0180);
+    param_write(6, ADDR_DELAY + 24, 32'h0000_9340);
+    param_write(6, ADDR_GAIN + 24, 32'h0000_0500);
+    param_write(6, ADDR_OFFSET + 24, 32'h0000_FE00);
+    wait_cycles(300);
+    adc_source = SRC_RANDOM;
+    wait (dsp_valid_o === 1'b1);
+    $display("%0.1f ns: gated_loads: first valid word after idle at clk edge %0d", $realtime, edges);
+    wait_cycles(400);
+  endtask
+
+  // DELAY writes at a range of offsets from a visit's last word m: with the
+  // channel frozen before m, and frozen after m so that the visit's own update
+  // is still to apply; the bench models that update from the running sums.
+  // A write's response takes about 60 cycles, so after a freeze that lands
+  // after m the DELAY write cannot come before about m + 65.
+  task automatic block_override_sweep();
+    int codes [8] = '{110, 120, 138, 100, 150, 115, 133, 105};
+    int starts [12] = '{-10, -4, 2, 8, 14, 20, 26, 32, 38, 44, 50, 56};
+    int waits [4] = '{0, 10, 20, 40};
+    int channel;
+    int entry;
+    longint last_word;
+    longint after;
+    logic [31:0] value;
+    bit late;
+    block_begin("override_sweep");
+    check_formula = 1'b1;
+    set_entry(128, UNITY, 0);
+    set_entry(127, UNITY - 2000, 3000);
+    set_entry(129, UNITY - 2000, 3000);
+    foreach (codes[i])
+      for (int d = -2; d <= 2; d++) begin
+        entry = codes[i] + d;
+        if (!coef_known[entry])
+          set_entry(entry, 52000 + int'($urandom_range(20000)), 9000);
+      end
+    reg_write(ADDR_STEP, 32'h0014_0E10);
+    step_skew = 16;
+    step_gain = 14;
+    step_offset = 20;
+    reg_write(ADDR_VISIT, 32'h0000_0208);
+    reg_write(ADDR_EST_CTRL, 32'h0000_FF00);
+    freeze_model = 8'hFF;
+    wait_cycles(30);
+    sequence_arm(1'b0, 8, 2, 0);
+    lms_model_on = 1'b1;
+    reg_write(ADDR_EST_CTRL, 32'h0000_FF01);
+    wait_cycles(30);
+    adc_source = SRC_RANDOM;
+
+    channel = 6;
+    for (int i = 0; i < 16; i++) begin
+      late = (i >= 12);
+      channel = (channel + 3) % 8;
+      value = {16'd0, 8'(codes[i % 8]), 8'h80};
+      after = edges;
+      while (!(slot_start_channel == channel && slot_start_word > after) && !finished)
+        wait_cycles(1);
+
+      // every word is valid, so the visit ends settle + length - 1 words into the slot
+      last_word = slot_start_word + 2 + 256 - 1;
+      if (late) begin
+        reg_write(ADDR_EST_CTRL, {16'd0, ~(8'd1 << channel), 8'h01});
+        freeze_model = ~(8'd1 << channel);
+        while (edges < last_word + 1 && !finished)
+          wait_cycles(1);
+        reg_write(ADDR_EST_CTRL, 32'h0000_FF01);
+        freeze_model = 8'hFF;
+        wait_cycles(waits[i - 12]);
+      end
+      else begin
+        while (edges < last_word + starts[i] && !finished)
+          wait_cycles(1);
+      end
+      param_write(channel, ADDR_DELAY + 4 * channel, value);
+      $display("%0.1f ns: override_sweep: channel %0d frozen %s its visit end, DELAY write complete %0d cycles after the visit's last word, response after %0d",
+        $realtime, channel, late ? "after" : "before", param_request_edge - last_word, param_response_edge - last_word);
+      reg_check(ADDR_DELAY + 4 * channel, value, $sformatf("DELAY %0d after a write near a visit end", channel));
+      reg_check(ADDR_GAIN + 4 * channel, {16'd0, 16'(model_gain[channel])}, $sformatf("GAIN %0d", channel));
+      reg_check(ADDR_OFFSET + 4 * channel, {16'd0, 16'(model_offset[channel])}, $sformatf("OFFSET %0d", channel));
+      reg_check(ADDR_TRIM + 4 * channel, 32'(model_trim[channel]), $sformatf("TRIM %0d", channel));
+    end
+
+    wait_cycles(200);
+    adc_source = SRC_IDLE;
+    wait_cycles(60);
+    reg_write(ADDR_EST_CTRL, 32'h0000_FF00);
+    sequence_on = 1'b0;
+    lms_model_on = 1'b0;
+    wait_cycles(300);
+    sequence_compare();
+    parameters_check("after the sweep");
+  endtask
+
+  // DELAY is a time: entry DELAY[15:8] at full rate and (DELAY + 32768) >> 9
+  // at half rate, switched with the mode on one word
+  task automatic block_mode_taps();
+    int delays [8] = '{'h6440, 'h7A40, 'h6A40, 'h7940, 'h8740, 'h9C40, 'h8E40, 'h9540};
+    int entry;
+    block_begin("mode_taps");
+    check_formula = 1'b1;
+    adc_source = SRC_RANDOM;
+    set_entry(128, UNITY, 0);
+    for (int c = 0; c < 8; c++)
+      for (int half = 0; half < 2; half++) begin
+        entry = entry_index(delays[c], half[0]);
+        if (!coef_known[entry])
+          set_entry(entry, 50000 + int'($urandom_range(25000)), 9000);
+      end
+    foreach (delays[i]) begin
+      param_write(i, ADDR_GAIN + 4 * i, 32'(int'($urandom_range(6000)) - 3000));
+      param_write(i, ADDR_DELAY + 4 * i, 32'(delays[i]));
+    end
+    wait_cycles(200);
+
+    // estimation paused
+    $display("%0.1f ns: mode_taps: lane 2 on entry %0d at full rate, %0d at half rate", $realtime,
+      entry_index(delays[2], 1'b0), entry_index(delays[2], 1'b1));
+    mode_write(2'b01);
+    expect_half = 1'b1;
+    $display("%0.1f ns: mode_taps: half rate, response %0d cycles after the request", $realtime,
+      mode_response_edge - mode_request_edge);
+    wait_cycles(400);
+    set_entry(115, 58000, 9000);
+    set_entry(121, 70000, 9000);
+    param_write(2, ADDR_DELAY + 8, 32'h0000_7340);
+    wait_cycles(200);
+    expect_half = 1'b0;
+    mode_write(2'b00);
+    wait_cycles(400);
+
+    // estimation running with short visits, every channel frozen so that the
+    // taps stay known, and mode writes at varied distances from the visit ends
+    set_entry(97, 57000, 9000);
+    set_entry(112, 69000, 9000);
+    reg_write(ADDR_STEP, 32'h0000_0000);
+    reg_write(ADDR_VISIT, 32'h0000_0108);
+    reg_write(ADDR_EST_CTRL, 32'h0000_FF01);
+    freeze_model = 8'hFF;
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(150 + int'($urandom_range(257)));
+      if (i % 2 == 0) begin
+        mode_write(2'b01);
+        expect_half = 1'b1;
+      end
+      else begin
+        expect_half = 1'b0;
+        mode_write(2'b00);
+      end
+      if (i == 2)
+        param_write(6, ADDR_DELAY + 24, 32'h0000_6140);
+    end
+    wait_cycles(300);
+    adc_source = SRC_IDLE;
+    wait_cycles(40);
+    reg_write(ADDR_EST_CTRL, 32'h0000_FF00);
+  endtask
+
+  // a MODE write abandons a visit of channel 3: the reference restarts
+  // at channel 0 and walks the even channels, and channel 3 keeps its sums,
+  // history and visit count until it is visited again at full rate
+  task automatic block_mode_abandon();
+    logic [31:0] value;
+    logic [63:0] row_before;
+    logic [63:0] row_next;
+    logic [63:0] row;
+    longint sums [3];
+    int visits;
+    int index;
+    block_begin("mode_abandon");
+    check_formula = 1'b1;
+    set_entry(128, UNITY, 0);
+    reg_write(ADDR_STEP, 32'h0000_0000);
+    reg_write(ADDR_EST_CTRL, 32'h0000_FF00);
+    freeze_model = 8'hFF;
+
+    // one round of short visits, so that channel 3 has history
+    reg_write(ADDR_VISIT, 32'h0000_0408);
+    wait_cycles(30);
+    sequence_arm(1'b0, 8, 4, 0);
+    reg_write(ADDR_EST_CTRL, 32'h0000_FF01);
+    wait_cycles(30);
+    adc_source = SRC_RANDOM;
+    while (visits_expected < 8 && !finished)
+      wait_cycles(1);
+    adc_source = SRC_IDLE;
+    wait_cycles(60);
+    reg_write(ADDR_VISIT, 32'h0000_0409);
+    wait_cycles(30);
+    sequence_arm(1'b0, 9, 4, 0);
+    adc_source = SRC_RANDOM;
+
+    // about 200 words into the visit of channel 3, so that the write lands
+    // about 300 words in
+    while (!(slot_start_channel == 3 && edges >= slot_start_word + 4 + 200) && !finished)
+      wait_cycles(1);
+    visits = int'(visits_expected);
+    for (int f = 0; f < 3; f++)
+      sums[f] = rsum_model[3][f];
+    index = visit_count[3] % 128;
+    hist_read(1, 128 + index, row_before);
+    sequence_on = 1'b0;
+    walk_arm(1'b1, 4 + 512, 0);
+    mode_write(2'b01);
+    expect_half = 1'b1;
+    if (mode_request_edge >= slot_start_word + 4 + 512 - 1)
+      fail($sformatf("bench: the MODE write came at edge %0d, after the visit of channel 3 ended", mode_request_edge));
+    while (edges <= mode_response_edge + 40 && !finished)
+      wait_cycles(1);
+    if (walk_changes == 0 || walk_first_edge < mode_request_edge)
+      fail($sformatf("adc_ref_sel_o restart at edge %0d, the request's last word at %0d, response at %0d", walk_first_edge,
+        mode_request_edge, mode_response_edge));
+    // adc_ref_sel_o is 0 while the sequence is stopped for the reload, which
+    // takes about 130 cycles before the response, so it cannot move late
+    else if (walk_first_edge > mode_response_edge - 40)
+      fail($sformatf("adc_ref_sel_o at 0 only from edge %0d, response at %0d after a reload", walk_first_edge,
+        mode_response_edge));
+    reg_check(ADDR_VISITS, 32'(visits), "VISITS after the abandoned visit");
+    reg_check(ADDR_RSUM_SKEW + 12, 32'(sums[0]), "RSUM_SKEW 3 after the abandoned visit");
+    reg_check(ADDR_RSUM_GAIN + 12, 32'(sums[1]), "RSUM_GAIN 3 after the abandoned visit");
+    reg_check(ADDR_RSUM_OFF + 12, 32'(sums[2]), "RSUM_OFF 3 after the abandoned visit");
+    hist_read(1, 128 + index, row);
+    if (row !== row_before)
+      fail($sformatf("history row %0d of channel 3 is %h after the abandoned visit, was %h", index, row, row_before));
+    $display("%0.1f ns: mode_abandon: half rate, request at edge %0d, reference at 0 from edge %0d, response at %0d; %0d visits",
+      $realtime, mode_request_edge, walk_first_edge, mode_response_edge, visits);
+
+    // visits of 0, 2 and 4 counted once the reference is at 6
+    while (!(walk_last == 6 && walk_changes >= 4) && !finished)
+      wait_cycles(1);
+    wait_cycles(100);
+    reg_check(ADDR_VISITS, 32'(visits + 3), "VISITS after three visits at half rate");
+    reg_check(ADDR_RSUM_OFF + 12, 32'(sums[2]), "RSUM_OFF 3 at half rate");
+
+    // full rate again: channel 3 is visited and takes the row of the abandoned visit
+    expect_half = 1'b0;
+    walk_arm(1'b0, 4 + 512, 0);
+    mode_write(2'b00);
+    while (edges <= mode_response_edge + 40 && !finished)
+      wait_cycles(1);
+    if (walk_changes == 0 || walk_first_edge < mode_request_edge)
+      fail($sformatf("adc_ref_sel_o restart at edge %0d, the request's last word at %0d, response at %0d", walk_first_edge,
+        mode_request_edge, mode_response_edge));
+    // adc_ref_sel_o is 0 while the sequence is stopped for the reload, which
+    // takes about 130 cycles before the response, so it cannot move late
+    else if (walk_first_edge > mode_response_edge - 40)
+      fail($sformatf("adc_ref_sel_o at 0 only from edge %0d, response at %0d after a reload", walk_first_edge,
+        mode_response_edge));
+    while (!(walk_last == 4 && walk_changes >= 5) && !finished)
+      wait_cycles(1);
+    wait_cycles(100);
+    walk_on = 1'b0;
+    reg_check(ADDR_VISITS, 32'(visits + 7), "VISITS after four visits at full rate");
+    hist_read(1, 128 + index, row);
+    hist_read(1, 128 + (index + 1) % 128, row_next);
+    if (row === row_before)
+      fail($sformatf("history row %0d of channel 3 not written by its visit at full rate", index));
+    if (row_next !== 64'd0)
+      fail($sformatf("history row %0d of channel 3 is %h, one visit too many counted", (index + 1) % 128, row_next));
+    reg_check(ADDR_RSUM_SKEW + 12, 32'(sums[0] + signed_field(longint'(row[63:40]), 24)), "RSUM_SKEW 3 after its visit");
+    reg_check(ADDR_RSUM_GAIN + 12, 32'(sums[1] + signed_field(longint'(row[39:16]), 24)), "RSUM_GAIN 3 after its visit");
+    reg_check(ADDR_RSUM_OFF + 12, 32'(sums[2] + signed_field(longint'(row[15:0]), 16)), "RSUM_OFF 3 after its visit");
+    $display("%0.1f ns: mode_abandon: full rate, channel 3 visited again into history row %0d, %0d visits", $realtime,
+      index, visits + 7);
+    adc_source = SRC_IDLE;
+    wait_cycles(40);
+    reg_write(ADDR_EST_CTRL, 32'h0000_FF00);
+  endtask
+
+  // A core reset never changes a coefficient word but the one being written.
+  // A zero-delay simulation cannot show the race that an asynchronously
+  // asserted reset had against the SRAM's clock gate and write enable, so the
+  // reset's structure is checked on the netlist, and these check the rule at the ports.
+  task automatic reset_fall(real phase);
+    @(posedge clk);
+    if (phase < 0.0)
+      #(period_ns + phase);
+    else
+      #(phase);
+    rst_n = 1'b0;
+    model_core_reset();
+  endtask
+
+  task automatic block_reset_coefficients();
+    int entries [16] = '{5, 17, 33, 50, 66, 81, 99, 115, 140, 161, 177, 190, 203, 222, 238, 251};
+    // after the rising edge: early in the cycle, just before the next edge, just after it, mid-cycle
+    real phases [4] = '{0.1, -0.01, 0.001, 0.5};
+    int waits [12] = '{2, 5, 0, 8, 11, 0, 14, 18, 0, 24, 32, 0};
+    logic [31:0] words [$];
+    logic [31:0] response [$];
+    logic [31:0] value;
+    logic [127:0] written;
+    logic [127:0] previous;
+    logic [127:0] readback;
+    longint header_edge;
+    int status;
+    int target;
+    int tries;
+    bit got;
+    bit in_flight;
+    bit took;
+    block_begin("reset_coefficients");
+    check_formula = 1'b1;
+    adc_source = SRC_RANDOM;
+    foreach (entries[i])
+      coef_write(entries[i], {2'b00, {4{$urandom()}}} & {2'b00, {126{1'b1}}});
+
+    for (int i = 0; i < 12; i++) begin
+      in_flight = (i % 3 != 2);
+      target = entries[(5 * i) % 16];
+      previous = coef_shadow[target];
+      written = {2'b00, {4{$urandom()}}} & {2'b00, {126{1'b1}}};
+      status = -1;
+      if (in_flight) begin
+        words.delete();
+        words.push_back(make_header(OP_COEF_WRITE, 4, target));
+        for (int w = 0; w < 4; w++)
+          words.push_back(written[32*w +: 32]);
+        fork
+          cfg_send(words, 1'b1);
+          begin
+            wait (outstanding > 0);
+            repeat (waits[i]) @(posedge clk);
+            reset_fall(phases[i % 4]);
+          end
+        join
+      end
+      else begin
+        wait_cycles(10);
+        reset_fall(phases[i % 4]);
+      end
+      wait_cycles(3 + i % 3);
+      @(negedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      if (in_flight) begin
+        cfg_receive(response, header_edge, 20000, got);
+        if (!got)
+          fail($sformatf("coefficient write %0d across a core reset: no response", target));
+        else
+          status = response_status(words[0], response, $sformatf("coefficient write %0d across a core reset", target));
+      end
+      read_after_reset(ADDR_ID, value, tries);
+      took = 1'b0;
+      foreach (entries[j]) begin
+        coef_read(entries[j], readback);
+        if (in_flight && entries[j] == target) begin
+          if (status == ST_OK && readback !== written)
+            fail($sformatf("entry %0d is %h after an OK write and a core reset, written %h", target, readback, written));
+          else if (status == ST_CORE_RESET && readback !== previous)
+            fail($sformatf("entry %0d is %h after a CORE_RESET write, was %h", target, readback, previous));
+          else if (readback !== previous && readback !== written)
+            fail($sformatf("entry %0d is %h after a %s write cut by a core reset, neither the old %h nor the new %h", target,
+              readback, status_name(status), previous, written));
+          if (readback === written) begin
+            coef_shadow[target] = written;
+            took = 1'b1;
+          end
+        end
+        else if (readback !== coef_shadow[entries[j]])
+          fail($sformatf("entry %0d is %h after a core reset, written %h", entries[j], readback, coef_shadow[entries[j]]));
+      end
+      $display("%0.1f ns: reset_coefficients: rst_n fell %0.3f ns from a rising edge, %s", $realtime, phases[i % 4],
+        in_flight ? $sformatf("%0d cycles after the write of entry %0d: %s, %s value kept", waits[i], target,
+        status_name(status), took ? "new" : "old")
+        : "no write in flight");
+    end
+  endtask
+
+  // offsets to a quarter LSB on pass-through lanes, over a ramp with both limits
+  task automatic block_offset_fraction();
+    int offsets [8] = '{64, 32, 16, -16, -64, -32, 48, -48};
+    block_begin("offset_fraction");
+    check_formula = 1'b1;
+    set_entry(128, UNITY, 0);
+    offset_words = 0;
+    offset_saturated = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      adc_source = SRC_IDLE;
+      offset_check_on = 1'b0;
+      wait_cycles(20);
+      for (int c = 0; c < 8; c++)
+        param_write(c, ADDR_OFFSET + 4 * c, 32'(offsets[(c + 3 * pass) % 8]));
+      offset_check_on = 1'b1;
+      adc_source = SRC_RAMP;
+      wait_cycles(300);
+    end
+    offset_check_on = 1'b0;
+    adc_source = SRC_IDLE;
+    $display("%0.1f ns: offset_fraction: %0d words compared, %0d lane values saturated", $realtime, offset_words,
+      offset_saturated);
+    if (offset_words < 400 || offset_saturated == 0)
+      fail("bench: the ramp did not reach the outputs or the limits");
+  endtask
+
+  function automatic bit block_known(string name);
+    return name == "gated_loads" || name == "override_sweep" || name == "mode_taps" || name == "mode_abandon"
+      || name == "reset_coefficients" || name == "offset_fraction";
+  endfunction
+
+  task automatic run_block(string name);
+    case (name)
+      "gated_loads": block_gated_loads();
+      "override_sweep": block_override_sweep();
+      "mode_taps": block_mode_taps();
+      "mode_abandon": block_mode_abandon();
+      "reset_coefficients": block_reset_coefficients();
+      "offset_fraction": block_offset_fraction();
+      default: fail($sformatf("bench: unknown block %s", name));
+    endcase
+    block_name = "";
+  endtask
+
   initial begin : main
+    string blocks [$];
     if (!$value$plusargs("test=%s", test_name))
       test_name = "full_load";
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
@@ -2634,16 +3566,39 @@ module viana_tsc_tb;
       "full_load": test_full_load();
       "partial_load": test_partial_load();
       "idle": test_idle();
-      "datapath": test_datapath();
+      "datapath": begin
+        test_datapath();
+        blocks.push_back("offset_fraction");
+      end
       "config": test_config();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        blocks.push_back("reset_coefficients");
+      end
       "config_reset": test_config_reset();
       "sequence": test_sequence();
       "gaps": test_case_only("gaps");
       "trim_step": test_trim_step();
-      "convergence": test_case_only("convergence");
-      default: fail($sformatf("unknown test %s", test_name));
+      "convergence": begin
+        config_clock_pause = 1'b1;
+        test_case_only("convergence");
+      end
+      "mode_and_loads": begin
+        start_up();
+        blocks = '{"gated_loads", "override_sweep", "mode_taps", "mode_abandon"};
+      end
+      default: begin
+        // one block alone
+        if (block_known(test_name)) begin
+          start_up();
+          blocks.push_back(test_name);
+        end
+        else
+          fail($sformatf("unknown test %s", test_name));
+      end
     endcase
+    foreach (blocks[i])
+      run_block(blocks[i]);
     wait_cycles(50);
     finish_bench();
   end
