@@ -24,7 +24,9 @@ module tsc_input (
   logic running;
   logic accepted;
   logic port_clk;
-  logic [95:0] port_sample;
+  logic odd_port_clk;
+  logic next_half;
+  logic [11:0] port_sample [8];
   logic [11:0] port_ref;
   logic port_valid;
   logic mode_clk;
@@ -41,6 +43,14 @@ module tsc_input (
   logic previous_clk;
   logic [14:0] previous_word [8];
   logic previous_valid;
+
+  logic odd_live;
+  logic next_odd_clk;
+  logic next_odd_zero;
+  logic window_odd_clk;
+  logic window_odd_zero;
+  logic previous_odd_clk;
+  logic previous_odd_zero;
 
   logic pins_clk;
   logic pins_change;
@@ -64,9 +74,34 @@ module tsc_input (
   );
 
   always_ff @(posedge port_clk) begin
-    port_sample <= adc_sample_i;
     port_ref <= adc_ref_i;
     port_valid <= adc_valid_i;
+  end
+
+  // the odd sub-ADCs are not captured for a half-rate word, whose odd samples stage 2 zeroes
+  assign next_half = mode_switch ? switch_half_rate : port_half_rate;
+
+  tsc_clock_gate u_odd_port_gate (
+    .clk(clk),
+    .enable(running & ~next_half | rst),
+    .test_en(test_en),
+    .gclk(odd_port_clk)
+  );
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_port
+    logic [11:0] value;
+
+    if (channel % 2 == 0) begin : g_even
+      always_ff @(posedge port_clk) begin
+        value <= adc_sample_i[12*channel +: 12];
+      end
+    end else begin : g_odd
+      always_ff @(posedge odd_port_clk) begin
+        value <= adc_sample_i[12*channel +: 12];
+      end
+    end
+
+    assign port_sample[channel] = value;
   end
 
   // the rate switches with the taps, on the word captured at the edge after the switch
@@ -123,7 +158,7 @@ module tsc_input (
       assign enabled = word_valid & ~port_half_rate;
     end
 
-    assign sample = 15'(signed'(port_sample[12*channel +: 12])) <<< 2;
+    assign sample = 15'(signed'(port_sample[channel])) <<< 2;
     assign difference = sample - 15'(signed'(offset[channel]));
     assign corrected[channel] = enabled ? difference : '0;
   end
@@ -139,17 +174,14 @@ module tsc_input (
 
   always_ff @(posedge next_clk) begin
     if (rst) begin
-      next_word <= '{default: '0};
       next_valid <= 1'b0;
       next_half_rate <= 1'b0;
     end else begin
-      next_word <= corrected;
       next_valid <= word_valid;
       next_half_rate <= port_half_rate;
     end
   end
 
-  // stage 3: window of word n, with word n-1 beside it
   tsc_clock_gate u_window_gate (
     .clk(clk),
     .enable(next_valid | window_valid | rst),
@@ -159,10 +191,8 @@ module tsc_input (
 
   always_ff @(posedge window_clk) begin
     if (rst) begin
-      window_word <= '{default: '0};
       window_valid <= 1'b0;
     end else begin
-      window_word <= next_word;
       window_valid <= next_valid;
     end
   end
@@ -176,12 +206,106 @@ module tsc_input (
 
   always_ff @(posedge previous_clk) begin
     if (rst) begin
-      previous_word <= '{default: '0};
       previous_valid <= 1'b0;
     end else begin
-      previous_word <= window_word;
       previous_valid <= window_valid;
     end
+  end
+
+  // odd channels skip an edge that would load zeros over zeros, which at half rate is every edge;
+  // each stage keeps a flag that its odd registers hold zeros
+  assign odd_live = word_valid & ~port_half_rate;
+
+  tsc_clock_gate u_next_odd_gate (
+    .clk(clk),
+    .enable((word_valid | next_valid) & (odd_live | ~next_odd_zero) | rst),
+    .test_en(test_en),
+    .gclk(next_odd_clk)
+  );
+
+  always_ff @(posedge next_odd_clk) begin
+    if (rst) begin
+      next_odd_zero <= 1'b1;
+    end else begin
+      next_odd_zero <= ~odd_live;
+    end
+  end
+
+  tsc_clock_gate u_window_odd_gate (
+    .clk(clk),
+    .enable((next_valid | window_valid) & (~next_odd_zero | ~window_odd_zero) | rst),
+    .test_en(test_en),
+    .gclk(window_odd_clk)
+  );
+
+  always_ff @(posedge window_odd_clk) begin
+    if (rst) begin
+      window_odd_zero <= 1'b1;
+    end else begin
+      window_odd_zero <= next_odd_zero;
+    end
+  end
+
+  tsc_clock_gate u_previous_odd_gate (
+    .clk(clk),
+    .enable((window_valid | previous_valid) & (~window_odd_zero | ~previous_odd_zero) | rst),
+    .test_en(test_en),
+    .gclk(previous_odd_clk)
+  );
+
+  always_ff @(posedge previous_odd_clk) begin
+    if (rst) begin
+      previous_odd_zero <= 1'b1;
+    end else begin
+      previous_odd_zero <= window_odd_zero;
+    end
+  end
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_stage
+    logic stage_next_clk;
+    logic stage_window_clk;
+    logic stage_previous_clk;
+    logic [14:0] next_value;
+    logic [14:0] window_value;
+    logic [14:0] previous_value;
+
+    if (channel % 2 == 0) begin : g_even
+      assign stage_next_clk = next_clk;
+      assign stage_window_clk = window_clk;
+      assign stage_previous_clk = previous_clk;
+    end else begin : g_odd
+      assign stage_next_clk = next_odd_clk;
+      assign stage_window_clk = window_odd_clk;
+      assign stage_previous_clk = previous_odd_clk;
+    end
+
+    always_ff @(posedge stage_next_clk) begin
+      if (rst) begin
+        next_value <= '0;
+      end else begin
+        next_value <= corrected[channel];
+      end
+    end
+
+    always_ff @(posedge stage_window_clk) begin
+      if (rst) begin
+        window_value <= '0;
+      end else begin
+        window_value <= next_value;
+      end
+    end
+
+    always_ff @(posedge stage_previous_clk) begin
+      if (rst) begin
+        previous_value <= '0;
+      end else begin
+        previous_value <= window_value;
+      end
+    end
+
+    assign next_word[channel] = next_value;
+    assign window_word[channel] = window_value;
+    assign previous_word[channel] = previous_value;
   end
 
   // samples n-1, n and n+1 for the lanes' neighbour select
