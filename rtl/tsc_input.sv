@@ -17,6 +17,7 @@ module tsc_input (
   output logic         word_valid,
   output logic [11:0]  word_ref,
   output logic [359:0] stream,
+  output logic         word_half_rate,
   output logic         next_valid,
   output logic         next_half_rate
 );
@@ -121,6 +122,7 @@ module tsc_input (
   end
 
   assign word_valid = port_valid & accepted;
+  assign word_half_rate = port_half_rate;
   assign word_ref = port_ref;
 
   // active offsets, loaded on apply

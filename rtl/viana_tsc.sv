@@ -42,6 +42,7 @@ module viana_tsc #(
   logic word_valid;
   logic [11:0] word_ref;
   logic [359:0] stream;
+  logic word_half_rate;
   logic next_valid;
   logic next_half_rate;
   logic [7:0] lane_valid;
@@ -50,6 +51,11 @@ module viana_tsc #(
   logic [2:1] applied;
   logic lanes_enable;
   logic lanes_clk;
+  logic [LATENCY-3:1] odd_flight;
+  logic [2:1] odd_applied;
+  logic odd_apply;
+  logic odd_enable;
+  logic odd_lanes_clk;
   logic estimator_request;
   logic estimator_work;
   logic [ESTIMATOR_HOLD_BITS-1:0] estimator_hold;
@@ -194,6 +200,7 @@ module viana_tsc #(
     .word_valid(word_valid),
     .word_ref(word_ref),
     .stream(stream),
+    .word_half_rate(word_half_rate),
     .next_valid(next_valid),
     .next_half_rate(next_half_rate)
   );
@@ -222,12 +229,43 @@ module viana_tsc #(
     .gclk(lanes_clk)
   );
 
+  // odd lanes: a gate below the root that closes at half rate, where they take no word; it
+  // follows the words of full rate as the root follows every word
+  assign odd_apply = |(lane_apply & 8'hAA);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      odd_flight <= '0;
+      odd_applied <= '0;
+      odd_enable <= 1'b0;
+    end else begin
+      odd_flight <= {odd_flight[LATENCY-4:1], next_valid & ~next_half_rate};
+      odd_applied <= {odd_applied[1], odd_apply};
+      odd_enable <= word_valid & ~word_half_rate | next_valid & ~next_half_rate | (|odd_flight) | odd_apply | (|odd_applied);
+    end
+  end
+
+  tsc_clock_gate u_odd_lanes_gate (
+    .clk(lanes_clk),
+    .enable(odd_enable | odd_apply | (|(shadow_we & 8'hAA)) | rst),
+    .test_en(scan_en),
+    .gclk(odd_lanes_clk)
+  );
+
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic lane_clk;
+
+    if (lane % 2 == 1) begin : g_odd
+      assign lane_clk = odd_lanes_clk;
+    end else begin : g_even
+      assign lane_clk = lanes_clk;
+    end
+
     tsc_lane #(
       .TAPS(TAPS),
       .LANE(lane)
     ) u_lane (
-      .clk(lanes_clk),
+      .clk(lane_clk),
       .rst(rst),
       .test_en(scan_en),
       .stream(stream),
