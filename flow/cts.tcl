@@ -65,7 +65,7 @@ read_sdc $flow/../constraints/viana_tsc.sdc
 estimate_parasitics -placement
 
 # slew and load, then setup at SS and hold at FF, with the SRAM inputs' 50 ps among the hold checks
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10
 repair_hold 5
 

@@ -10,12 +10,15 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # global route; overflow stops the stage here
 global_route -congestion_report_file $build/route_congestion.rpt -verbose
 
-# repair on the global routes, then the moved and new cells' routes again
+# repair on the global routes, then the moved and new cells' routes again. Slew and load keep a margin,
+# because sign-off's extraction put a net that setup repair had left on an INVx1 at 337 ps against 320;
+# the second pass covers the buffers that timing repair adds.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_hold 5
+repair_design -slew_margin 15 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 
