@@ -83,15 +83,15 @@ The sample path is eight register stages from ADC word to corrected word
    * - 5
      - n+4
      - ``tsc_lane``
-     - multiplier stage one: partial products reduced to two rows
+     - multiplier stage one: each product as three rows, on five-bit parts of the operand
    * - 6
      - n+5
      - ``tsc_lane``
-     - multiplier stage two: 33-bit products
+     - multiplier stage two: each row summed over the taps
    * - 7
      - n+6
      - ``tsc_lane``
-     - carry-save sum of the products and one carry-propagate add (two stages at seven taps)
+     - the three row sums joined by one three-input add (two stages at seven taps)
    * - 8
      - n+7
      - ``tsc_lane``
@@ -99,6 +99,14 @@ The sample path is eight register stages from ADC word to corrected word
 
 The DSP captures the corrected word at edge ``n+8``, so the latency is eight
 cycles, or nine at seven taps, within the limit of ten.
+
+Half rate stops more than the odd lanes' own stage gates. The odd lanes hang
+on a gate below the lane array's root gate, which follows the full-rate
+words as the root follows every word and opens at once for a shadow write or
+a swap to an odd lane. In the input stage the odd sub-ADCs' port registers
+are not captured for a half-rate word, and the odd channels' stage 2 and 3
+registers, which hold zeros at half rate, skip every edge that would load
+zeros over zeros.
 
 Units
 -----
