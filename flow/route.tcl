@@ -19,6 +19,12 @@ repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_hold 5
 repair_design -slew_margin 15 -cap_margin 10
+
+# the functional constraints hold scan_en and test_mode at 0, which hides the slew of their trees from
+# repair; sign-off judges it, so those trees are repaired once with the two ports free
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental
 
