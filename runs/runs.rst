@@ -139,3 +139,53 @@ runs that decided something are beside this table.
      - as run 6
      - 8954d6d
      - ``06_signoff.rst``
+   * - 9
+     - sign-off without function, power and IR: 19 passed
+     - +33.2
+     - 0
+     - +8.8
+     - 0 (391 first pass)
+     - 0
+     - 57,641 cells, 55.6%, die 144.56 x 173.61 um
+     - 45a77d4 (second-review fixes)
+     - ``07_review_fixes.rst``
+   * - 10
+     - finish, hold repair with delay cells
+     - +25.4 (flow)
+     - 0
+     - +9.5 (flow)
+     - 0
+     - 0
+     - 56,515 cells, 1,891 hold cells (3,017 in run 9)
+     - 6a3c73b
+     - ``07_review_fixes.rst``
+   * - 11
+     - full sign-off, FAIL (electrical)
+     - +30.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 50,157 synthesized cells, die 25,164 um2
+     - a847586 (odd input channels gated)
+     - ``08_final.rst``
+   * - 12
+     - full sign-off, stopped at FAIL (electrical)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 50,642 synthesized cells, die 144.882 x 173.88 um
+     - af36212 (odd-lane gate, slew margins)
+     - ``08_final.rst``
+   * - 13
+     - full sign-off
+     - +27.8
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 57,240 cells, 55.2%, die 144.882 x 173.88 um
+     - c876e0f
+     - ``08_final.rst``
