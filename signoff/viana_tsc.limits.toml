@@ -99,3 +99,8 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# frozen outline: 144.882 x 173.88 um, height 1.2 times width, 53% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 25192.1
