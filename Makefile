@@ -181,14 +181,14 @@ signoff: views $(FLOW)/final.png scan own-checks
 layout-picture: $(FLOW)/final.png
 	convert $(FLOW)/final.png -resize 400x -colors 64 PNG8:doc/images/layout.png
 
-# the targets that sign-off does not measure, on the final layout
-own-checks: $(FLOW)/final.odb
+# the targets that sign-off does not measure, on the final layout (power on its extracted TT parasitics)
+own-checks: $(FLOW)/final.odb $(FLOW)/views/viana_tsc_TT.lib
 	$(MAKE) reset-x
 	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/final.v
 	$(MAKE) vtmix VT_DESIGN=$(FLOW)/final.def
 	$(MAKE) clockgating GATING_DESIGN=$(FLOW)/final.v
 	$(MAKE) utilization UTILIZATION_DEF=$(FLOW)/floorplan.def
-	$(MAKE) power POWER_DEF=$(FLOW)/final.def
+	$(MAKE) power POWER_DEF=$(FLOW)/final.def POWER_SPEF=$(FLOW)/views/viana_tsc_TT.spef
 	$(MAKE) isolation POWER_DEF=$(FLOW)/final.def
 
 clean:

@@ -11,7 +11,10 @@ from pathlib import Path
 from netlist import Unreadable, cell_parts, read_design
 from vcd import read_activity
 
-WORKLOADS = ("full_load", "partial_load", "idle")
+WORKLOADS = ("full_load", "partial_load", "idle", "idle_adc_stop")
+# each workload is a bench run and a window in it; None takes --window-from and --window-to
+RUNS = {"full_load": "full_load", "partial_load": "partial_load", "idle": "idle", "idle_adc_stop": "idle"}
+WINDOWS = {"idle_adc_stop": ("adc_stop_start_ns", "adc_stop_end_ns")}
 HERE = Path(__file__).resolve().parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 CELL_MODELS = ["asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
@@ -199,7 +202,7 @@ def bench_runs(args, out, ports):
         return record, log
 
     with ThreadPoolExecutor(args.threads) as pool:
-        jobs = {name: pool.submit(one, name) for name in WORKLOADS}
+        jobs = {name: pool.submit(one, name) for name in sorted(set(RUNS.values()))}
         return {name: job.result() for name, job in jobs.items()}
 
 
@@ -450,8 +453,9 @@ def main():
                 raise Failed("give the RTL files of the bench run (--rtl)")
             # ports in name order, so that the bench runs serve every netlist of the design
             runs = bench_runs(args, Path(args.bench_out or out / "bench"), sorted(design.port_list))
-            for name, (_, log) in runs.items():
-                windows[name] = figures(log, name, args.window_from, args.window_to)
+            for name in WORKLOADS:
+                windows[name] = figures(runs[RUNS[name]][1], RUNS[name],
+                                        *WINDOWS.get(name, (args.window_from, args.window_to)))
                 if windows[name][1] is None:
                     raise Failed(f"the window of {name} needs an end")
             binary = replay_build(args, out, Path(args.netlist), design)
@@ -459,8 +463,8 @@ def main():
             def one(name):
                 records = out / f"{name}.stimulus"
                 start, end = windows[name]
-                if not stimulus(runs[name][0], records, end + 10):
-                    raise Failed(f"no stimulus in {runs[name][0]}")
+                if not stimulus(runs[RUNS[name]][0], records, end + 10):
+                    raise Failed(f"no stimulus in {runs[RUNS[name]][0]}")
                 return replay(args, binary, out, name, records, start or 0.0)
 
             with ThreadPoolExecutor(args.threads) as pool:
@@ -512,6 +516,9 @@ def main():
         verdict = "PASS" if ratio <= limit else "FAIL"
         failed |= verdict == "FAIL"
         print(f"{verdict} {name}/full_load: {ratio:.1f}% of full-load standard-cell power, at most {limit:g}%")
+    # beside the binding idle figure: idle with MODE.adc_stop, a software action that the definition leaves out
+    print(f"INFO idle_adc_stop/full_load: {100 * cells['idle_adc_stop'] / cells['full_load']:.1f}% "
+          f"(idle with MODE.adc_stop also written; not a limit)")
     return 1 if failed else 0
 
 

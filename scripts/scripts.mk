@@ -1,6 +1,7 @@
 # the measurements that sign-off does not make, on the netlists of $(FLOW)
 POWER_NETLIST ?= $(FLOW)/synth.v
 POWER_DEF ?=
+POWER_SPEF ?=
 POWER_OUT ?= build/power/$(notdir $(FLOW))
 POWER_THREADS ?= 3
 POWER_TIMER ?= openroad
@@ -15,9 +16,10 @@ SCRIPT_CASES = tests/cases/scripts
 
 .PHONY: power isolation vtmix clockgating utilization reset-assertion script-cases
 
-# bench runs on the RTL, replayed on the netlist; the partial-load trace stays for the isolation check
+# bench runs on the RTL, replayed on the netlist; the partial-load trace stays for the isolation check;
+# parasitics extracted when POWER_SPEF names them, else estimated from the DEF's placement
 power:
-	$(PYTHON) scripts/power_ratio.py $(if $(POWER_DEF),--def $(POWER_DEF),--netlist $(POWER_NETLIST)) \
+	$(PYTHON) scripts/power_ratio.py $(if $(POWER_DEF),--def $(POWER_DEF),--netlist $(POWER_NETLIST)) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	  --sdc constraints/viana_tsc.sdc --rtl $(RTL) --bench-out build/power/bench --out $(POWER_OUT) \
 	  --threads $(POWER_THREADS) --openroad $(POWER_TIMER) --keep partial_load
 

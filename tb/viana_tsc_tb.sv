@@ -2199,15 +2199,24 @@ module viana_tsc_tb;
     check_ref_zero = 1'b1;
     adc_source = SRC_IDLE;
     reg_check(ADDR_EST_CTRL, 32'd0, "idle");
-    // the ADC is off in idle, so software stops the port registers too
-    reg_write(ADDR_MODE, 32'd2);
-    reg_check(ADDR_MODE, 32'd2, "idle MODE.adc_stop");
+    // idle as the specification defines it: sample valid low (samples held at zero) and estimation paused;
+    // MODE keeps its reset value, so the port registers still run
+    reg_check(ADDR_MODE, 32'd0, "idle MODE");
     wait_cycles(100);
     $display("FIGURE window_start_ns %0d", longint'($time));
     wait_cycles(16384);
     $display("FIGURE window_end_ns %0d", longint'($time));
     reg_check(ADDR_VISITS, 32'd0, "idle");
     reg_check(ADDR_RSUM_OFF, 32'd0, "idle");
+    // then software also stops the port registers (MODE.adc_stop), a second window beside the first
+    reg_write(ADDR_MODE, 32'd2);
+    reg_check(ADDR_MODE, 32'd2, "idle MODE.adc_stop");
+    wait_cycles(100);
+    $display("FIGURE adc_stop_start_ns %0d", longint'($time));
+    wait_cycles(16384);
+    $display("FIGURE adc_stop_end_ns %0d", longint'($time));
+    reg_check(ADDR_VISITS, 32'd0, "idle with MODE.adc_stop");
+    reg_check(ADDR_RSUM_OFF, 32'd0, "idle with MODE.adc_stop");
   endtask
 
   task automatic test_case_only(string name);
