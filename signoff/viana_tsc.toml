@@ -10,3 +10,10 @@ model = ["sim/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
+
+# sign-off power and IR drop at full load: the full_load run, in the window that it prints (the same window
+# that the project's power ratios take), not the whole run with start-up and configuration
+[power]
+workload = "test=full_load"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
