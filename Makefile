@@ -24,7 +24,7 @@ CELL_LEFS = $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_22
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef $(LEF)/fakeram_256x128.lef
 
 .DELETE_ON_ERROR:
-.PHONY: layout-picture own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
+.PHONY: correlation layout-picture own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
 all: place timing
 
 synth: $(FLOW)/synth.v
@@ -180,6 +180,19 @@ signoff: views $(FLOW)/final.png scan own-checks
 # the README's small copy of the final picture
 layout-picture: $(FLOW)/final.png
 	convert $(FLOW)/final.png -resize 400x -colors 64 PNG8:doc/images/layout.png
+
+# sign-off's five worst setup paths at SS and hold paths at FF in each mode, against the flow's timer on the
+# same layout, with the flow's own extraction and with sign-off's parasitics read for each corner
+CORRELATE_SIGNOFF ?= build/signoff/viana_tsc
+CORRELATION = $(FLOW)/correlation
+
+correlation: $(FLOW)/final.odb
+	$(PYTHON) scripts/timing_correlation.py endpoints --signoff $(CORRELATE_SIGNOFF) --out $(CORRELATION)
+	for mode in func shift; do for source in flow $(abspath $(CORRELATE_SIGNOFF))/parasitics; do \
+	  SIGNOFF_MODE=$$mode CORRELATE_OUT=$(CORRELATION) CORRELATE_PARASITICS=$$source $(LAYOUT) flow/correlate.tcl \
+	    > $(CORRELATION)/$$mode.$$(basename $$source).log 2>&1 || { tail -20 $(CORRELATION)/$$mode.$$(basename $$source).log; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/timing_correlation.py table --signoff $(CORRELATE_SIGNOFF) --out $(CORRELATION)
 
 # the targets that sign-off does not measure, on the final layout (power on its extracted TT parasitics)
 own-checks: $(FLOW)/final.odb $(FLOW)/views/viana_tsc_TT.lib
