@@ -40,13 +40,14 @@ def endpoints(args):
 
 
 def read_flow(path):
+    # the flow's timer reports in the constraints' unit, ps
     if not path.is_file():
         raise Failed(f"no flow slacks {path}")
     found = {}
     for line in path.read_text().splitlines():
         head, _, slack = line.rpartition(" ")
         kind, corner, name = head.split(" ", 2)
-        found[(kind, corner, name.strip("{}"))] = None if slack == "none" else 1000 * float(slack)
+        found[(kind, corner, name.strip("{}"))] = None if slack == "none" else float(slack)
     return found
 
 
