@@ -24,7 +24,7 @@ CELL_LEFS = $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_22
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef $(LEF)/fakeram_256x128.lef
 
 .DELETE_ON_ERROR:
-.PHONY: layout-picture own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
+.PHONY: integration layout-picture own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
 all: place timing
 
 synth: $(FLOW)/synth.v
@@ -176,6 +176,19 @@ scan: $(FLOW)/final.odb
 # the whole rebuild from synthesis to GDS and views, the project's own scan check, then sign-off
 signoff: views $(FLOW)/final.png scan own-checks
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+# the integration notes' figures from the final layout: timing in each mode and corner in a session of its own, then
+# the tables, with the workload power and the sign-off report where they exist and are newer than the layout
+INTEGRATION_TIMING = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(FLOW)/integration/timing_$(mode)_$(corner).txt))
+SIGNOFF_REPORT ?= build/signoff/viana_tsc/report.json
+
+integration: $(INTEGRATION_TIMING) $(FLOW)/views/viana_tsc_SS.lib
+	$(PYTHON) scripts/integration_figures.py $(FLOW) --power $(POWER_OUT) --signoff-report $(SIGNOFF_REPORT) --out doc/integration_figures.rst
+
+$(FLOW)/integration/timing_%.txt: $(FLOW)/final.odb flow/integration.tcl constraints/viana_tsc.sdc
+	@mkdir -p $(FLOW)/integration
+	SIGNOFF_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) $(LAYOUT) flow/integration.tcl > $(FLOW)/integration/$*.log 2>&1 || (tail -20 $(FLOW)/integration/$*.log; exit 1)
+	$(PYTHON) flow/log_check.py $(FLOW)/integration/$*.log
 
 # the README's small copy of the final picture
 layout-picture: $(FLOW)/final.png
