@@ -181,9 +181,11 @@ signoff: views $(FLOW)/final.png scan own-checks
 # the tables, with the workload power and the sign-off report where they exist and are newer than the layout
 INTEGRATION_TIMING = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(FLOW)/integration/timing_$(mode)_$(corner).txt))
 SIGNOFF_REPORT ?= build/signoff/viana_tsc/report.json
+INTEGRATION_RUN ?=
 
 integration: $(INTEGRATION_TIMING) $(FLOW)/views/viana_tsc_SS.lib
-	$(PYTHON) scripts/integration_figures.py $(FLOW) --power $(POWER_OUT) --signoff-report $(SIGNOFF_REPORT) --out doc/integration_figures.rst
+	$(PYTHON) scripts/integration_figures.py $(FLOW) --power $(POWER_OUT) --signoff-report $(SIGNOFF_REPORT) \
+	  --out doc/integration_figures.rst $(if $(INTEGRATION_RUN),--run "$(INTEGRATION_RUN)")
 
 $(FLOW)/integration/timing_%.txt: $(FLOW)/final.odb flow/integration.tcl constraints/viana_tsc.sdc
 	@mkdir -p $(FLOW)/integration
