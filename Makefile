@@ -131,11 +131,15 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs
 
 eco: $(FLOW)/eco.odb
 
+# a round on a database that meets timing is forced by a slack margin in ps (0, the default, repairs only misses)
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+
 $(FLOW)/eco.inputs: $(FLOW)/route.odb FORCE
-	@$(STAMP) $@ $(FLOW)/route.odb flow/eco.tcl flow/clock.tcl $(COMMON)
+	@$(STAMP) $@ $(FLOW)/route.odb flow/eco.tcl flow/clock.tcl $(COMMON) -- ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
-	$(call layout,eco)
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call layout,eco)
 
 finish: $(FLOW)/final.odb
 

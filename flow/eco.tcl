@@ -7,10 +7,15 @@ source $flow/clock.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage $build/eco_before.txt
 
+# a round can be forced on a database that meets timing by asking for slack above zero (in ps)
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+
 proc misses {} {
+  global setup_margin hold_margin
   set count 0
   foreach corner {SS TT FF} {
-    if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < 0} {
+    if {[worst_slack -max -scene $corner] < $setup_margin || [worst_slack -min -scene $corner] < $hold_margin} {
       incr count
     }
   }
@@ -36,13 +41,13 @@ if {[misses] == 0} {
   }
 
   repair_design
-  repair_timing -setup -setup_margin 5
-  repair_hold 3
+  repair_timing -setup -setup_margin [expr {max(5, $setup_margin)}]
+  repair_hold [expr {max(3, $hold_margin)}]
 
   # endpoints that hold repair left behind get a buffer of their own ahead of the pin
   set added 0
   foreach pin [all_registers -data_pins] {
-    if {[get_property $pin slack_min] < 0} {
+    if {[get_property $pin slack_min] < $hold_margin} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
       incr added
     }
