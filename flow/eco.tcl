@@ -24,22 +24,79 @@ proc misses {} {
   return $count
 }
 
+# signal nets on an instance's pins
+proc instance_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# nets named in a router report
+proc report_nets {file} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} [exec cat $file]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  return [dict values $nets]
+}
+
 # the routed database goes on unchanged when nothing fails
 if {[misses] == 0} {
   puts "eco: setup, hold, slew and capacitance are met on the routed database; nothing to mend"
 } else {
-  # unchanged cells stay where they are: only new and resized cells are placed
+  set started [clock seconds]
   set block [ord::get_db_block]
-  set locked {}
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  set die [$block getDieArea]
+
+  # Port pins were placed centred on the die edge, half outside it. A detailed route on the routed
+  # database drops port nets wherever it reworks the edge, untouched ones too, so each pin is cut back to
+  # its part inside the die before anything is routed.
+  set clipped 0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set shapes {}
+      set outside 0
+      foreach box [$bpin getBoxes] {
+        set x0 [expr {max([$box xMin], [$die xMin])}]
+        set y0 [expr {max([$box yMin], [$die yMin])}]
+        set x1 [expr {min([$box xMax], [$die xMax])}]
+        set y1 [expr {min([$box yMax], [$die yMax])}]
+        if {$x0 != [$box xMin] || $y0 != [$box yMin] || $x1 != [$box xMax] || $y1 != [$box yMax]} {
+          set outside 1
+        }
+        lappend shapes [list [$box getTechLayer] $x0 $y0 $x1 $y1]
+      }
+      if {!$outside} continue
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach shape $shapes {
+        odb::dbBox_create $bpin {*}$shape
+      }
+      $bpin setPlacementStatus $status
+      incr clipped
     }
   }
+  puts "eco: $clipped port pins cut back to the die"
 
+  # cells as routed
+  set masters {}
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
+  }
+
+  global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin [expr {max(5, $setup_margin)}]
   repair_hold [expr {max(3, $hold_margin)}]
@@ -54,22 +111,40 @@ if {[misses] == 0} {
   }
   puts "eco: $added hold buffers put in by hand"
 
+  # only new and resized cells are legalized; every other cell is locked where it was routed
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 
-  # The router keeps the old wire of a net whose pins changed, which then ends short of its new pins:
-  # such nets lose their wires and are routed afresh.
+  # nets on new, resized or moved cells lose their wires and are routed afresh, since the router would
+  # keep a wire that ends short of a changed pin
+  set new 0
+  set resized 0
+  set moved 0
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set changed [$net getName] $net
-      }
+    if {![dict exists $masters $name]} {
+      incr new
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[dict get $places $name] ne [$inst getLocation]} {
+      incr moved
+    } else {
+      continue
+    }
+    foreach net [instance_nets $inst] {
+      dict set changed [$net getName] $net
     }
   }
   dict for {name net} $changed {
@@ -78,10 +153,24 @@ if {[misses] == 0} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [dict size $changed] nets routed afresh"
+  puts "eco: $new cells added, $resized resized, $moved moved; [dict size $changed] nets routed afresh"
 
-  global_route
+  global_route -end_incremental
   detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+
+  # nets left open, touched or not (a pin without access, DRT-1231), lose their wires and are routed again,
+  # twice at most
+  for {set pass 1} {$pass <= 2 && [file size $build/eco_drc.rpt] > 0} {incr pass} {
+    set nets [report_nets $build/eco_drc.rpt]
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: route pass [expr {$pass + 1}] on [llength $nets] nets named in the router's report"
+    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  }
   if {[file size $build/eco_drc.rpt] > 0} {
     error "eco: the route after the repair does not close; see $build/eco_drc.rpt"
   }
@@ -90,6 +179,7 @@ if {[misses] == 0} {
 
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   report_stage $build/eco_after.txt
+  puts "eco: round took [expr {[clock seconds] - $started}] s"
 }
 
 save eco
