@@ -189,3 +189,13 @@ runs that decided something are beside this table.
      - 57,240 cells, 55.2%, die 144.882 x 173.88 um
      - c876e0f
      - ``08_final.rst``
+   * - 14
+     - forced ECO round (12 ps hold margin), sign-off routing, LVS, slack and electrical PASS
+     - +27.6
+     - 0
+     - +11.6
+     -
+     - 0
+     - 58,445 cells, 1,205 added by the round
+     - 84d4ee2
+     - ``12_eco_round.rst``
