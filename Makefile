@@ -131,9 +131,10 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs
 
 eco: $(FLOW)/eco.odb
 
-# a round on a database that meets timing is forced by a slack margin in ps (0, the default, repairs only misses)
+# slack that the stage holds on its extracted wires, in ps; a larger margin forces a round. Register paths read at
+# most 0.5 ps better here than at sign-off on run 13, so hold keeps 6 ps for sign-off's 5 (inputs: flow/eco.tcl)
 ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 6
 
 $(FLOW)/eco.inputs: $(FLOW)/route.odb FORCE
 	@$(STAMP) $@ $(FLOW)/route.odb flow/eco.tcl flow/clock.tcl $(COMMON) -- ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)

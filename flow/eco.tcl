@@ -7,9 +7,42 @@ source $flow/clock.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage $build/eco_before.txt
 
-# a round can be forced on a database that meets timing by asking for slack above zero (in ps)
+# slack that counts as met, in ps; a larger margin forces a round on a database that meets timing
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+
+# Sign-off times each corner in a session of its own, so its port budgets count from the register nearest that
+# corner's mean arrival, while this session holds three corners and takes one register for all. On run 13 an
+# input's hold at FF read 5.3 ps better here than at sign-off, against at most 0.5 ps on register paths (timing
+# correlation), so the inputs keep 11 ps here and sign-off keeps the flow's 5 ps.
+set port_hold_margin 11
+set inputs [get_ports {adc_sample_i* adc_ref_i* adc_valid_i dac_in_data_i* dac_in_valid_i cfg_in_data_i* cfg_in_valid_i
+                       cfg_in_last_i cfg_out_ready_i scan_in*}]
+
+# worst slack of the paths from a port at one corner, empty where none is timed
+proc port_slack {port delay corner} {
+  set worst ""
+  foreach path [find_timing_paths -from $port -path_delay $delay -scene $corner] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# inputs short of the port margin at FF whose setup can take a delay cell
+proc short_inputs {} {
+  global inputs port_hold_margin
+  set short {}
+  foreach port $inputs {
+    set hold [port_slack $port min FF]
+    if {$hold ne "" && $hold < $port_hold_margin && [port_slack $port max SS] >= 100} {
+      lappend short $port
+    }
+  }
+  return $short
+}
 
 proc misses {} {
   global setup_margin hold_margin
@@ -21,6 +54,7 @@ proc misses {} {
   }
   incr count [sta::max_slew_violation_count]
   incr count [sta::max_capacitance_violation_count]
+  incr count [llength [short_inputs]]
   return $count
 }
 
@@ -97,9 +131,16 @@ if {[misses] == 0} {
   }
 
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin [expr {max(5, $setup_margin)}]
-  repair_hold [expr {max(3, $hold_margin)}]
+  # each repair runs only for what misses, because the hold repair also pads endpoints that meet hold narrowly
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    repair_design
+  }
+  if {[tcl::mathfunc::min {*}[lmap corner {SS TT FF} {worst_slack -max -scene $corner}]] < $setup_margin} {
+    repair_timing -setup -setup_margin [expr {max(5, $setup_margin)}]
+  }
+  if {[tcl::mathfunc::min {*}[lmap corner {SS TT FF} {worst_slack -min -scene $corner}]] < $hold_margin} {
+    repair_hold [expr {max(3, $hold_margin)}]
+  }
 
   # endpoints that hold repair left behind get a buffer of their own ahead of the pin
   set added 0
@@ -110,6 +151,18 @@ if {[misses] == 0} {
     }
   }
   puts "eco: $added hold buffers put in by hand"
+
+  # a delay cell between each short input and its loads, up to three
+  set port_cells 0
+  foreach round {1 2 3} {
+    set short [short_inputs]
+    foreach port $short {
+      set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+      insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $loads -buffer_name eco_port -net_name eco_port
+      incr port_cells
+    }
+  }
+  puts "eco: $port_cells delay cells on inputs short of $port_hold_margin ps of hold at FF; [llength [short_inputs]] left"
 
   # only new and resized cells are legalized; every other cell is locked where it was routed
   set locked {}
