@@ -51,6 +51,17 @@ Only ``cfg_in_ready_o`` and ``cfg_out_valid_o`` are forced low by the
 ``cfg_rst_n`` pin directly, which drives nothing else in functional mode. The
 through-bus stages have no reset.
 
+The estimator's root gate opens at once for a request from outside the
+estimator (EST_CTRL.run set, or a register, history or coefficient access in
+execution) and stays open for 127 cycles after the last work inside it, so
+that its pipelines drain. With estimation paused and no access in execution
+its clock therefore stops at most 127 cycles after the last work. Concurrent
+assertions in the RTL hold the gate to this. They also hold the history
+SRAMs to one read at each visit end, one write after it and one read for
+each HIST_READ, and keep every memory request away from an access that
+failed its checks. Synthesis ignores the assertions, and every bench run
+evaluates them.
+
 Pipeline
 --------
 

@@ -138,6 +138,24 @@ module tsc_history (
     );
   end
 
+  // memory accesses: one read at a visit end, one write after it, one read for a configuration
+  // read, and none otherwise once the clear is done
+  assert property (@(posedge clk) disable iff (rst)
+    history_valid |-> $onehot(memory_request) & (memory_request & memory_write) == '0)
+    else $error("visit end of channel %0d: memory requests %b, writes %b", history_channel, memory_request, memory_write);
+
+  assert property (@(posedge clk) disable iff (rst)
+    visit_write |-> $onehot(memory_request) & (memory_request & memory_write) == memory_request)
+    else $error("visit write of channel %0d: memory requests %b, writes %b", update_channel, memory_request, memory_write);
+
+  assert property (@(posedge clk) disable iff (rst)
+    hist_start |-> $onehot(memory_request) & (memory_request & memory_write) == '0)
+    else $error("configuration read: memory requests %b, writes %b", memory_request, memory_write);
+
+  assert property (@(posedge clk) disable iff (rst)
+    !clearing & !history_valid & !visit_write & !hist_start |-> memory_request == '0)
+    else $error("memory requests %b with no visit end or configuration read", memory_request);
+
   // the word read from a memory is registered before use
   tsc_clock_gate u_word_gate (
     .clk(clk),

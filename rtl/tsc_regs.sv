@@ -211,6 +211,15 @@ module tsc_regs #(
   assign hist_request = executing & hist_op & check_status == OK;
   assign hist_address = request_address[9:0];
 
+  // a memory request only for an access that passed its checks (HIST_READ is op 5)
+  assert property (@(posedge clk) disable iff (rst)
+    hist_request |-> request_op == 4'd5 & request_address[11:10] == 2'd0)
+    else $error("history read requested for op %0d at address %h", request_op, request_address);
+
+  assert property (@(posedge clk) disable iff (rst)
+    coef_request |-> coef_op & request_address[11:8] == 4'd0)
+    else $error("coefficient access requested for op %0d at address %h", request_op, request_address);
+
   // writes take effect at the edge that ends the response cycle
   logic perform;
 

@@ -304,6 +304,21 @@ module viana_tsc #(
     .gclk(estimator_clk)
   );
 
+  // estimator gate in idle: with estimation paused and no configuration access in execution, nothing
+  // outside asks for the clock, the hold runs down while nothing inside works, and the gate is closed
+  // once it is out, so the clock stops at most 127 cycles after the last work
+  assert property (@(posedge clk) disable iff (rst)
+    !est_run & !u_regs.executing |-> !estimator_request)
+    else $error("estimator clock requested with estimation paused and no access pending");
+
+  assert property (@(posedge clk) disable iff (rst)
+    !est_run & !u_regs.executing & !estimator_work & estimator_hold != '0 |=> estimator_hold == $past(estimator_hold) - 1'b1)
+    else $error("estimator gate hold not running down with estimation paused and no work pending");
+
+  assert property (@(posedge clk) disable iff (rst)
+    !est_run & !u_regs.executing & estimator_hold == '0 |-> !u_estimator_gate.enable)
+    else $error("estimator gate open with estimation paused, no access pending and its hold out");
+
   tsc_correlator #(
     .TAPS(TAPS)
   ) u_correlator (
