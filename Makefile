@@ -98,12 +98,12 @@ model-checks:
 	$(PYTHON) model/half_rate_delay.py
 
 # the README's test command: the model's cases, the bench with coverage and mutants, the four-state reset
-# simulation and its fault, then the flow through placement
+# simulation and its fault, the RTL assertions on planted faults, then the flow through placement
 test:
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) model-checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
-	$(MAKE) reset-x reset-x-fault script-cases
+	$(MAKE) reset-x reset-x-fault assertion-faults script-cases
 	$(MAKE) ci
 
 # trial synthesis at 3, 5 and 7 taps
