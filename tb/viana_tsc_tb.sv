@@ -49,7 +49,12 @@ module viana_tsc_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
+  // BENCH_TAPS is set only by the bench runs at other tap counts; sign-off's runs keep the design's TAPS
+`ifdef BENCH_TAPS
+  viana_tsc #(.TAPS(`BENCH_TAPS)) dut (
+`else
   viana_tsc dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .adc_sample_i(adc_sample_i),
@@ -1919,6 +1924,7 @@ module viana_tsc_tb;
   int near_true [$];
   int near_tolerance [$];
   logic [127:0] case_coef [256];
+  string case_folder = "tests/cases";
 
   task automatic load_case(string name);
     string folder;
@@ -1935,7 +1941,7 @@ module viana_tsc_tb;
     longint first;
     longint last;
 
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_folder, "/", name, "/"};
     case_taps = 0;
     case_latency = 0;
     case_cycles = 0;
@@ -3561,6 +3567,8 @@ module viana_tsc_tb;
     string blocks [$];
     if (!$value$plusargs("test=%s", test_name))
       test_name = "full_load";
+    if ($value$plusargs("cases=%s", case_folder))
+      $display("cases from %s", case_folder);
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
     if (test_name == "convergence")
       watchdog_us = 1500;
