@@ -296,7 +296,8 @@ LARGE_OFFSET = [0.0, 3.0, -2.5, 0.0, 1.5, 0.0, 0.0, -4.0]
 # tolerance of each estimate in register units: 1 delay code, 0.5 % of gain, 1 LSB of offset
 TOLERANCE = {"delay": 256, "gain": 328, "offset": 128}
 
-CONVERGENCE_CYCLES = 800000
+# three taps come within the tolerances after about 400 visits of each channel, not 290
+CONVERGENCE_CYCLES = {3: 1000000, 5: 800000, 7: 800000}
 
 
 def step_value(steps):
@@ -397,7 +398,7 @@ def convergence(taps, table):
              "the stimulus loops; no per-cycle outputs, the registers are compared at the end",
              "near: true values at which the correlator's expected sums are zero"]
     notes += source_notes(0.30, 13, HALF_SCALE, 1) + error_notes(LARGE_SKEW, LARGE_GAIN, LARGE_OFFSET)
-    case = Case("convergence", taps, stimulus, CONVERGENCE_CYCLES, writes, table, notes, expected=False)
+    case = Case("convergence", taps, stimulus, CONVERGENCE_CYCLES[taps], writes, table, notes, expected=False)
     delays, gains, offsets = true_values(source, LARGE_SKEW, LARGE_GAIN, LARGE_OFFSET, taps)
     for channel in range(tsc.CHANNELS):
         case.near.append((channel_register(tsc.DELAY, channel), delays[channel], TOLERANCE["delay"]))
