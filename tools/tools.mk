@@ -11,6 +11,9 @@ EQUIV = python3 tools/equivalence.py
 SIM = poppy sim
 STA = sta
 
+# the bench outside sign-off, at the time unit that sign-off gives it; without it the bench's clock ran at 2 ns
+BENCH_SIM = poppy sim --timescale 1ns/1ps
+
 # tool files whose content the stage stamps follow
 SYNTH_SCRIPTS = tools/synth.tcl tools/tools.mk
 PNR_SCRIPTS = tools/router.tcl tools/tools.mk
