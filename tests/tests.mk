@@ -20,3 +20,44 @@ reset-x-fault:
 	patch -s -p1 -d $(TEST_BUILD)/reset_x_fault < tests/faults/trim_reset_lost.patch
 	cd $(TEST_BUILD)/reset_x_fault && ! $(SIM) --top reset_x_tb $(SIM_SOURCES) $(SIM_MODELS) tests/reset_x_tb.sv > reset_x.log 2>&1
 	grep -q "adc_trim_o unknown" $(TEST_BUILD)/reset_x_fault/reset_x.log
+
+# the bench at three and seven taps, on cases that the model writes for each into the build folder;
+# outside make test, and failing when any run fails
+TAPS_BUILD = build/bench_taps
+BENCH_SOURCES = tb/tsc_bench_pkg.sv tb/viana_tsc_tb.sv
+BENCH_TESTS = $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-taps bench-taps3 bench-taps7 bench-taps7-fault
+bench-taps:
+	$(MAKE) -k bench-taps3 bench-taps7 bench-taps7-fault
+
+bench-taps3 bench-taps7: bench-taps%:
+	rm -rf $(TAPS_BUILD)/taps$*
+	mkdir -p $(TAPS_BUILD)/taps$*
+	$(PYTHON) model/gen_cases.py --taps $* --out $(TAPS_BUILD)/taps$*/cases > $(TAPS_BUILD)/taps$*/cases.log 2>&1 || (cat $(TAPS_BUILD)/taps$*/cases.log; exit 1)
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(TAPS_BUILD)/taps$*/$$test.log; \
+	  /usr/bin/time -f "%U %S" -o $$log.cpu $(BENCH_SIM) --top viana_tsc_tb -DBENCH_TAPS=$* $(SIM_SOURCES) $(SIM_MODELS) \
+	    $(BENCH_SOURCES) +test=$$test +cases=$(TAPS_BUILD)/taps$*/cases +period_ns=1.0 > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then result=pass; \
+	  else result=FAIL; failed=1; fi; \
+	  cpu=$$(awk 'END { printf "%.1f", $$1 + $$2 }' $$log.cpu); \
+	  latency=$$(sed -n 's/^FIGURE latency_cycles //p' $$log); \
+	  printf "TAPS %s  %-15s %-4s  exit %d  cpu %6s s  %s\n" $* $$test $$result $$status "$$cpu" \
+	    "$${latency:+latency $$latency}" | tee -a $(TAPS_BUILD)/taps$*/summary.txt; \
+	done; \
+	exit $$failed
+
+# the full-load run at seven taps on a copy whose second sum stage drops a part must fail on the corrected words
+bench-taps7-fault:
+	rm -rf $(TAPS_BUILD)/fault
+	mkdir -p $(TAPS_BUILD)/fault
+	cp -r rtl sim tb $(TAPS_BUILD)/fault/
+	patch -s -p1 -d $(TAPS_BUILD)/fault < tests/faults/seven_tap_sum.patch
+	$(PYTHON) model/gen_cases.py --taps 7 --only full_load --out $(TAPS_BUILD)/fault/cases > $(TAPS_BUILD)/fault/cases.log 2>&1 || (cat $(TAPS_BUILD)/fault/cases.log; exit 1)
+	cd $(TAPS_BUILD)/fault && ! $(BENCH_SIM) --top viana_tsc_tb -DBENCH_TAPS=7 $(SIM_SOURCES) $(SIM_MODELS) $(BENCH_SOURCES) \
+	  +test=full_load +cases=cases +period_ns=1.0 > full_load.log 2>&1
+	grep -q "full_load cycle .* expected valid" $(TAPS_BUILD)/fault/full_load.log
+	@echo "TAPS 7  full_load on the planted sum fault: failed as it must" | tee $(TAPS_BUILD)/fault/summary.txt
