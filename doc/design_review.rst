@@ -123,9 +123,10 @@ test or run that covers it. Where a cover is partial, the row says what it leave
      - medium
      - Two sum stages at 7 taps, latency nine cycles.
      - ``TAPS = 5`` has one sum stage, which meets timing in run 9. The two-
-       stage sum at 7 taps was only simulated in the sample path's unit
-       benches and synthesized in run 1; it is not in the committed bench,
-       which runs the default ``TAPS``.
+       stage sum at 7 taps is simulated by ``make bench-taps``
+       (``runs/13_tap_counts.rst``): every bench run passes at 7 taps on the
+       model's cases, with latency 9, and a planted fault in the second
+       stage fails. Its timing was estimated only in synthesis (run 1).
    * - R13
      - Through-bus stage one gated by its own valid would put a port on a
        clock-gate enable and break the port-register skew window.

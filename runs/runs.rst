@@ -4,7 +4,9 @@ Runs
 One row per run of the flow at ``TAPS = 5`` (run 1 also at 3 and 7). Timing
 is in ps at SS for setup and at FF for hold; TNS is setup TNS at SS. The
 commit is the one that holds the scripts and RTL of the run. Records of the
-runs that decided something are beside this table.
+runs that decided something are beside this table. The bench runs at three
+and seven taps, which are not flow runs, are recorded in
+``13_tap_counts.rst``.
 
 .. list-table::
    :header-rows: 1
