@@ -35,6 +35,7 @@ bench-taps3 bench-taps7: bench-taps%:
 	rm -rf $(TAPS_BUILD)/taps$*
 	mkdir -p $(TAPS_BUILD)/taps$*
 	$(PYTHON) model/gen_cases.py --taps $* --out $(TAPS_BUILD)/taps$*/cases > $(TAPS_BUILD)/taps$*/cases.log 2>&1 || (cat $(TAPS_BUILD)/taps$*/cases.log; exit 1)
+	@test -n "$(BENCH_TESTS)" || (echo "no bench runs read from design.json"; exit 1)
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
 	  log=$(TAPS_BUILD)/taps$*/$$test.log; \
