@@ -137,8 +137,9 @@ regenerate byte for byte.
 
 The first run of the target failed ``convergence`` at both tap counts on the
 bench's watchdog (1,500 us, reached at clock edge 750,000). Without a time
-unit the simulator ran the bench's clock at 2 ns instead of 1 ns. The
-target's simulator command now gives the 1ns/1ps unit that sign-off uses.
+unit the simulator takes delays in whole nanoseconds, so the bench's 0.5 ns
+half period became 1 ns and its clock ran at 2 ns. The target's simulator
+command now gives the 1ns/1ps unit that sign-off uses.
 
 .. list-table::
    :header-rows: 1
