@@ -9,7 +9,7 @@ TEST_BUILD = build/tests
 .PHONY: reset-x reset-x-fault
 reset-x:
 	mkdir -p $(TEST_BUILD)
-	$(SIM) --top reset_x_tb $(SIM_SOURCES) $(SIM_MODELS) tests/reset_x_tb.sv > $(TEST_BUILD)/reset_x.log 2>&1 || (tail -20 $(TEST_BUILD)/reset_x.log; exit 1)
+	$(SIM) $(SIM_TOP) reset_x_tb $(SIM_SOURCES) $(SIM_MODELS) tests/reset_x_tb.sv > $(TEST_BUILD)/reset_x.log 2>&1 || (tail -20 $(TEST_BUILD)/reset_x.log; exit 1)
 	grep -q "RESET-X PASS" $(TEST_BUILD)/reset_x.log
 
 # the same simulation on a copy whose trim registers lose their reset must fail
@@ -18,28 +18,70 @@ reset-x-fault:
 	mkdir -p $(TEST_BUILD)/reset_x_fault
 	cp -r rtl sim tests $(TEST_BUILD)/reset_x_fault/
 	patch -s -p1 -d $(TEST_BUILD)/reset_x_fault < tests/faults/trim_reset_lost.patch
-	cd $(TEST_BUILD)/reset_x_fault && ! $(SIM) --top reset_x_tb $(SIM_SOURCES) $(SIM_MODELS) tests/reset_x_tb.sv > reset_x.log 2>&1
+	cd $(TEST_BUILD)/reset_x_fault && ! $(SIM) $(SIM_TOP) reset_x_tb $(SIM_SOURCES) $(SIM_MODELS) tests/reset_x_tb.sv > reset_x.log 2>&1
 	grep -q "adc_trim_o unknown" $(TEST_BUILD)/reset_x_fault/reset_x.log
+
+BENCH_SOURCES = tb/tsc_bench_pkg.sv tb/viana_tsc_tb.sv
 
 # the RTL assertions in bench runs: the unchanged RTL passes two runs, and each copy with a planted fault
 # that changes no port must fail its run on the assertion's message
-BENCH_SOURCES = tb/tsc_bench_pkg.sv tb/viana_tsc_tb.sv
-BENCH_SIM = $(SIM) --top viana_tsc_tb $(SIM_SOURCES) $(SIM_MODELS) $(BENCH_SOURCES) +period_ns=1
+ASSERTION_BENCH = $(BENCH_SIM) $(SIM_TOP) viana_tsc_tb $(SIM_SOURCES) $(SIM_MODELS) $(BENCH_SOURCES) +period_ns=1
 
 define assertion_fault
 	rm -rf $(TEST_BUILD)/$(1)
 	mkdir -p $(TEST_BUILD)/$(1)
 	cp -r rtl sim tb tests $(TEST_BUILD)/$(1)/
 	patch -s -p1 -d $(TEST_BUILD)/$(1) < tests/faults/$(1).patch
-	cd $(TEST_BUILD)/$(1) && ! $(BENCH_SIM) +test=$(2) > bench.log 2>&1
+	cd $(TEST_BUILD)/$(1) && ! $(ASSERTION_BENCH) +test=$(2) > bench.log 2>&1
 	grep -q "$(3)" $(TEST_BUILD)/$(1)/bench.log
 endef
 
 .PHONY: assertion-faults
 assertion-faults:
 	mkdir -p $(TEST_BUILD)
-	$(BENCH_SIM) +test=idle > $(TEST_BUILD)/bench_idle.log 2>&1 || (tail -20 $(TEST_BUILD)/bench_idle.log; exit 1)
-	$(BENCH_SIM) +test=config > $(TEST_BUILD)/bench_config.log 2>&1 || (tail -20 $(TEST_BUILD)/bench_config.log; exit 1)
+	$(ASSERTION_BENCH) +test=idle > $(TEST_BUILD)/bench_idle.log 2>&1 || (tail -20 $(TEST_BUILD)/bench_idle.log; exit 1)
+	$(ASSERTION_BENCH) +test=config > $(TEST_BUILD)/bench_config.log 2>&1 || (tail -20 $(TEST_BUILD)/bench_config.log; exit 1)
 	$(call assertion_fault,estimator_request_stuck,idle,estimator clock requested with estimation paused)
 	$(call assertion_fault,estimator_gate_held,idle,estimator gate open with estimation paused)
 	$(call assertion_fault,history_request_invalid,config,history read requested for op 5)
+
+# the bench at three and seven taps, on cases that the model writes for each into the build folder;
+# outside make test, and failing when any run fails
+TAPS_BUILD = build/bench_taps
+BENCH_TESTS = $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-taps bench-taps3 bench-taps7 bench-taps7-fault
+bench-taps:
+	$(MAKE) -k bench-taps3 bench-taps7 bench-taps7-fault
+
+bench-taps3 bench-taps7: bench-taps%:
+	rm -rf $(TAPS_BUILD)/taps$*
+	mkdir -p $(TAPS_BUILD)/taps$*
+	$(PYTHON) model/gen_cases.py --taps $* --out $(TAPS_BUILD)/taps$*/cases > $(TAPS_BUILD)/taps$*/cases.log 2>&1 || (cat $(TAPS_BUILD)/taps$*/cases.log; exit 1)
+	@test -n "$(BENCH_TESTS)" || (echo "no bench runs read from design.json"; exit 1)
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(TAPS_BUILD)/taps$*/$$test.log; \
+	  /usr/bin/time -f "%U %S" -o $$log.cpu $(BENCH_SIM) $(SIM_TOP) viana_tsc_tb -DBENCH_TAPS=$* $(SIM_SOURCES) $(SIM_MODELS) \
+	    $(BENCH_SOURCES) +test=$$test +cases=$(TAPS_BUILD)/taps$*/cases +period_ns=1.0 > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then result=pass; \
+	  else result=FAIL; failed=1; fi; \
+	  cpu=$$(awk 'END { printf "%.1f", $$1 + $$2 }' $$log.cpu); \
+	  latency=$$(sed -n 's/^FIGURE latency_cycles //p' $$log); \
+	  printf "TAPS %s  %-15s %-4s  exit %d  cpu %6s s  %s\n" $* $$test $$result $$status "$$cpu" \
+	    "$${latency:+latency $$latency}" | tee -a $(TAPS_BUILD)/taps$*/summary.txt; \
+	done; \
+	exit $$failed
+
+# the full-load run at seven taps on a copy whose second sum stage drops a part must fail on the corrected words
+bench-taps7-fault:
+	rm -rf $(TAPS_BUILD)/fault
+	mkdir -p $(TAPS_BUILD)/fault
+	cp -r rtl sim tb $(TAPS_BUILD)/fault/
+	patch -s -p1 -d $(TAPS_BUILD)/fault < tests/faults/seven_tap_sum.patch
+	$(PYTHON) model/gen_cases.py --taps 7 --only full_load --out $(TAPS_BUILD)/fault/cases > $(TAPS_BUILD)/fault/cases.log 2>&1 || (cat $(TAPS_BUILD)/fault/cases.log; exit 1)
+	cd $(TAPS_BUILD)/fault && ! $(BENCH_SIM) $(SIM_TOP) viana_tsc_tb -DBENCH_TAPS=7 $(SIM_SOURCES) $(SIM_MODELS) $(BENCH_SOURCES) \
+	  +test=full_load +cases=cases +period_ns=1.0 > full_load.log 2>&1
+	grep -q "full_load cycle .* expected valid" $(TAPS_BUILD)/fault/full_load.log
+	@echo "TAPS 7  full_load on the planted sum fault: failed as it must" | tee $(TAPS_BUILD)/fault/summary.txt
