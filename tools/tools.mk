@@ -9,6 +9,7 @@ EQUIV = python3 tools/equivalence.py
 
 # simulation and timing, for the bench's and sign-off's own targets
 SIM = poppy sim
+SIM_TOP = --top
 STA = sta
 
 # the bench outside sign-off, at the time unit that sign-off gives it; without it the bench's clock ran at 2 ns
