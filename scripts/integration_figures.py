@@ -23,7 +23,8 @@ MODES = ("func", "shift")
 CHAINS = 16
 SHIFT_PERIOD_NS = 10
 PERIOD_PS = {"func": {"clk": 1000.0, "cfg_clk": 4000.0}, "shift": {"clk": 10000.0, "cfg_clk": 10000.0}}
-WORKLOADS = ("full_load", "partial_load", "idle")
+WORKLOADS = ("full_load", "partial_load", "idle", "idle_adc_stop")
+INSTANCES = 4
 
 # timing groups of ports: name, port pattern, clock, the constraints' budget key
 INTERFACES = [
@@ -533,13 +534,25 @@ def measured_design(settings):
     return values
 
 
+WORKLOAD_NAMES = {"full_load": "full load", "partial_load": "partial load", "idle": "idle",
+                  "idle_adc_stop": "idle with MODE.adc_stop"}
+
+
 def power_section(power_dir, report_path, limits_path, def_path):
     layout_time = def_path.stat().st_mtime
+    limits = tomllib.loads(read_text(limits_path))
+    macro_mw = limits.get("power", {}).get("macro_mw")
+    if not macro_mw:
+        raise Unreadable(f"{limits_path}: no [power] macro_mw")
+    macros = re.findall(r"^\s*-\s+\S+\s+(fakeram\w+)", read_text(def_path), re.M)
+    if not macros or any(master not in macro_mw for master in macros):
+        raise Unreadable(f"{def_path}: no SRAM macro, or one without a budget in {limits_path}")
+    budget = sum(macro_mw[master] for master in macros)
     lines = []
     logs = {name: power_dir / f"{name}.power.log" for name in WORKLOADS}
     found = [path for path in logs.values() if path.is_file()]
     notes = []
-    unused = [[name.replace("_", " "), "not measured on this layout", "", "", ""] for name in WORKLOADS]
+    unused = [[WORKLOAD_NAMES[name], "not measured on this layout", "", "", "", "", ""] for name in WORKLOADS]
     designs = [measured_design(power_dir / f"{name}.settings.tcl") for name in WORKLOADS] if len(found) == len(logs) else []
     if len(found) != len(logs):
         notes.append(f"The workload power was not measured on this build (no ``{power_dir}/*.power.log``).")
@@ -567,13 +580,17 @@ def power_section(power_dir, report_path, limits_path, def_path):
         for name in WORKLOADS:
             values = groups[name]
             cells = values["Total"] - values.get("Macro", 0.0) - values.get("Pad", 0.0)
+            memories = values.get("Macro", 0.0) + budget
             share = "" if name == "full_load" else f"{100 * cells / full:.1f}%"
-            rows.append([name.replace("_", " "), f"{cells:.2f}", f"{values.get('Clock', 0.0):.2f}",
-                         f"{values.get('Macro', 0.0):.2f}", share])
-    lines.append(table(["Workload", "Standard cells, mW", "of which clock, mW", "SRAMs by their Liberty, mW (estimate)",
-                        "Share of full load"], rows))
-
-    limits = tomllib.loads(read_text(limits_path))
+            rows.append([WORKLOAD_NAMES[name], f"{cells:.2f}", f"{values.get('Clock', 0.0):.2f}", f"{memories:.2f}",
+                         f"{cells + memories:.2f}", f"{INSTANCES * (cells + memories):.1f}", share])
+        notes.append(f"The SRAM column is the macros' Liberty figure plus the budget per macro that sign-off adds "
+                     f"({', '.join(f'{master} {value:g} mW' for master, value in sorted(macro_mw.items()))}; "
+                     f"{budget:g} mW for the {len(macros)} macros), so it and every total are estimates. The last "
+                     f"column is the ratio that the specification limits (idle at most 15%, partial load at most 55%).")
+    lines.append(table(["Workload", "Standard cells, mW", "of which clock, mW", "SRAMs, mW (estimate)",
+                        "One instance, mW (estimate)", f"{INSTANCES} instances, mW (estimate)",
+                        "Standard cells, share of full load"], rows))
     limit = limits.get("limits", {}).get("ir_drop_pct")
     if limit is None:
         raise Unreadable(f"{limits_path}: no [limits] ir_drop_pct")
