@@ -24,7 +24,7 @@ CELL_LEFS = $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_22
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef $(LEF)/fakeram_256x128.lef
 
 .DELETE_ON_ERROR:
-.PHONY: layout-picture own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
+.PHONY: layout-picture placement-picture own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
 all: place timing
 
 synth: $(FLOW)/synth.v
@@ -180,6 +180,10 @@ signoff: views $(FLOW)/final.png scan own-checks
 # the README's small copy of the final picture
 layout-picture: $(FLOW)/final.png
 	convert $(FLOW)/final.png -resize 400x -colors 64 PNG8:doc/images/layout.png
+
+# the plan's picture of the final placement, each cell coloured by its unit
+placement-picture: $(FLOW)/final.odb flow/unit_picture.py
+	$(PYTHON) flow/unit_picture.py $(FLOW)/final.def doc/images/placement.png
 
 # the targets that sign-off does not measure, on the final layout (power on its extracted TT parasitics)
 own-checks: $(FLOW)/final.odb $(FLOW)/views/viana_tsc_TT.lib
