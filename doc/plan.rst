@@ -262,6 +262,33 @@ value nearest 50,000 placed cells, and ``TAPS = 5`` is the design's value.
 The placed count is before the clock tree and hold repair, which the plan
 expects to add about 4,500 cells.
 
+The frozen RTL is larger than the first synthesis. Run 13 (commit c876e0f)
+built it from synthesis to the final layout, and its logs give these counts
+of standard cells, without taps, fill and the five macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Standard cells
+     - Registers
+     - Clock gates
+   * - synthesis
+     - 50,637
+     - 10,545
+     - 168
+   * - detailed placement
+     - 54,771
+     -
+     -
+   * - final layout
+     - 57,240
+     -
+     -
+
+Placement added 890 port buffers and the buffers of timing and slew repair.
+The clock trees added 588 buffers and hold repair 1,830 hold cells.
+
 The estimator's sums are sized from the 14-bit corrected words. ``d`` and
 ``e`` are 15 bits, ``d*e`` 30 bits and ``d*r`` 27 bits, so a visit of 4,096
 words needs 42, 39 and 27 bits for the skew, gain and offset sums. The
@@ -312,28 +339,73 @@ value.
 Floorplan
 ---------
 
-The outline is a rectangle 1.2 times taller than wide, sized so that the
-standard cells (with scan flops), taps and macros fill 53% of the core. From
-the first synthesis at ``TAPS = 5`` the cells take 7,942 um2, the taps 144
-um2 and the macros 4,213 um2, which gives a die of 141.05 x 169.29 um
-(23,878 um2) with a 1.08 um core margin. The script ``flow/floorplan.py``
-recomputes it from each synthesized netlist.
+.. image:: images/placement.png
+   :width: 600
 
-Data flow west to east. The ADC pins, the port registers, the offset
-subtraction and the sample window sit in the west column. The eight lanes
-are horizontal stripes below the SRAM row, lane 0 in the north and lane 7 in
-the south, with their output registers at the east edge beside the DSP pins.
-The four history SRAMs stand along the north edge in two pairs, each pair a
-``MY`` macro and an ``R0`` macro with their pins facing a shared 5.94 um
-channel, which leaves room for hold buffers. The coefficient SRAM stands in
-the north-east corner in ``R0``, pins facing west, with the config pins and
-logic below it on the east edge.
+The picture shows the final layout of run 13 (commit c876e0f) with each
+standard cell coloured by its unit, drawn from ``build/flow/taps5/final.def``
+by ``flow/unit_picture.py`` (``make placement-picture``). Registers keep their
+unit in their names. Every other cell takes the unit that most of the cells
+it drives belong to, or failing that the unit of its drivers, so repair and
+hold buffers count with the unit whose registers they feed. The legend gives
+the number of cells in each colour, and no cell is left without a unit. The
+configuration colour covers the packet parser, the crossing and the register
+file, and the last colour the clock buffers, the root clock gates, their
+enable registers and the reset synchronizers. The tap and fill cells are
+not drawn.
+
+The outline is a rectangle 1.2 times taller than wide, sized so that the
+standard cells, with every register counted as its scan flop, the taps and
+the macros fill 53% of the core. ``flow/floorplan.py`` recomputes it from
+each synthesized netlist. For run 13's netlist the cells take 8,617.7 um2,
+the taps 148.4 um2 and the macros 4,213.4 um2, which gives a die of
+144.882 x 173.88 um (25,192 um2) and, with a 1.08 um margin, a core of
+142.722 x 171.72 um (24,508 um2). The utilization check (``make
+utilization``) measures run 13's DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Standard cells and taps (um2)
+     - Macros (um2)
+     - Utilization
+   * - floorplan, registers not yet swapped for scan flops
+     - 8,710.4
+     - 4,213.4
+     - 52.7%
+   * - final layout
+     - 9,307.5
+     - 4,213.4
+     - 55.2%
+
+Data flow west to east. The ADC pins are on the west edge in lane order,
+lane 0 in the north, with the reference and valid pins above them. Most of
+the port registers, the offset subtraction and the sample window stand in a
+column along that edge. The corrected samples leave on the east edge in the same
+lane order. The four history SRAMs stand along the north edge in two pairs,
+each pair a ``MY`` macro and an ``R0`` macro with their pins facing a shared
+5.94 um channel, which leaves room for hold buffers. The coefficient SRAM
+stands in the north-east corner in ``R0``, pins facing west. The estimator
+fills the space below the history row and the band east of it, and the
+configuration logic lies between the band and the coefficient SRAM. The
+config pins are on the east edge below that macro.
+
+No fence holds the lanes, and the placer gathered each lane into a compact
+block of its own. The eight blocks lie in three rows below the
+estimator: lanes 4, 3 and 0 from west to east, then lanes 5 and 1 at the two
+edges, then lanes 6, 7 and 2 along the south edge. Each lane's output
+registers sit at the east side of its block, so the corrected samples of the
+western lanes run more than 100 um to their pins. Run 13's sign-off met setup
+on these paths within the DSP port budget.
 
 The through bus enters on the north edge and leaves on the south edge in one
 30 um band between the history row and the coefficient SRAM. Stage one is
 fenced in an 8.1 um strip just inside the north pins and stage two in one
 just inside the south pins, so the run between the stages has a whole
-cycle. The scan and test pins are on the south edge.
+cycle. In the final layout that run holds 787 repeaters, nearly all
+``INVx1``, spread along the band. The scan and test pins are on the south
+edge.
 
 Power grid
 ----------
