@@ -24,7 +24,7 @@ CELL_LEFS = $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_22
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef $(LEF)/fakeram_256x128.lef
 
 .DELETE_ON_ERROR:
-.PHONY: layout-picture placement-picture own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
+.PHONY: layout-picture placement-picture exception-endpoints own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
 all: place timing
 
 synth: $(FLOW)/synth.v
@@ -184,6 +184,14 @@ layout-picture: $(FLOW)/final.png
 # the plan's picture of the final placement, each cell coloured by its unit
 placement-picture: $(FLOW)/final.odb flow/unit_picture.py
 	$(PYTHON) flow/unit_picture.py $(FLOW)/final.def doc/images/placement.png
+
+# the endpoints of each timing exception on the final layout, in both modes, grouped by unit and pin
+exception-endpoints: $(FLOW)/final.odb flow/exception_endpoints.tcl
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode $(LAYOUT) flow/exception_endpoints.tcl > $(FLOW)/exception_endpoints_$$mode.log 2>&1 || \
+	    { tail -20 $(FLOW)/exception_endpoints_$$mode.log; exit 1; }; \
+	  cat $(FLOW)/exception_endpoints_$$mode.txt; \
+	done
 
 # the targets that sign-off does not measure, on the final layout (power on its extracted TT parasitics)
 own-checks: $(FLOW)/final.odb $(FLOW)/views/viana_tsc_TT.lib

@@ -426,3 +426,85 @@ to one ``clk`` period and that from ``cfg_rst_n`` to one ``cfg_clk`` period,
 with no hold check. The scan ports carry no functional data: bits 0
 to 14 of ``scan_in`` and ``scan_out`` are timed against ``clk``, bit 15
 against ``cfg_clk``, and ``scan_en`` and ``test_mode`` against both.
+
+Timing exceptions
+-----------------
+
+The constraints (``constraints/viana_tsc.sdc``) hold seven timing
+exceptions and no multicycle path. Every exception is read in both modes.
+The endpoint counts are sign-off's own record of what each exception covers,
+at SS, from ``signoff run signoff/viana_tsc.toml --only
+sdc,constrained,exceptions`` on run 13's layout (constraints of commit
+c876e0f), in which the three checks passed. The endpoints named in the table
+come from ``make exception-endpoints``, which lists the endpoints of each
+exception in the router's timer on the same layout and gives the same counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - From
+     - To
+     - Endpoints, func
+     - Endpoints, shift
+     - Reason
+   * - 1. ``set_max_delay 1000 -ignore_clock_latency``
+     - ``clk``: response word, status, acknowledge and core reset flag in ``tsc_cfg_cdc``
+     - ``cfg_clk``: response and status registers of ``tsc_cfg_stream`` (136), first stage of the config-side synchronizer (2)
+     - 138
+     - 138
+     - The clocks are asynchronous. The handshake holds the word while the request is up, so word and request must only arrive within one core period, ahead of the synchronizer.
+   * - 2. ``set_false_path -hold``
+     - as 1
+     - as 1
+     - 138
+     - 138
+     - No hold relation exists between asynchronous clocks. Exception 1 keeps the setup side.
+   * - 3. ``set_max_delay 1000 -ignore_clock_latency``
+     - ``cfg_clk``: command data, address and operation in ``tsc_cfg_stream``, request and config-side reset flag in ``tsc_cfg_cdc``
+     - ``clk``: held command registers of ``tsc_cfg_cdc`` (144), first stage of the core-side synchronizer (2)
+     - 146
+     - 146
+     - as 1, from the config side
+   * - 4. ``set_false_path -hold``
+     - as 3
+     - as 3
+     - 146
+     - 146
+     - as 2
+   * - 5. ``set_max_delay``, one ``clk`` period, ``-ignore_clock_latency``
+     - pin ``rst_n``
+     - func: first stage of the core reset synchronizer and the pin input of its bypass gate. shift: 5,421 register data inputs, 164 clock-gate enables and the 5 SRAM enables of the ``clk`` domain
+     - 2
+     - 5,590
+     - The pin is asynchronous. In functional mode it reaches only its synchronizer. In shift mode ``test_mode`` bypasses the synchronizer and the pin drives every reset of the domain, bounded to one period (10 ns).
+   * - 6. ``set_max_delay``, one ``cfg_clk`` period, ``-ignore_clock_latency``
+     - pin ``cfg_rst_n``
+     - func: first stage of the config reset synchronizer, the pin input of its bypass gate, ``cfg_in_ready_o`` and ``cfg_out_valid_o``. shift: 217 register data inputs, 3 clock-gate enables and the two outputs
+     - 4
+     - 222
+     - as 5. The two outputs are forced low by the pin with no register between, so the bound is one config period, which leaves the stream's output budget.
+   * - 7. ``set_false_path -hold``
+     - pins ``rst_n`` and ``cfg_rst_n``
+     - the endpoints of 5 and 6
+     - 6
+     - 5,812
+     - Both edges of each reset are synchronized in functional mode, so no hold check applies to the pins.
+
+``set_case_analysis`` holds ``scan_en`` and ``test_mode`` at 0 in func and
+at 1 in shift. It is not an exception, but sign-off counts it with them,
+eight in all. Sign-off counts an endpoint once for each exception and mode
+that covers it, 580 in func and 12,192 in shift, so its figure of 12,772
+excepted endpoints stands against 44,302 timed ones.
+
+No exception covers a functional path within one clock, so none needs a
+proof or a testbench assertion. Exceptions 1 to 4 name one clock at the
+start and the other at the end, and every path that they cover runs from a
+register of one domain to a register of the other, within ``tsc_cfg_cdc`` and
+``tsc_cfg_stream``. Exceptions 5 to 7 start only at the two reset pins, which
+are asynchronous inputs. In functional mode these reach only the
+synchronizers' first stages, the bypass gates' pin inputs, which
+``test_mode`` = 0 blocks, and the two handshake outputs. The shift-mode
+paths from the pins exist only with ``test_mode`` high, and while the chains
+shift every register loads its scan input, so these paths carry no
+functional data.
