@@ -442,49 +442,57 @@ exception in the router's timer on the same layout and gives the same counts.
 .. list-table::
    :header-rows: 1
 
-   * - Exception
+   * - No.
+     - Command
      - From
      - To
      - Endpoints, func
      - Endpoints, shift
      - Reason
-   * - 1. ``set_max_delay 1000 -ignore_clock_latency``
-     - ``clk``: response word, status, acknowledge and core reset flag in ``tsc_cfg_cdc``
-     - ``cfg_clk``: response and status registers of ``tsc_cfg_stream`` (136), first stage of the config-side synchronizer (2)
+   * - 1
+     - ``set_max_delay 1000 -ignore_clock_latency``
+     - response word, status, acknowledge and core reset flag in ``tsc_cfg_cdc`` (``clk``)
+     - response and status registers of ``tsc_cfg_stream`` (136) and the first stage of the config-side synchronizer (2), on ``cfg_clk``
      - 138
      - 138
      - The clocks are asynchronous. The handshake holds the word while the request is up, so word and request must only arrive within one core period, ahead of the synchronizer.
-   * - 2. ``set_false_path -hold``
+   * - 2
+     - ``set_false_path -hold``
      - as 1
      - as 1
      - 138
      - 138
      - No hold relation exists between asynchronous clocks. Exception 1 keeps the setup side.
-   * - 3. ``set_max_delay 1000 -ignore_clock_latency``
-     - ``cfg_clk``: command data, address and operation in ``tsc_cfg_stream``, request and config-side reset flag in ``tsc_cfg_cdc``
-     - ``clk``: held command registers of ``tsc_cfg_cdc`` (144), first stage of the core-side synchronizer (2)
+   * - 3
+     - ``set_max_delay 1000 -ignore_clock_latency``
+     - command data, address and operation in ``tsc_cfg_stream``, request and config-side reset flag in ``tsc_cfg_cdc`` (``cfg_clk``)
+     - held command registers of ``tsc_cfg_cdc`` (144) and the first stage of the core-side synchronizer (2), on ``clk``
      - 146
      - 146
      - as 1, from the config side
-   * - 4. ``set_false_path -hold``
+   * - 4
+     - ``set_false_path -hold``
      - as 3
      - as 3
      - 146
      - 146
      - as 2
-   * - 5. ``set_max_delay``, one ``clk`` period, ``-ignore_clock_latency``
+   * - 5
+     - ``set_max_delay``, one ``clk`` period, ``-ignore_clock_latency``
      - pin ``rst_n``
-     - func: first stage of the core reset synchronizer and the pin input of its bypass gate. shift: 5,421 register data inputs, 164 clock-gate enables and the 5 SRAM enables of the ``clk`` domain
+     - In func the first stage of the core reset synchronizer and the pin input of its bypass gate. In shift 5,421 register data inputs, 164 clock-gate enables and the 5 SRAM enables of the ``clk`` domain.
      - 2
      - 5,590
      - The pin is asynchronous. In functional mode it reaches only its synchronizer. In shift mode ``test_mode`` bypasses the synchronizer and the pin drives every reset of the domain, bounded to one period (10 ns).
-   * - 6. ``set_max_delay``, one ``cfg_clk`` period, ``-ignore_clock_latency``
+   * - 6
+     - ``set_max_delay``, one ``cfg_clk`` period, ``-ignore_clock_latency``
      - pin ``cfg_rst_n``
-     - func: first stage of the config reset synchronizer, the pin input of its bypass gate, ``cfg_in_ready_o`` and ``cfg_out_valid_o``. shift: 217 register data inputs, 3 clock-gate enables and the two outputs
+     - In func the first stage of the config reset synchronizer, the pin input of its bypass gate, ``cfg_in_ready_o`` and ``cfg_out_valid_o``. In shift 217 register data inputs of the ``cfg_clk`` domain, 3 clock-gate enables and the two outputs.
      - 4
      - 222
      - as 5. The two outputs are forced low by the pin with no register between, so the bound is one config period, which leaves the stream's output budget.
-   * - 7. ``set_false_path -hold``
+   * - 7
+     - ``set_false_path -hold``
      - pins ``rst_n`` and ``cfg_rst_n``
      - the endpoints of 5 and 6
      - 6
