@@ -339,21 +339,6 @@ value.
 Floorplan
 ---------
 
-.. image:: images/placement.png
-   :width: 600
-
-The picture shows the final layout of run 13 (commit c876e0f) with each
-standard cell coloured by its unit, drawn from ``build/flow/taps5/final.def``
-by ``flow/unit_picture.py`` (``make placement-picture``). Registers keep their
-unit in their names. Every other cell takes the unit that most of the cells
-it drives belong to, or failing that the unit of its drivers, so repair and
-hold buffers count with the unit whose registers they feed. The legend gives
-the number of cells in each colour, and no cell is left without a unit. The
-configuration colour covers the packet parser, the crossing and the register
-file, and the last colour the clock buffers, the root clock gates, their
-enable registers and the reset synchronizers. The tap and fill cells are
-not drawn.
-
 The outline is a rectangle 1.2 times taller than wide, sized so that the
 standard cells, with every register counted as its scan flop, the taps and
 the macros fill 53% of the core. ``flow/floorplan.py`` recomputes it from
@@ -378,6 +363,21 @@ utilization``) measures run 13's DEFs:
      - 9,307.5
      - 4,213.4
      - 55.2%
+
+.. image:: images/placement.png
+   :width: 600
+
+The picture shows the final layout of run 13 (commit c876e0f) with each
+standard cell coloured by its unit, drawn from ``build/flow/taps5/final.def``
+by ``flow/unit_picture.py`` (``make placement-picture``). Registers keep their
+unit in their names. Every other cell takes the unit that most of the cells
+it drives belong to, or failing that the unit of its drivers, so repair and
+hold buffers count with the unit whose registers they feed. The legend gives
+the number of cells in each colour, and no cell is left without a unit. The
+configuration colour covers the packet parser, the crossing and the register
+file, and the last colour the clock buffers, the root clock gates, their
+enable registers and the reset synchronizers. The tap and fill cells are
+not drawn.
 
 Data flow west to east. The ADC pins are on the west edge in lane order,
 lane 0 in the north, with the reference and valid pins above them. Most of
