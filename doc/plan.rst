@@ -273,6 +273,33 @@ value nearest 50,000 placed cells, and ``TAPS = 5`` is the design's value.
 The placed count is before the clock tree and hold repair, which the plan
 expects to add about 4,500 cells.
 
+The frozen RTL is larger than the first synthesis. Run 13 (commit c876e0f)
+built it from synthesis to the final layout, and its logs give these counts
+of standard cells, without taps, fill and the five macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Standard cells
+     - Registers
+     - Clock gates
+   * - synthesis
+     - 50,637
+     - 10,545
+     - 168
+   * - detailed placement
+     - 54,771
+     -
+     -
+   * - final layout
+     - 57,240
+     -
+     -
+
+Placement added 890 port buffers and the buffers of timing and slew repair.
+The clock trees added 588 buffers and hold repair 1,830 hold cells.
+
 The estimator's sums are sized from the 14-bit corrected words. ``d`` and
 ``e`` are 15 bits, ``d*e`` 30 bits and ``d*r`` 27 bits, so a visit of 4,096
 words needs 42, 39 and 27 bits for the skew, gain and offset sums. The
@@ -324,27 +351,72 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.2 times taller than wide, sized so that the
-standard cells (with scan flops), taps and macros fill 53% of the core. From
-the first synthesis at ``TAPS = 5`` the cells take 7,942 um2, the taps 144
-um2 and the macros 4,213 um2, which gives a die of 141.05 x 169.29 um
-(23,878 um2) with a 1.08 um core margin. The script ``flow/floorplan.py``
-recomputes it from each synthesized netlist.
+standard cells, with every register counted as its scan flop, the taps and
+the macros fill 53% of the core. ``flow/floorplan.py`` recomputes it from
+each synthesized netlist. For run 13's netlist the cells take 8,617.7 um2,
+the taps 148.4 um2 and the macros 4,213.4 um2, which gives a die of
+144.882 x 173.88 um (25,192 um2) and, with a 1.08 um margin, a core of
+142.722 x 171.72 um (24,508 um2). The utilization check (``make
+utilization``) measures run 13's DEFs:
 
-Data flow west to east. The ADC pins, the port registers, the offset
-subtraction and the sample window sit in the west column. The eight lanes
-are horizontal stripes below the SRAM row, lane 0 in the north and lane 7 in
-the south, with their output registers at the east edge beside the DSP pins.
-The four history SRAMs stand along the north edge in two pairs, each pair a
-``MY`` macro and an ``R0`` macro with their pins facing a shared 5.94 um
-channel, which leaves room for hold buffers. The coefficient SRAM stands in
-the north-east corner in ``R0``, pins facing west, with the config pins and
-logic below it on the east edge.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Standard cells and taps (um2)
+     - Macros (um2)
+     - Utilization
+   * - floorplan, registers not yet swapped for scan flops
+     - 8,710.4
+     - 4,213.4
+     - 52.7%
+   * - final layout
+     - 9,307.5
+     - 4,213.4
+     - 55.2%
+
+.. image:: images/placement.png
+   :width: 600
+
+The picture shows the final layout of run 13 (commit c876e0f) with each
+standard cell coloured by its unit, drawn from ``build/flow/taps5/final.def``
+by ``flow/unit_picture.py`` (``make placement-picture``). Registers keep their
+unit in their names. Every other cell takes the unit that most of the cells
+it drives belong to, or failing that the unit of its drivers, so repair and
+hold buffers count with the unit whose registers they feed. The legend gives
+the number of cells in each colour, and no cell is left without a unit. The
+configuration colour covers the packet parser, the crossing and the register
+file, and the last colour the clock buffers, the root clock gates, their
+enable registers and the reset synchronizers. The tap and fill cells are
+not drawn.
+
+Data flow west to east. The ADC pins are on the west edge in lane order,
+lane 0 in the north, with the reference and valid pins above them. Most of
+the port registers, the offset subtraction and the sample window stand in a
+column along that edge. The corrected samples leave on the east edge in the same
+lane order. The four history SRAMs stand along the north edge in two pairs,
+each pair a ``MY`` macro and an ``R0`` macro with their pins facing a shared
+5.94 um channel, which leaves room for hold buffers. The coefficient SRAM
+stands in the north-east corner in ``R0``, pins facing west. The estimator
+fills the space below the history row and the band east of it, and the
+configuration logic lies between the band and the coefficient SRAM. The
+config pins are on the east edge below that macro.
+
+No fence holds the lanes, and the placer gathered each lane into a compact
+block of its own. The eight blocks lie in three rows below the
+estimator: lanes 4, 3 and 0 from west to east, then lanes 5 and 1 at the two
+edges, then lanes 6, 7 and 2 along the south edge. Each lane's output
+registers sit at the east side of its block, so the corrected samples of the
+western lanes run more than 100 um to their pins. Run 13's sign-off met setup
+on these paths within the DSP port budget.
 
 The through bus enters on the north edge and leaves on the south edge in one
 30 um band between the history row and the coefficient SRAM. Stage one is
 fenced in an 8.1 um strip just inside the north pins and stage two in one
 just inside the south pins, so the run between the stages has a whole
-cycle. The scan and test pins are on the south edge.
+cycle. In the final layout that run holds 787 repeaters, nearly all
+``INVx1``, spread along the band. The scan and test pins are on the south
+edge.
 
 Power grid
 ----------
@@ -365,3 +437,93 @@ to one ``clk`` period and that from ``cfg_rst_n`` to one ``cfg_clk`` period,
 with no hold check. The scan ports carry no functional data: bits 0
 to 14 of ``scan_in`` and ``scan_out`` are timed against ``clk``, bit 15
 against ``cfg_clk``, and ``scan_en`` and ``test_mode`` against both.
+
+Timing exceptions
+-----------------
+
+The constraints (``constraints/viana_tsc.sdc``) hold seven timing
+exceptions and no multicycle path. Every exception is read in both modes.
+The endpoint counts are sign-off's own record of what each exception covers,
+at SS, from ``signoff run signoff/viana_tsc.toml --only
+sdc,constrained,exceptions`` on run 13's layout (constraints of commit
+c876e0f), in which the three checks passed. The endpoints named in the table
+come from ``make exception-endpoints``, which lists the endpoints of each
+exception in the router's timer on the same layout and gives the same counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Command
+     - From
+     - To
+     - Endpoints, func
+     - Endpoints, shift
+     - Reason
+   * - 1
+     - ``set_max_delay 1000 -ignore_clock_latency``
+     - response word, status, acknowledge and core reset flag in ``tsc_cfg_cdc`` (``clk``)
+     - response and status registers of ``tsc_cfg_stream`` (136) and the first stage of the config-side synchronizer (2), on ``cfg_clk``
+     - 138
+     - 138
+     - The clocks are asynchronous. The handshake holds the word while the request is up, so word and request must only arrive within one core period, ahead of the synchronizer.
+   * - 2
+     - ``set_false_path -hold``
+     - as 1
+     - as 1
+     - 138
+     - 138
+     - No hold relation exists between asynchronous clocks. Exception 1 keeps the setup side.
+   * - 3
+     - ``set_max_delay 1000 -ignore_clock_latency``
+     - command data, address and operation in ``tsc_cfg_stream``, request and config-side reset flag in ``tsc_cfg_cdc`` (``cfg_clk``)
+     - held command registers of ``tsc_cfg_cdc`` (144) and the first stage of the core-side synchronizer (2), on ``clk``
+     - 146
+     - 146
+     - as 1, from the config side
+   * - 4
+     - ``set_false_path -hold``
+     - as 3
+     - as 3
+     - 146
+     - 146
+     - as 2
+   * - 5
+     - ``set_max_delay``, one ``clk`` period, ``-ignore_clock_latency``
+     - pin ``rst_n``
+     - In func the first stage of the core reset synchronizer and the pin input of its bypass gate. In shift 5,421 register data inputs, 164 clock-gate enables and the 5 SRAM enables of the ``clk`` domain.
+     - 2
+     - 5,590
+     - The pin is asynchronous. In functional mode it reaches only its synchronizer. In shift mode ``test_mode`` bypasses the synchronizer and the pin drives every reset of the domain, bounded to one period (10 ns).
+   * - 6
+     - ``set_max_delay``, one ``cfg_clk`` period, ``-ignore_clock_latency``
+     - pin ``cfg_rst_n``
+     - In func the first stage of the config reset synchronizer, the pin input of its bypass gate, ``cfg_in_ready_o`` and ``cfg_out_valid_o``. In shift 217 register data inputs of the ``cfg_clk`` domain, 3 clock-gate enables and the two outputs.
+     - 4
+     - 222
+     - as 5. The two outputs are forced low by the pin with no register between, so the bound is one config period, which leaves the stream's output budget.
+   * - 7
+     - ``set_false_path -hold``
+     - pins ``rst_n`` and ``cfg_rst_n``
+     - the endpoints of 5 and 6
+     - 6
+     - 5,812
+     - Both edges of each reset are synchronized in functional mode, so no hold check applies to the pins.
+
+``set_case_analysis`` holds ``scan_en`` and ``test_mode`` at 0 in func and
+at 1 in shift. It is not an exception, but sign-off counts it with them,
+eight in all. Sign-off counts an endpoint once for each exception and mode
+that covers it, 580 in func and 12,192 in shift, so its figure of 12,772
+excepted endpoints stands against 44,302 timed ones.
+
+No exception covers a functional path within one clock, so none needs a
+proof or a testbench assertion. Exceptions 1 to 4 name one clock at the
+start and the other at the end, and every path that they cover runs from a
+register of one domain to a register of the other, within ``tsc_cfg_cdc`` and
+``tsc_cfg_stream``. Exceptions 5 to 7 start only at the two reset pins, which
+are asynchronous inputs. In functional mode these reach only the
+synchronizers' first stages, the bypass gates' pin inputs, which
+``test_mode`` = 0 blocks, and the two handshake outputs. The shift-mode
+paths from the pins exist only with ``test_mode`` high, and while the chains
+shift every register loads its scan input, so these paths carry no
+functional data.
