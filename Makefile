@@ -24,7 +24,7 @@ CELL_LEFS = $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_22
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef $(LEF)/fakeram_256x128.lef
 
 .DELETE_ON_ERROR:
-.PHONY: layout-picture own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
+.PHONY: layout-picture own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views views-gds views-lef views-liberty views-netlist views-spef views-sdc signoff scan clean FORCE
 all: place timing
 
 synth: $(FLOW)/synth.v
@@ -154,19 +154,47 @@ $(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py
 $(FLOW)/final.png: $(FLOW)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW) PICTURE_STAGE=final openroad -no_splash -gui -exit flow/picture.tcl > $(FLOW)/final_picture.log 2>&1 || (tail -20 $(FLOW)/final_picture.log; exit 1)
 
-# hand-off views: Liberty and SPEF for each corner, each corner in a session of its own, and LEF, netlist and SDC
+# hand-off views, all in one folder: Liberty and SPEF for each corner, each corner in a session of its own,
+# LEF and netlist from the slow corner's session, the constraints for each mode, and the GDS
+VIEWS_DIR = $(FLOW)/views
 VIEW_CORNERS = SS TT FF
-VIEWS = $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/viana_tsc_$(corner).lib)
+VIEW_MODES = func shift
+VIEW_LIBERTY = $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_%.lib)
+VIEW_SPEF = $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_%.spef)
+VIEW_SDC = $(VIEW_MODES:%=$(VIEWS_DIR)/viana_tsc_%.sdc)
 
-views: $(VIEWS) $(FLOW)/final.gds
+views: views-gds views-lef views-liberty views-netlist views-spef views-sdc
+views-gds: $(VIEWS_DIR)/viana_tsc.gds
+views-lef: $(VIEWS_DIR)/viana_tsc.lef
+views-liberty: $(VIEW_LIBERTY)
+views-netlist: $(VIEWS_DIR)/viana_tsc.v
+views-spef: $(VIEW_SPEF)
+views-sdc: $(VIEW_SDC)
 
-# the views' constraints drop the ports' driving cells, which name the slow library
+# the timing models' constraints drop the ports' driving cells, which name the slow library and would be
+# counted into every arc
 $(FLOW)/views.sdc: constraints/viana_tsc.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(FLOW)/views/viana_tsc_%.lib: $(FLOW)/final.odb $(FLOW)/views.sdc flow/views.tcl
-	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(FLOW)/views_$*.log 2>&1 || (tail -20 $(FLOW)/views_$*.log; exit 1)
+define view_corner
+	VIEW_CORNER=$(1) $(LAYOUT) flow/views.tcl > $(FLOW)/views_$(1).log 2>&1 || (tail -20 $(FLOW)/views_$(1).log; exit 1)
+	$(PYTHON) flow/log_check.py $(FLOW)/views_$(1).log
+endef
+
+$(VIEWS_DIR)/viana_tsc_SS.lib $(VIEWS_DIR)/viana_tsc_SS.spef $(VIEWS_DIR)/viana_tsc.lef $(VIEWS_DIR)/viana_tsc.v &: $(FLOW)/final.odb $(FLOW)/views.sdc flow/views.tcl
+	$(call view_corner,SS)
+
+$(VIEWS_DIR)/viana_tsc_%.lib $(VIEWS_DIR)/viana_tsc_%.spef: $(FLOW)/final.odb $(FLOW)/views.sdc flow/views.tcl
+	$(call view_corner,$*)
+
+# the constraints of each mode as written, read on the final layout with the slow corner's parasitics
+$(VIEWS_DIR)/viana_tsc_%.sdc: $(FLOW)/final.odb $(VIEWS_DIR)/viana_tsc_SS.spef constraints/viana_tsc.sdc flow/views_sdc.tcl
+	SIGNOFF_MODE=$* $(LAYOUT) flow/views_sdc.tcl > $(FLOW)/views_$*.log 2>&1 || (tail -20 $(FLOW)/views_$*.log; exit 1)
 	$(PYTHON) flow/log_check.py $(FLOW)/views_$*.log
+
+$(VIEWS_DIR)/viana_tsc.gds: $(FLOW)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # scan chains of the final netlist: structure, and a shift through every chain; then the broken case must fail
 scan: $(FLOW)/final.odb

@@ -25,5 +25,4 @@ if {$corner eq "SS"} {
     lappend physical FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
   }
   write_verilog -remove_cells $physical $views/viana_tsc.v
-  write_sdc $views/viana_tsc.sdc
 }
