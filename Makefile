@@ -24,7 +24,7 @@ CELL_LEFS = $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_22
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef $(LEF)/fakeram_256x128.lef
 
 .DELETE_ON_ERROR:
-.PHONY: layout-picture own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views views-gds views-lef views-liberty views-netlist views-spef views-sdc signoff scan clean FORCE
+.PHONY: layout-picture own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views views-gds views-lef views-liberty views-netlist views-spef views-sdc view-timing signoff scan clean FORCE
 all: place timing
 
 synth: $(FLOW)/synth.v
@@ -195,6 +195,10 @@ $(VIEWS_DIR)/viana_tsc_%.sdc: $(FLOW)/final.odb $(VIEWS_DIR)/viana_tsc_SS.spef c
 $(VIEWS_DIR)/viana_tsc.gds: $(FLOW)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# the timing models against flat timing of the hand-off netlist and SPEF, at SS and FF; outside CI
+view-timing: $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEWS_DIR)/viana_tsc.v
+	$(PYTHON) flow/view_timing.py $(FLOW) $(FLOW)/view_timing --corners SS FF --sta "$(STA)" --threads $(PNR_THREADS)
 
 # scan chains of the final netlist: structure, and a shift through every chain; then the broken case must fail
 scan: $(FLOW)/final.odb
