@@ -24,7 +24,7 @@ CELL_LEFS = $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_22
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef $(LEF)/fakeram_256x128.lef
 
 .DELETE_ON_ERROR:
-.PHONY: layout-picture own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views views-gds views-lef views-liberty views-netlist views-spef views-sdc view-timing signoff scan clean FORCE
+.PHONY: layout-picture own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views views-gds views-lef views-liberty views-netlist views-spef views-sdc views-sdc-check view-timing signoff scan clean FORCE
 all: place timing
 
 synth: $(FLOW)/synth.v
@@ -163,7 +163,7 @@ VIEW_LIBERTY = $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_%.lib)
 VIEW_SPEF = $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_%.spef)
 VIEW_SDC = $(VIEW_MODES:%=$(VIEWS_DIR)/viana_tsc_%.sdc)
 
-views: views-gds views-lef views-liberty views-netlist views-spef views-sdc
+views: views-gds views-lef views-liberty views-netlist views-spef views-sdc views-sdc-check
 views-gds: $(VIEWS_DIR)/viana_tsc.gds
 views-lef: $(VIEWS_DIR)/viana_tsc.lef
 views-liberty: $(VIEW_LIBERTY)
@@ -187,10 +187,16 @@ $(VIEWS_DIR)/viana_tsc_SS.lib $(VIEWS_DIR)/viana_tsc_SS.spef $(VIEWS_DIR)/viana_
 $(VIEWS_DIR)/viana_tsc_%.lib $(VIEWS_DIR)/viana_tsc_%.spef: $(FLOW)/final.odb $(FLOW)/views.sdc flow/views.tcl
 	$(call view_corner,$*)
 
-# the constraints of each mode as written, read on the final layout with the slow corner's parasitics
-$(VIEWS_DIR)/viana_tsc_%.sdc: $(FLOW)/final.odb $(VIEWS_DIR)/viana_tsc_SS.spef constraints/viana_tsc.sdc flow/views_sdc.tcl
-	SIGNOFF_MODE=$* $(LAYOUT) flow/views_sdc.tcl > $(FLOW)/views_$*.log 2>&1 || (tail -20 $(FLOW)/views_$*.log; exit 1)
-	$(PYTHON) flow/log_check.py $(FLOW)/views_$*.log
+# each mode's constraints as OpenSTA writes them, on the hand-off netlist and SS parasitics. The router is not
+# used here because in shift mode it counted the port budgets from a register behind a clock gate, which OpenSTA
+# sees unclocked, and every budget that counted from it was lost.
+$(VIEWS_DIR)/viana_tsc_%.sdc: $(VIEWS_DIR)/viana_tsc.v $(VIEWS_DIR)/viana_tsc_SS.spef constraints/viana_tsc.sdc flow/views_sdc.tcl
+	SIGNOFF_MODE=$* FLOW_BUILD=$(FLOW) FLOW_THREADS=$(PNR_THREADS) $(STA) -no_splash -exit flow/views_sdc.tcl > $(FLOW)/views_$*.log 2>&1 || (tail -20 $(FLOW)/views_$*.log; exit 1)
+	! grep -E '^(Error|Warning: .*(not found|does nothing))' $(FLOW)/views_$*.log
+
+# each mode's SDC read back on the hand-off netlist must time exactly as the project's constraints do
+views-sdc-check: $(VIEW_SDC) $(VIEWS_DIR)/viana_tsc.v $(VIEWS_DIR)/viana_tsc_SS.spef
+	$(PYTHON) flow/views_sdc_check.py $(FLOW) $(FLOW)/views_sdc_check --sta "$(STA)" --threads $(PNR_THREADS)
 
 $(VIEWS_DIR)/viana_tsc.gds: $(FLOW)/final.gds
 	mkdir -p $(VIEWS_DIR)

@@ -1,11 +1,16 @@
+# sta keeps its thread count in its own namespace
+interp alias {} set_thread_count {} sta::set_thread_count
 source [file dirname [info script]]/common.tcl
 set mode $::env(SIGNOFF_MODE)
+set views $build/views
 
-# the constraints as the project reads them, with the port budgets resolved against the slow corner's tree
+# the constraints as sign-off reads them, on the hand-off netlist with the slow corner's parasitics
 read_libraries SS
-read_db $build/final.odb
-read_spef $build/views/viana_tsc_SS.spef
+read_verilog $views/viana_tsc.v
+link_design viana_tsc
+read_spef $views/viana_tsc_SS.spef
 set ::clock_tree_built 1
 read_sdc $flow/../constraints/viana_tsc.sdc
 
-write_sdc $build/views/viana_tsc_$mode.sdc
+# each port budget now names the register that it counts from
+write_sdc -no_timestamp $views/viana_tsc_$mode.sdc
