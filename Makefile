@@ -192,7 +192,7 @@ $(VIEWS_DIR)/viana_tsc_%.lib $(VIEWS_DIR)/viana_tsc_%.spef: $(FLOW)/final.odb $(
 # sees unclocked, and every budget that counted from it was lost.
 $(VIEWS_DIR)/viana_tsc_%.sdc: $(VIEWS_DIR)/viana_tsc.v $(VIEWS_DIR)/viana_tsc_SS.spef constraints/viana_tsc.sdc flow/views_sdc.tcl
 	SIGNOFF_MODE=$* FLOW_BUILD=$(FLOW) FLOW_THREADS=$(PNR_THREADS) $(STA) -no_splash -exit flow/views_sdc.tcl > $(FLOW)/views_$*.log 2>&1 || (tail -20 $(FLOW)/views_$*.log; exit 1)
-	! grep -E '^(Error|Warning: .*(not found|does nothing))' $(FLOW)/views_$*.log
+	test -s $(FLOW)/views_$*.log && ! grep -E '^(Error|Warning: .*(not found|does nothing))' $(FLOW)/views_$*.log
 
 # each mode's SDC read back on the hand-off netlist must time exactly as the project's constraints do
 views-sdc-check: $(VIEW_SDC) $(VIEWS_DIR)/viana_tsc.v $(VIEWS_DIR)/viana_tsc_SS.spef
