@@ -189,3 +189,13 @@ runs that decided something are beside this table.
      - 57,240 cells, 55.2%, die 144.882 x 173.88 um
      - c876e0f
      - ``08_final.rst``
+   * - 14
+     - hand-off views, models against flat timing at SS and FF
+     -
+     -
+     -
+     -
+     -
+     - layout from the scripts and RTL of run 13
+     - 173171d
+     - ``14_view_timing.rst``
