@@ -86,10 +86,10 @@ def run_timer(args, corner, side, wrapper, out):
 
 
 def worst(values, ports, figure, pick):
-    found = [pick(values[(port, figure)], key=lambda item: item[0]) for port in ports if (port, figure) in values]
+    found = [pick(values[(port, figure)], key=lambda item: item[0])[0] for port in ports if (port, figure) in values]
     if not found:
-        return None, set(), 0
-    return pick(found, key=lambda item: item[0])[0], {clock for _, clock in found}, len(found)
+        return None, 0
+    return pick(found), len(found)
 
 
 def largest_gap(model, flat, ports, figure, pick):
@@ -117,9 +117,9 @@ def compare(corner, sides, names):
             sys.exit(f"view_timing: no port in group {group}")
         figures = FIGURES[direction] + (THROUGH if group.endswith("reset") else [])
         for figure, pick in figures:
-            ours, _, ours_count = worst(model, members, figure, pick)
-            theirs, clocks, theirs_count = worst(flat, members, figure, pick)
-            alone, _, _ = worst(bare, members, figure, pick)
+            ours, ours_count = worst(model, members, figure, pick)
+            theirs, theirs_count = worst(flat, members, figure, pick)
+            alone, _ = worst(bare, members, figure, pick)
             if figure.startswith("through") and ours is None and theirs is None:
                 continue
             gap = largest_gap(model, flat, members, figure, pick)
