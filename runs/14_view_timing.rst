@@ -6,7 +6,7 @@ the build folder, which was made from the layout scripts and RTL of run 13
 (unchanged up to commit fd0bf48). Each corner's Liberty model comes from a
 router session that has only that corner loaded, with the functional
 constraints less the ports' driving cells. ``make view-timing`` (commit
-6fd3957, ``flow/view_timing.py``) then compared the SS and FF models with
+c740281, ``flow/view_timing.py``) then compared the SS and FF models with
 flat timing::
 
    make views PNR_THREADS=2

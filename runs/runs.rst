@@ -197,5 +197,5 @@ runs that decided something are beside this table.
      -
      -
      - layout from the scripts and RTL of run 13
-     - 173171d
+     - c740281
      - ``14_view_timing.rst``
