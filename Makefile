@@ -24,7 +24,7 @@ CELL_LEFS = $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_22
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef $(LEF)/fakeram_256x128.lef
 
 .DELETE_ON_ERROR:
-.PHONY: correlation integration layout-picture placement-picture exception-endpoints own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
+.PHONY: correlation integration layout-picture placement-picture exception-endpoints own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views views-gds views-lef views-liberty views-netlist views-spef views-sdc views-sdc-check view-timing signoff scan clean FORCE
 all: place timing
 
 synth: $(FLOW)/synth.v
@@ -159,19 +159,57 @@ $(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py
 $(FLOW)/final.png: $(FLOW)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW) PICTURE_STAGE=final openroad -no_splash -gui -exit flow/picture.tcl > $(FLOW)/final_picture.log 2>&1 || (tail -20 $(FLOW)/final_picture.log; exit 1)
 
-# hand-off views: Liberty and SPEF for each corner, each corner in a session of its own, and LEF, netlist and SDC
+# hand-off views, all in one folder: Liberty and SPEF for each corner, each corner in a session of its own,
+# LEF and netlist from the slow corner's session, the constraints for each mode, and the GDS
+VIEWS_DIR = $(FLOW)/views
 VIEW_CORNERS = SS TT FF
-VIEWS = $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/viana_tsc_$(corner).lib)
+VIEW_MODES = func shift
+VIEW_LIBERTY = $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_%.lib)
+VIEW_SPEF = $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_%.spef)
+VIEW_SDC = $(VIEW_MODES:%=$(VIEWS_DIR)/viana_tsc_%.sdc)
 
-views: $(VIEWS) $(FLOW)/final.gds
+views: views-gds views-lef views-liberty views-netlist views-spef views-sdc views-sdc-check
+views-gds: $(VIEWS_DIR)/viana_tsc.gds
+views-lef: $(VIEWS_DIR)/viana_tsc.lef
+views-liberty: $(VIEW_LIBERTY)
+views-netlist: $(VIEWS_DIR)/viana_tsc.v
+views-spef: $(VIEW_SPEF)
+views-sdc: $(VIEW_SDC)
 
-# the views' constraints drop the ports' driving cells, which name the slow library
+# the timing models' constraints drop the ports' driving cells, which name the slow library and would be
+# counted into every arc
 $(FLOW)/views.sdc: constraints/viana_tsc.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(FLOW)/views/viana_tsc_%.lib: $(FLOW)/final.odb $(FLOW)/views.sdc flow/views.tcl
-	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(FLOW)/views_$*.log 2>&1 || (tail -20 $(FLOW)/views_$*.log; exit 1)
-	$(PYTHON) flow/log_check.py $(FLOW)/views_$*.log
+define view_corner
+	VIEW_CORNER=$(1) $(LAYOUT) flow/views.tcl > $(FLOW)/views_$(1).log 2>&1 || (tail -20 $(FLOW)/views_$(1).log; exit 1)
+	$(PYTHON) flow/log_check.py $(FLOW)/views_$(1).log
+endef
+
+$(VIEWS_DIR)/viana_tsc_SS.lib $(VIEWS_DIR)/viana_tsc_SS.spef $(VIEWS_DIR)/viana_tsc.lef $(VIEWS_DIR)/viana_tsc.v &: $(FLOW)/final.odb $(FLOW)/views.sdc flow/views.tcl
+	$(call view_corner,SS)
+
+$(VIEWS_DIR)/viana_tsc_%.lib $(VIEWS_DIR)/viana_tsc_%.spef: $(FLOW)/final.odb $(FLOW)/views.sdc flow/views.tcl
+	$(call view_corner,$*)
+
+# each mode's constraints as OpenSTA writes them, on the hand-off netlist and SS parasitics. The router is not
+# used here because in shift mode it counted the port budgets from a register behind a clock gate, which OpenSTA
+# sees unclocked, and every budget that counted from it was lost.
+$(VIEWS_DIR)/viana_tsc_%.sdc: $(VIEWS_DIR)/viana_tsc.v $(VIEWS_DIR)/viana_tsc_SS.spef constraints/viana_tsc.sdc flow/views_sdc.tcl
+	SIGNOFF_MODE=$* FLOW_BUILD=$(FLOW) FLOW_THREADS=$(PNR_THREADS) $(STA) -no_splash -exit flow/views_sdc.tcl > $(FLOW)/views_$*.log 2>&1 || (tail -20 $(FLOW)/views_$*.log; exit 1)
+	test -s $(FLOW)/views_$*.log && ! grep -E '^(Error|Warning: .*(not found|does nothing))' $(FLOW)/views_$*.log
+
+# each mode's SDC read back on the hand-off netlist must time exactly as the project's constraints do
+views-sdc-check: $(VIEW_SDC) $(VIEWS_DIR)/viana_tsc.v $(VIEWS_DIR)/viana_tsc_SS.spef
+	$(PYTHON) flow/views_sdc_check.py $(FLOW) $(FLOW)/views_sdc_check --sta "$(STA)" --threads $(PNR_THREADS)
+
+$(VIEWS_DIR)/viana_tsc.gds: $(FLOW)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# the timing models against flat timing of the hand-off netlist and SPEF, at SS and FF; outside CI
+view-timing: $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEWS_DIR)/viana_tsc.v
+	$(PYTHON) flow/view_timing.py $(FLOW) $(FLOW)/view_timing --corners SS FF --sta "$(STA)" --threads $(PNR_THREADS)
 
 # scan chains of the final netlist: structure, and a shift through every chain; then the broken case must fail
 scan: $(FLOW)/final.odb

@@ -201,3 +201,13 @@ and seven taps, which are not flow runs, are recorded in
      - 58,445 cells, 1,205 added by the round
      - 84d4ee2
      - ``12_eco_round.rst``
+   * - 15
+     - hand-off views, models against flat timing at SS and FF
+     -
+     -
+     -
+     -
+     -
+     - layout from the scripts and RTL of run 13
+     - c740281
+     - ``14_view_timing.rst``
