@@ -19,7 +19,8 @@ write_timing_model -library_name viana_tsc_$corner $views/viana_tsc_$corner.lib
 
 # the corner-free views once, with the slow corner
 if {$corner eq "SS"} {
-  write_abstract_lef $views/viana_tsc.lef
+  # every routing layer in use is blocked over the whole die, so the parent routes nothing through it below M8
+  write_abstract_lef -bloat_occupied_layers $views/viana_tsc.lef
   set physical {TAPCELL_ASAP7_75t_R}
   foreach vt {R L SL} {
     lappend physical FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
