@@ -236,3 +236,58 @@ the design was left alone.
        a ramp with both limits): failed on the earlier RTL, passes now;
        ``model/offset_settling.py``: offsets of 1/8 to 1/2 LSB settle with no
        movement (the whole-LSB rule alternates).
+
+Closure findings
+----------------
+
+Reading the signed-off layout for hand-off raised four more findings against
+the implementation and its views. None changes the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Finding
+     - Outcome
+     - Fix
+     - Covered by
+   * - R21
+     - The floorplan placed each port pin centred on the die edge, half
+       outside the die. A detailed route on the routed database then
+       dropped port nets wherever it reworked the edge, untouched ones too,
+       which is why the ECO stage's forced repair once left port nets open.
+     - fixed
+     - An ECO round cuts every port pin back to its part inside the die
+       before anything is routed; the round runs in the normal flow (R22),
+       so the released pins lie inside the die.
+     - Forced round on run 13 (run 14): router 0 violations, sign-off
+       routing and LVS pass; the release run's routing and LVS.
+   * - R22
+     - Input ports' hold at FF read 5.3 ps better in the flow than at
+       sign-off, because sign-off takes the port budgets' reference register
+       for each corner alone and the flow for three corners at once. Run 13
+       passed with +3.0 ps on ``scan_in[14]``.
+     - fixed
+     - The ECO stage keeps 11 ps of hold on the paths from each data and
+       scan input (6 ps on register paths) on its extracted wires; three
+       delay cells on run 13's layout.
+     - ``make correlation`` and the timing correlation record; sign-off
+       hold +7.7 ps at FF on run 13's layout with the round.
+   * - R23
+     - The hand-off timing models turn the reset pins' bound into an
+       ordinary clocked setup check, 192 ps (``rst_n``) and 78 ps
+       (``cfg_rst_n``) more lenient at SS than the block's constraint.
+     - held
+     - The integration notes ask the parent to constrain both resets
+       itself.
+     - ``make view-timing`` (run 15).
+   * - R24
+     - No fence holds the lanes, so the placer built eight compact blocks in
+       three rows, and the western lanes' corrected samples run more than
+       100 um to the DSP pins on the east edge.
+     - held
+     - None: those paths meet their budgets at every corner. A respin that
+       tightens the DSP budget would fence the lanes in east-west stripes.
+     - Sign-off's slack check on every run since run 8; the placement
+       picture in the plan.
