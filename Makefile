@@ -239,7 +239,30 @@ $(FLOW)/integration/timing_%.txt: $(FLOW)/final.odb flow/integration.tcl constra
 layout-picture: $(FLOW)/final.png
 	convert $(FLOW)/final.png -resize 400x -colors 64 PNG8:doc/images/layout.png
 
-.PHONY: correlation integration layout-picture placement-picture exception-endpoints own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views signoff scan clean FORCE
+# the plan's picture of the final placement, each cell coloured by its unit
+placement-picture: $(FLOW)/final.odb flow/unit_picture.py
+	$(PYTHON) flow/unit_picture.py $(FLOW)/final.def doc/images/placement.png
+
+# the endpoints of each timing exception on the final layout, in both modes, grouped by unit and pin
+exception-endpoints: $(FLOW)/final.odb flow/exception_endpoints.tcl
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode $(LAYOUT) flow/exception_endpoints.tcl > $(FLOW)/exception_endpoints_$$mode.log 2>&1 || \
+	    { tail -20 $(FLOW)/exception_endpoints_$$mode.log; exit 1; }; \
+	  cat $(FLOW)/exception_endpoints_$$mode.txt; \
+	done
+
+# sign-off's five worst setup paths at SS and hold paths at FF in each mode, against the flow's timer on the
+# same layout, with the flow's own extraction and with sign-off's parasitics read for each corner
+CORRELATE_SIGNOFF ?= build/signoff/viana_tsc
+CORRELATION = $(FLOW)/correlation
+
+correlation: $(FLOW)/final.odb
+	$(PYTHON) scripts/timing_correlation.py endpoints --signoff $(CORRELATE_SIGNOFF) --out $(CORRELATION)
+	for mode in func shift; do for source in flow $(abspath $(CORRELATE_SIGNOFF))/parasitics; do \
+	  SIGNOFF_MODE=$$mode CORRELATE_OUT=$(CORRELATION) CORRELATE_PARASITICS=$$source $(LAYOUT) flow/correlate.tcl \
+	    > $(CORRELATION)/$$mode.$$(basename $$source).log 2>&1 || { tail -20 $(CORRELATION)/$$mode.$$(basename $$source).log; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/timing_correlation.py table --signoff $(CORRELATE_SIGNOFF) --out $(CORRELATION)
 
 # the targets that sign-off does not measure, on the final layout (power on its extracted TT parasitics)
 own-checks: $(FLOW)/final.odb $(FLOW)/views/viana_tsc_TT.lib
