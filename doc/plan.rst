@@ -296,9 +296,16 @@ of standard cells, without taps, fill and the five macros:
      - 57,240
      -
      -
+   * - final layout, release (run 16)
+     - 57,243
+     -
+     -
 
 Placement added 890 port buffers and the buffers of timing and slew repair.
-The clock trees added 588 buffers and hold repair 1,830 hold cells.
+The clock trees added 588 buffers and hold repair 1,830 hold cells. The
+release layout (run 16, the same scripts with the ECO stage's input hold
+margin) adds three delay cells on inputs in the ECO round, and is otherwise
+run 13's placement.
 
 The estimator's sums are sized from the 14-bit corrected words. ``d`` and
 ``e`` are 15 bits, ``d*e`` 30 bits and ``d*r`` 27 bits, so a visit of 4,096

@@ -149,10 +149,11 @@ def read_pins(def_path):
         if len(boxes) != 1:
             raise Unreadable(f"{def_path}: the signal pin {name} has {len(boxes)} shapes")
         layer, x0, y0, x1, y1 = boxes[0]
-        edge = {x / unit == 0: "west", x / unit == width: "east", y / unit == 0: "south", y / unit == height: "north"}.get(True)
+        # a pin touches its edge; the ECO round leaves only its part inside the die
+        edge = {x0 <= 0: "west", x1 >= width: "east", y0 <= 0: "south", y1 >= height: "north"}.get(True)
         if edge is None:
             raise Unreadable(f"{def_path}: the pin {name} is on no edge of the die")
-        along = y / unit if edge in ("west", "east") else x / unit
+        along = (y0 + y1) / 2 if edge in ("west", "east") else (x0 + x1) / 2
         pins[name] = {"direction": direction[1].lower(), "layer": layer, "edge": edge, "along": along,
                       "size": (round(x1 - x0, 4), round(y1 - y0, 4))}
     return text, unit, (width, height), pins, supply
@@ -258,7 +259,7 @@ def supply_rows(supply):
     return rows
 
 
-# what the abstract obstructs, and the channels left on the layers above the signal routing
+# what the abstract obstructs
 
 def read_obstructions(lef_path):
     text = read_text(lef_path)
@@ -278,20 +279,6 @@ def read_obstructions(lef_path):
         elif words:
             raise Unreadable(f"{lef_path}: cannot read {line.strip()!r} in OBS")
     return found
-
-
-def channels(boxes, vertical, extent):
-    spans = sorted((x0, x1) if vertical else (y0, y1) for x0, y0, x1, y1 in boxes
-                   if (y1 - y0 > x1 - x0) == vertical)
-    merged = []
-    for low, high in spans:
-        if merged and low <= merged[-1][1] + 1e-6:
-            merged[-1][1] = max(merged[-1][1], high)
-        else:
-            merged.append([low, high])
-    gaps = [after[0] - before[1] for before, after in zip(merged, merged[1:])]
-    edges = [merged[0][0], extent - merged[-1][1]] if merged else []
-    return merged, gaps, edges
 
 
 def wire_lengths(text, def_path, section):
@@ -586,7 +573,8 @@ def power_section(power_dir, report_path, limits_path, def_path):
                          f"{cells + memories:.2f}", f"{INSTANCES * (cells + memories):.1f}", share])
         notes.append(f"The SRAM column is the macros' Liberty figure plus the budget per macro that sign-off adds "
                      f"({', '.join(f'{master} {value:g} mW' for master, value in sorted(macro_mw.items()))}; "
-                     f"{budget:g} mW for the {len(macros)} macros), so it and every total are estimates. The last "
+                     f"{budget:g} mW for the {len(macros)} macros) in every workload, so it and every total are "
+                     f"estimates, and pessimistic where the SRAMs are idle. The last "
                      f"column is the ratio that the specification limits (idle at most 15%, partial load at most 55%).")
     lines.append(table(["Workload", "Standard cells, mW", "of which clock, mW", "SRAMs, mW (estimate)",
                         "One instance, mW (estimate)", f"{INSTANCES} instances, mW (estimate)",
@@ -718,20 +706,6 @@ def main():
                            str(len(obstructions.get(layer, []))), f"{100 * area / (width * height):.1f}%"])
     section("layers", table(["Layer", "Signal wires (um)", "Supply wires (um)", "Obstruction shapes in the LEF",
                              "Share of the die under obstruction"], layer_rows))
-
-    channel_rows = []
-    for layer, vertical in (("M8", False), ("M9", True)):
-        merged, gaps, edges = channels(obstructions.get(layer, []), vertical, width if vertical else height)
-        if not merged:
-            print(f"integration_figures: the LEF obstructs nothing on {layer}")
-            return 2
-        channel_rows.append([layer, "vertical" if vertical else "horizontal", str(len(merged)),
-                             "/".join(sorted({um(high - low) for low, high in merged})),
-                             (f"{min(gaps):.2f}" if max(gaps) - min(gaps) < 1e-3 else f"{min(gaps):.2f} to {max(gaps):.2f}")
-                             if gaps else "none",
-                             f"{um(edges[0])} and {um(edges[1])}"])
-    section("channels", table(["Layer", "Direction", "Obstructed bands", "Band width (um)", "Free channel between bands (um)",
-                               "Free margin at the two die edges (um)"], channel_rows))
 
     section("clocks", table(["Clock", "Corner", "Registers", "Min (ps)", "Mean (ps)", "Max (ps)", "Skew (ps)",
                              "SRAM clock pins (ps)"], clocks))
