@@ -6,7 +6,11 @@ is in ps at SS for setup and at FF for hold; TNS is setup TNS at SS. The
 commit is the one that holds the scripts and RTL of the run. Records of the
 runs that decided something are beside this table. The bench runs at three
 and seven taps, which are not flow runs, are recorded in
-``13_tap_counts.rst``.
+``13_tap_counts.rst``; the power measured at full load, on extracted
+parasitics and with idle as specified (``09_power_workloads.rst``), the
+timing correlation (``11_timing_correlation.rst``) and the mutant
+survivors' checks (``10_mutant_survivors.rst``) were made on run 13's
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +215,23 @@ and seven taps, which are not flow runs, are recorded in
      - layout from the scripts and RTL of run 13
      - c740281
      - ``14_view_timing.rst``
+   * - 16
+     - final run from a clean checkout, sign-off PASS, record written
+     - +27.8
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 57,243 cells, 55.2%, die 144.882 x 173.88 um
+     - a414070
+     - ``16_release.rst``
+   * - 17
+     - release run from a clean checkout, sign-off PASS with ``--release``
+     - +27.8
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 57,243 cells, 55.2%, die 144.882 x 173.88 um
+     - a31b496
+     - ``16_release.rst``
