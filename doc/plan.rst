@@ -518,8 +518,10 @@ exception in the router's timer on the same layout and gives the same counts.
      - Both edges of each reset are synchronized in functional mode, so no hold check applies to the pins.
 
 ``set_case_analysis`` holds ``scan_en`` and ``test_mode`` at 0 in func and
-at 1 in shift. It is not an exception, but sign-off counts it with them,
-eight in all. Sign-off counts an endpoint once for each exception and mode
+at 1 in shift. The constraints hold the seven exception commands above in
+each mode, and sign-off reports eight exceptions without listing them, so
+which entry it counts once more was not found (the case analysis, or a
+bound whose value differs between the modes, are the likely ones). Sign-off counts an endpoint once for each exception and mode
 that covers it, 580 in func and 12,192 in shift, so its figure of 12,772
 excepted endpoints stands against 44,302 timed ones.
 
