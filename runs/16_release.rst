@@ -42,7 +42,22 @@ clean clone whose ``build/`` started empty. The clone was made at 400c59b
 and built through the views, the scan check and the own checks while run
 16's sign-off ran; before its ``make signoff`` it was fast-forwarded to
 a31b496, which adds only the record, and its stage stamps matched, so
-nothing was rebuilt. RUN17
+nothing was rebuilt. It ended::
+
+   PASS  slack        36 of 36 items passed, 285 s
+   PASS  lvs          7 of 7 items passed, 346 s
+   PASS  routing      6 of 6 items passed, 686 s
+   PASS  drc          3 of 3 items passed, 804 s
+   PASS  power        4 of 4 items passed, 884 s
+   PASS  ir           2 of 2 items passed, 1007 s
+   PASS  gatesim      24 of 24 items passed, 1077 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS viana_tsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report holds the same 106 figures as run 16's, equal to the last digit
+except the bench's simulation time (17.4 s against 18.3 s), and its own
+checks printed the same lines.
 
 The layout is the same in all three builds of these scripts (the two clones
 and the main checkout): ``final.def`` had the same MD5, 7b3126a2, and the
