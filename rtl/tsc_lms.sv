@@ -281,6 +281,16 @@ module tsc_lms (
     end
   endfunction
 
+  // nearest, ties away from zero: shifted + half - (value < 0); the sum needs a 33rd bit
+  function automatic logic signed [31:0] round_shift(input logic signed [31:0] value, input logic [4:0] shift);
+    logic signed [32:0] half;
+    if (shift == 5'd0) begin
+      return value;
+    end
+    half = (33'sd1 <<< (shift - 5'd1)) - 33'(value < 0);
+    return 32'((33'(value) + half) >>> shift);
+  endfunction
+
   function automatic logic [15:0] saturate16(input logic signed [18:0] value);
     if (value > 19'sd32767) begin
       return 16'h7FFF;
@@ -339,9 +349,9 @@ module tsc_lms (
       if (update_valid) begin
         pipe_channel <= update_channel;
         pipe_frozen <= context_freeze[update_channel];
-        skew_step <= clamp18(signed'(update_skew) >>> context_mu_skew);
-        gain_step <= clamp18(signed'(update_gain) >>> context_mu_gain);
-        offset_step <= clamp18(signed'(update_offset) >>> context_mu_offset);
+        skew_step <= clamp18(round_shift(signed'(update_skew), context_mu_skew));
+        gain_step <= clamp18(round_shift(signed'(update_gain), context_mu_gain));
+        offset_step <= clamp18(round_shift(signed'(update_offset), context_mu_offset));
       end
 
       if (stage_add) begin
