@@ -281,14 +281,18 @@ module tsc_lms (
     end
   endfunction
 
-  // nearest, ties away from zero: shifted + half - (value < 0); the sum needs a 33rd bit
+  // nearest, ties away from zero: the floor shift, plus one where the bits shifted out reach half a step, or
+  // pass it on a negative value
   function automatic logic signed [31:0] round_shift(input logic signed [31:0] value, input logic [4:0] shift);
-    logic signed [32:0] half;
-    if (shift == 5'd0) begin
-      return value;
-    end
-    half = (33'sd1 <<< (shift - 5'd1)) - 33'(value < 0);
-    return 32'((33'(value) + half) >>> shift);
+    logic signed [31:0] shifted;
+    logic [31:0] below;
+    logic half;
+    logic rest;
+    shifted = value >>> shift;
+    below = value & ~(32'hFFFF_FFFF << shift);
+    half = shift != 5'd0 && below[shift - 5'd1];
+    rest = (below & ~(32'd1 << (shift - 5'd1))) != 32'd0;
+    return shifted + 32'(half && (value >= 0 || rest));
   endfunction
 
   function automatic logic [15:0] saturate16(input logic signed [18:0] value);
