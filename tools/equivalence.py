@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Prove the flow's last netlist equal to the RTL with eqcheck.
 
-Usage: equivalence.py FLOW_FOLDER RTL..
+Usage: equivalence.py FLOW_FOLDER RTL.. [--netlist NETLIST]
+
+NETLIST is the netlist to prove, by default the flow folder's placed.v.
 
 The reference comes from gatesyn ref, the job from the flow's settings. Scan is held off (scan_en at 0), the scan
 outputs, which the RTL ties low, are taken off both designs, and both designs start from four cycles of both resets,
@@ -36,10 +38,19 @@ def without_scan_outputs(source, target):
 
 
 def main():
-    flow = pathlib.Path(sys.argv[1]).resolve()
-    rtl = [str(pathlib.Path(name).resolve()) for name in sys.argv[2:]]
+    arguments = sys.argv[1:]
+    netlist = None
+    if "--netlist" in arguments:
+        at = arguments.index("--netlist")
+        netlist = pathlib.Path(arguments[at + 1]).resolve()
+        del arguments[at:at + 2]
+    flow = pathlib.Path(arguments[0]).resolve()
+    rtl = [str(pathlib.Path(name).resolve()) for name in arguments[1:]]
+    netlist = netlist or flow / "placed.v"
+    if not netlist.is_file():
+        sys.exit(f"equivalence: {netlist} is missing")
     taps = re.search(r"TAPS=(\d+)", (flow / "synth.inputs").read_text()).group(1)
-    work = flow / "equiv"
+    work = flow / ("equiv" if netlist == flow / "placed.v" else f"equiv_{netlist.stem}")
     inputs = work / "in"
     inputs.mkdir(parents=True, exist_ok=True)
     libs = [str(path) for path in libraries()]
@@ -51,7 +62,7 @@ def main():
         command += ["--lib", lib]
     subprocess.run(command + rtl, check=True, stdout=subprocess.DEVNULL)
 
-    without_scan_outputs(flow / "placed.v", inputs / "net.v")
+    without_scan_outputs(netlist, inputs / "net.v")
     stages = inputs / "stages"
     if stages.is_symlink() or stages.exists():
         subprocess.run(["rm", "-rf", str(stages)], check=True)
