@@ -5,6 +5,15 @@ PNR_THREADS = 8
 SIGNOFF_CONFIG ?= signoff/viana_tsc.toml
 PYTHON = python3
 
+# Release 1.1 is release 1.0's routed layout with a functional ECO (eco/lms_rounding.patch). Release 1.0's layout
+# is rebuilt from rtl/ with that patch taken back, through the whole flow in a folder of its own, and its final
+# DEF must equal the released one byte for byte. ECO_START= (empty) runs the whole flow on rtl/ instead.
+RELEASE_1_0 = build/flow/release-1.0
+RELEASE_1_0_RTL = $(subst rtl/tsc_lms.sv,$(RELEASE_1_0)/rtl/tsc_lms.sv,$(RTL))
+RELEASE_1_0_DEF_MD5 = 7b3126a2c85943da056520b5a3e50d02
+ECO_START ?= $(RELEASE_1_0)/final.odb
+RELEASE_1_0_MAKE = $(MAKE) FLOW=$(RELEASE_1_0) RTL="$(RELEASE_1_0_RTL)" ECO_START=
+
 include tools/tools.mk
 include tests/tests.mk
 include scripts/scripts.mk
@@ -24,6 +33,7 @@ CELL_LEFS = $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_22
             $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef $(LEF)/fakeram_256x128.lef
 
 .DELETE_ON_ERROR:
+FORCE:
 .PHONY: correlation integration layout-picture placement-picture exception-endpoints own-checks model-checks test all synth floorplan place timing picture check equiv early ci trial cts route eco finish gds views views-gds views-lef views-liberty views-netlist views-spef views-sdc views-sdc-check view-timing signoff scan clean FORCE
 all: place timing
 
@@ -87,9 +97,30 @@ equiv: $(FLOW)/placed.odb
 early: $(FLOW)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def
 
-# continuous integration: synthesis through detailed placement, the floorplan check, equivalence, early sign-off,
-# and the reset pins' fanout in the synthesized netlist
-ci: place timing check equiv early
+# sign-off's [frozen] section, from the ECO stage's list of the released cells that it removed; the committed file
+# must equal the one that the build gives
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(FLOW)/eco.odb
+	$(PYTHON) flow/eco_frozen.py $(FLOW)/patch_removed.txt $(RELEASE_1_0)/final.def signoff/viana_tsc.eco.toml
+
+eco-frozen-check: $(FLOW)/eco.odb
+	$(PYTHON) flow/eco_frozen.py $(FLOW)/patch_removed.txt $(RELEASE_1_0)/final.def $(FLOW)/viana_tsc.eco.toml
+	diff signoff/viana_tsc.eco.toml $(FLOW)/viana_tsc.eco.toml
+
+# the ECO's routed database against the RTL; then release 1.0's layout against the same RTL, which must fail
+.PHONY: eco-equiv eco-equiv-fault
+eco-equiv: $(FLOW)/eco.odb
+	$(EQUIV) $(FLOW) $(RTL) --netlist $(FLOW)/eco.v
+
+eco-equiv-fault: $(RELEASE_1_0)/final.odb
+	! $(EQUIV) $(FLOW) $(RTL) --netlist $(RELEASE_1_0)/final.v
+
+# continuous integration: release 1.0's whole layout (its final DEF byte for byte), its floorplan check and early
+# sign-off, the release 1.1 ECO on it and the ECO's equivalence with the RTL, and the reset pins' fanout in the
+# synthesized netlist
+ci: release-1.0-layout eco
+	$(RELEASE_1_0_MAKE) check early
+	$(MAKE) eco-frozen-check eco-equiv eco-equiv-fault
 	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/synth.v
 
 # the model's closed loops on the offset's fraction and the rate change, each against its earlier rule
@@ -131,16 +162,45 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs
 
 eco: $(FLOW)/eco.odb
 
+
+$(RELEASE_1_0)/rtl/tsc_lms.sv: rtl/tsc_lms.sv eco/lms_rounding.patch
+	mkdir -p $(dir $@)
+	patch -R -s -o - rtl/tsc_lms.sv eco/lms_rounding.patch > $@
+
+ifneq ($(FLOW),$(RELEASE_1_0))
+$(RELEASE_1_0)/final.odb $(RELEASE_1_0)/final.def $(RELEASE_1_0)/final.v &: $(RELEASE_1_0)/rtl/tsc_lms.sv FORCE
+	$(RELEASE_1_0_MAKE) finish
+	$(MAKE) release-1.0-check
+endif
+
+.PHONY: release-1.0-layout release-1.0-check
+release-1.0-layout: $(RELEASE_1_0)/final.odb
+
+release-1.0-check:
+	echo "$(RELEASE_1_0_DEF_MD5)  $(RELEASE_1_0)/final.def" | md5sum --check --strict
+
 # slack that the stage holds on its extracted wires, in ps; a larger margin forces a round. Register paths read at
 # most 0.5 ps better here than at sign-off on run 13, so hold keeps 6 ps for sign-off's 5 (inputs: flow/eco.tcl)
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 6
 
+ifeq ($(ECO_START),)
 $(FLOW)/eco.inputs: $(FLOW)/route.odb FORCE
 	@$(STAMP) $@ $(FLOW)/route.odb flow/eco.tcl flow/clock.tcl $(COMMON) -- ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call layout,eco)
+else
+# the new synthesized netlist with the released scan flops and chains, which the ECO brings into the layout
+$(FLOW)/target.v: $(FLOW)/synth.v $(RELEASE_1_0)/final.v flow/eco_target.py scripts/netlist.py
+	$(PYTHON) flow/eco_target.py $(FLOW)/synth.v $(RELEASE_1_0)/final.v $@
+
+$(FLOW)/eco.inputs: $(ECO_START) $(FLOW)/target.v FORCE
+	@$(STAMP) $@ $(ECO_START) $(FLOW)/target.v flow/patch.tcl flow/clock.tcl $(COMMON) -- ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+$(FLOW)/eco.odb: $(FLOW)/eco.inputs
+	ECO_START=$(ECO_START) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call layout,patch)
+endif
 
 finish: $(FLOW)/final.odb
 

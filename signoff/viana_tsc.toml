@@ -1,4 +1,4 @@
-include = ["signoff/viana_tsc.limits.toml", "signoff/viana_tsc.layout.toml"]
+include = ["signoff/viana_tsc.limits.toml", "signoff/viana_tsc.layout.toml", "signoff/viana_tsc.eco.toml"]
 design = "design.json"
 patience = 2
 
@@ -17,3 +17,4 @@ model = ["sim/fakeram_256x128.v"]
 workload = "test=full_load"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
