@@ -107,13 +107,14 @@ eco-frozen-check: $(FLOW)/eco.odb
 	$(PYTHON) flow/eco_frozen.py $(FLOW)/patch_removed.txt $(RELEASE_1_0)/final.def $(FLOW)/viana_tsc.eco.toml
 	diff signoff/viana_tsc.eco.toml $(FLOW)/viana_tsc.eco.toml
 
-# the ECO's routed database against the RTL; then release 1.0's layout against the same RTL, which must fail
+# the ECO's routed database against the RTL; then a copy whose valid output is inverted, which must be found unequal
 .PHONY: eco-equiv eco-equiv-fault
 eco-equiv: $(FLOW)/eco.odb
 	$(EQUIV) $(FLOW) $(RTL) --netlist $(FLOW)/eco.v
 
-eco-equiv-fault: $(RELEASE_1_0)/final.odb
-	! $(EQUIV) $(FLOW) $(RTL) --netlist $(RELEASE_1_0)/final.v
+eco-equiv-fault: $(FLOW)/eco.odb
+	$(PYTHON) tests/faults/invert_output.py $(FLOW)/eco.v dsp_valid_o $(FLOW)/eco_fault.v
+	$(EQUIV) $(FLOW) $(RTL) --netlist $(FLOW)/eco_fault.v; test $$? -eq 1
 
 # continuous integration: release 1.0's whole layout (its final DEF byte for byte), its floorplan check and early
 # sign-off, the release 1.1 ECO on it and the ECO's equivalence with the RTL, and the reset pins' fanout in the
@@ -172,6 +173,20 @@ $(RELEASE_1_0)/final.odb $(RELEASE_1_0)/final.def $(RELEASE_1_0)/final.v &: $(RE
 	$(RELEASE_1_0_MAKE) finish
 	$(MAKE) release-1.0-check
 endif
+
+# release 1.0 as released: the files of its commit, built from an empty build folder and signed off in a folder of
+# their own, as the release run did (outside CI: about 90 minutes, and it needs this checkout's history). Sign-off
+# there has no specification lock beside it, so its lock check is not applicable; make test runs that check here.
+RELEASE_1_0_COMMIT = a31b4965a2a422d7059e2475d1f3d1b14eb56f97
+RELEASE_1_0_TREE = build/release-1.0
+
+.PHONY: release-1.0
+release-1.0:
+	rm -rf $(RELEASE_1_0_TREE)
+	mkdir -p $(RELEASE_1_0_TREE)/build
+	git archive $(RELEASE_1_0_COMMIT) | tar -x -C $(RELEASE_1_0_TREE)
+	$(MAKE) -C $(RELEASE_1_0_TREE) signoff
+	echo "$(RELEASE_1_0_DEF_MD5)  $(RELEASE_1_0_TREE)/build/flow/taps5/final.def" | md5sum --check --strict
 
 .PHONY: release-1.0-layout release-1.0-check
 release-1.0-layout: $(RELEASE_1_0)/final.odb
