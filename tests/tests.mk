@@ -85,3 +85,19 @@ bench-taps7-fault:
 	  +test=full_load +cases=cases +period_ns=1.0 > full_load.log 2>&1
 	grep -q "full_load cycle .* expected valid" $(TAPS_BUILD)/fault/full_load.log
 	@echo "TAPS 7  full_load on the planted sum fault: failed as it must" | tee $(TAPS_BUILD)/fault/summary.txt
+
+# the LMS update unit against the specification's update and trim rules, and release 1.0's unit, which must fail it
+LMS_STEP_BENCH = rtl/tsc_clock_gate.sv $(SIM_MODELS) tests/lms_step_tb.sv
+
+.PHONY: lms-step lms-step-fault
+lms-step:
+	mkdir -p $(TEST_BUILD)
+	$(SIM) $(SIM_TOP) lms_step_tb rtl/tsc_lms.sv $(LMS_STEP_BENCH) $(LMS_STEP_ARGS) > $(TEST_BUILD)/lms_step.log 2>&1 || (tail -20 $(TEST_BUILD)/lms_step.log; exit 1)
+	grep -q "LMS-STEP PASS" $(TEST_BUILD)/lms_step.log
+
+lms-step-fault:
+	rm -rf $(TEST_BUILD)/lms_step_fault
+	mkdir -p $(TEST_BUILD)/lms_step_fault
+	patch -R -s -o - rtl/tsc_lms.sv eco/lms_rounding.patch > $(TEST_BUILD)/lms_step_fault/tsc_lms.sv
+	! $(SIM) $(SIM_TOP) lms_step_tb $(TEST_BUILD)/lms_step_fault/tsc_lms.sv $(LMS_STEP_BENCH) > $(TEST_BUILD)/lms_step_fault/lms_step.log 2>&1
+	grep -q "LMS-STEP FAIL" $(TEST_BUILD)/lms_step_fault/lms_step.log
