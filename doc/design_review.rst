@@ -291,3 +291,160 @@ the implementation and its views. None changes the RTL.
        tightens the DSP budget would fence the lanes in east-west stripes.
      - Sign-off's slack check on every run since run 8; the placement
        picture in the plan.
+
+Release 1.1 ECO review
+----------------------
+
+The ECO that rounds the LMS steps (``round_shift`` in ``tsc_lms``) was
+reviewed against the LMS update, the Trim sequencer and the Conventions of
+the viana_tsc interface, by cases worked through the patched RTL. A row
+whose case passed names what was run. ``make lms-step`` is the unit
+testbench of ``tsc_lms`` that most rows cite. It checks DELAY, GAIN, OFFSET,
+TRIM and trim_limit after 2,776 updates against the interface's rules, and
+``make lms-step-fault`` runs it on release 1.0's ``tsc_lms``, which must fail
+(2,928 mismatches).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - Limits of R and mu. ``round_shift`` against ``rnd`` for every mu
+       from 0 to 31, with R at -2**31, 2**31-1, 0, +-1, the ties
+       +-2**(mu-1) and their neighbours, three and about five half steps of
+       either sign, and the step clamp's edges. Examples: ``rnd(2**31-1, 31)`` = 1,
+       ``rnd(-2**31, 31)`` = -1, ``rnd(+-2**30, 31)`` = +-1 (ties),
+       ``rnd(-2**(mu-1), mu)`` = -1 and ``rnd(-2**(mu-1)+1, mu)`` = 0. The
+       round-up bit is set only for mu of 1 or more, where the floor shift
+       is at most 2**30 in magnitude, so the addition cannot overflow. At
+       the port the sums lie within -2**30 to 2**30-128 (skew, gain) and
+       -2**22 to 2**22-128 (offset), so the 32-bit limits are never reached.
+       Passed.
+     - none
+     - None needed.
+     - ``make lms-step``: each field on its own exponent, every exponent,
+       18 shapes of R and random sums. The function alone was also
+       simulated on 65,422 values, and with its clamp proved equal to the
+       Conventions' formula over all 2**37 inputs by equivalence of its
+       synthesized netlist. The floor rule fails both. Neither of these
+       two is in the repository.
+   * - R27
+     - Saturation. The clamp to 18 bits comes after the rounding. With
+       R = 131071 * 2**mu + 2**(mu-1) the floor gives 131071 and ``rnd``
+       131072, which is clamped to 131071. Any step of 65,535 or more in
+       magnitude takes DELAY, GAIN and OFFSET to their limits from any
+       value, so the clamp never shows in a register. The 19-bit sums
+       after the clamp stay within -163,840 to 196,606. At the limits,
+       sums of half a step (mu 19, 16 and 12) leave DELAY 65,535 at 65,535,
+       take GAIN from -32,767 to -32,768 and OFFSET from 32,766 to 32,767
+       (release 1.0 moved neither). R_skew = -1 leaves DELAY 1 at 1
+       (release 1.0 gave 0). Sums of minus half a step at DELAY 0,
+       GAIN 32,767 and OFFSET -32,768 saturate under both rules. Passed.
+     - none
+     - None needed.
+     - ``make lms-step``: the clamp-edge shapes at every exponent, the
+       register presets at both limits and their neighbours, and the three
+       named updates at the limits.
+   * - R28
+     - Frozen and quiet channels. The patch touches neither
+       ``pipe_frozen`` nor the field gates, and the frozen updates, with steps
+       up to the clamp, left every register and trim_limit as they were. ``rnd(0, mu)`` = 0 at every mu. ``rnd(-1, mu)`` = 0 for mu of 2
+       or more, where release 1.0 gave -1. At mu = 1, -1/2 is a tie and
+       gives -1 under both rules. The sums that leave a parameter in place
+       change from 0 <= R < 2**mu to -2**(mu-1) < R < 2**(mu-1) (-2,047 to
+       2,047 at the reset mu_off of 12). Release 1.0 moved a channel whose sum lay
+       slightly below zero by one code at every visit until the sum turned
+       non-negative, so each estimate came to rest up to a step below its
+       true value. At 1.1 a small sum of either sign leaves the parameter
+       in place, and the estimate rests within half a step on either side.
+       At mu = 31, release 1.0 moved every negative sum by one code per
+       visit (a one-way drift), and 1.1 moves only at R = -2**30 (skew
+       and gain). Passed.
+     - none
+     - None needed.
+     - ``make lms-step``: every fifth update of the exponent sweep frozen
+       (153), about one random update in ten with random freeze bits, and R of 0
+       and +-1 at every exponent. The settled error over a sweep of true
+       values is the model's, not run in this review.
+   * - R29
+     - Configuration writes. The step registers take ``context_mu_*`` at
+       ``update_valid`` as in release 1.0, and the context copy still holds
+       from the visit end until the load stage. Case: STEP changed from 2
+       to 3 on the cycle after the visit's last word, update four cycles
+       later with R_skew = 6, R_gain = -6 and R_off = 10. DELAY, GAIN and
+       OFFSET moved by +2, +2 and +3 (mu 2; mu 3 would give +1 each). The
+       next update used mu 3. Parameter writes still wait for
+       ``update_busy`` to fall in the register file, which the ECO does not
+       change. Passed.
+     - none
+     - None needed.
+     - ``make lms-step`` (the STEP case). A copy of ``tsc_lms`` whose skew
+       step takes the STEP input directly failed it.
+   * - R30
+     - Trim sequencer. The rounded step is the floor step or one code more,
+       so a trim decision changes only where DELAY plus the floor step
+       lands on ``hi * 256 + 255`` or ``lo * 256 - 1``. DELAY 49,405 with
+       2.5 codes up (mu 19) reaches 49,408. Its integer part 193 is above
+       hi = 192, so TRIM goes from 32 to 31 and DELAY to 41,216, where
+       release 1.0 stopped at 49,407 with no trim. DELAY 16,385 with 1.25
+       codes down reaches 16,384 and no trim follows, where release 1.0
+       reached 16,383 and stepped TRIM to 33 and DELAY to 24,575. DELAY
+       16,384 with R_skew = -1 stays, where release 1.0 trimmed up. The trim
+       compares DELAY after the LMS update, so these follow the
+       specification. Passed.
+     - none
+     - None needed.
+     - ``make lms-step``: the three named cases, with random trim ranges,
+       DELAY values and TRIM codes. Release 1.0's ``tsc_lms`` fails all
+       three.
+   * - R31
+     - Timing. Only the step registers' next state changes. The stages
+       (add, trim and load), ``APPLY_LEAD`` = 46, the loader's wait and
+       K = 48 are as in release 1.0, and the ECO adds or removes no
+       register. The round-up bit lengthens the path into the step
+       registers, which is now the block's worst at SS. In the ECO stage's
+       log for this RTL, setup WNS at SS went from +20.9 ps (release 1.0's
+       layout) to +9.0 ps at ``u_lms.offset_step[5]``. That is below the
+       stage's own 10 ps margin after its three rounds, though still
+       positive. The synthesis estimate's worst path now ends at
+       ``u_lms.gain_step[14]``. It starts at the register read address,
+       through the running sums' select. Cells went from 50,642 to 51,000
+       and area from 11,976.8 to 12,017.4 um2.
+     - low
+     - Nothing for release 1.1 if sign-off's setup check passes at SS. The
+       path from the read address into the step registers is false in
+       function, because those registers load only while the select follows
+       ``update_channel``. A timing exception for it would break the ECO's
+       promise of no exception change, so it is left to a later release.
+     - The ECO stage's timing reports, read and not rerun. Sign-off's slack
+       check on the ECO layout (the release run).
+   * - R32
+     - Found while checking the trim, present in release 1.0 and not caused
+       by the ECO. TRIM_CTRL lo 0, hi 100, back 200, DELAY 38,477 (integer
+       part 150), TRIM 32, zero sums. The interface, the model and the
+       bench's own model give TRIM 31 and DELAY
+       ``max(38,477 - 51,200, 0)`` = 0. The RTL gives DELAY 77, because it
+       keeps the fraction when the integer part is below back. This can
+       only happen when back is at least hi + 2 (the reset values are 192
+       and 32).
+     - low
+     - Proposed: ``delay_trimmed`` of 0 in that branch of ``tsc_lms``. No
+       other RTL change may ride along with this ECO, so the fix is held
+       for the next RTL change. Until then the interface's Trim sequencer
+       should state what the core does, or that back must not exceed
+       hi + 1.
+     - ``make lms-step LMS_STEP_ARGS=+back_above_hi`` fails on release 1.0
+       and 1.1 (101 mismatches, the first the case above). It is a listed
+       miss and is not part of ``make test``.
+   * - R33
+     - Lint. The simulator's lints, widths included, on ``tsc_lms``
+       report nothing for the new function before or after the
+       patch. The only message is the file's missing time unit. Passed.
+     - none
+     - None needed.
+     - Lint run in this review, not in the repository.
