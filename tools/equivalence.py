@@ -1,11 +1,9 @@
 #!/usr/bin/env python3
 """Prove the flow's last netlist equal to the RTL with eqcheck.
 
-Usage: equivalence.py FLOW_FOLDER RTL.. [--netlist NETLIST] [--paired]
+Usage: equivalence.py FLOW_FOLDER RTL.. [--netlist NETLIST]
 
-NETLIST is the netlist to prove, by default the flow folder's placed.v. --paired compares register by register
-(eqcheck's registers: paired), which decides a difference in one register's next state at once, where the default
-search from reset may need a long run to reach it.
+NETLIST is the netlist to prove, by default the flow folder's placed.v.
 
 The reference comes from gatesyn ref, the job from the flow's settings. Scan is held off (scan_en at 0), the scan
 outputs, which the RTL ties low, are taken off both designs, and both designs start from four cycles of both resets,
@@ -42,9 +40,6 @@ def without_scan_outputs(source, target):
 def main():
     arguments = sys.argv[1:]
     netlist = None
-    paired = "--paired" in arguments
-    if paired:
-        arguments.remove("--paired")
     if "--netlist" in arguments:
         at = arguments.index("--netlist")
         netlist = pathlib.Path(arguments[at + 1]).resolve()
@@ -56,8 +51,6 @@ def main():
         sys.exit(f"equivalence: {netlist} is missing")
     taps = re.search(r"TAPS=(\d+)", (flow / "synth.inputs").read_text()).group(1)
     work = flow / ("equiv" if netlist == flow / "placed.v" else f"equiv_{netlist.stem}")
-    if paired:
-        work = work.with_name(work.name + "_paired")
     inputs = work / "in"
     inputs.mkdir(parents=True, exist_ok=True)
     libs = [str(path) for path in libraries()]
@@ -84,13 +77,14 @@ def main():
         "verilog_design1_top: 'viana_tsc'",
         "verilog_design2_top: 'viana_tsc'",
         "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libs) + "]",
-        *(["registers: paired"] if paired else ["mode: replace"]),
-        f"golden_x: {'dont_care' if unknowns and not paired else 'free'}",
+        "mode: replace",
+        f"golden_x: {'dont_care' if unknowns else 'free'}",
         "coarse_cells: true",
         "clock: ['clk', 'cfg_clk']",
         "control_rule: off",
         "constants: {scan_en: 0}",
-        *([] if paired else ["reset: {rst_n: 0, cfg_rst_n: 0}", "reset_cycles: 4"]),
+        "reset: {rst_n: 0, cfg_rst_n: 0}",
+        "reset_cycles: 4",
         "hints: ['in/stages']",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
