@@ -13,6 +13,8 @@ RELEASE_1_0_RTL = $(subst rtl/tsc_lms.sv,$(RELEASE_1_0)/rtl/tsc_lms.sv,$(RTL))
 RELEASE_1_0_DEF_MD5 = 7b3126a2c85943da056520b5a3e50d02
 ECO_START ?= $(RELEASE_1_0)/final.odb
 RELEASE_1_0_MAKE = $(MAKE) FLOW=$(RELEASE_1_0) RTL="$(RELEASE_1_0_RTL)" ECO_START=
+# the floorplan of the layout that the flow ends in: release 1.0's under the ECO
+FLOORPLAN_FLOW = $(if $(ECO_START),$(RELEASE_1_0),$(FLOW))
 
 include tools/tools.mk
 include tests/tests.mk
@@ -345,7 +347,7 @@ own-checks: $(FLOW)/final.odb $(FLOW)/views/viana_tsc_TT.lib
 	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/final.v
 	$(MAKE) vtmix VT_DESIGN=$(FLOW)/final.def
 	$(MAKE) clockgating GATING_DESIGN=$(FLOW)/final.v
-	$(MAKE) utilization UTILIZATION_DEF=$(FLOW)/floorplan.def
+	$(MAKE) utilization UTILIZATION_DEF=$(FLOORPLAN_FLOW)/floorplan.def
 	$(MAKE) power POWER_DEF=$(FLOW)/final.def POWER_SPEF=$(FLOW)/views/viana_tsc_TT.spef
 	$(MAKE) isolation POWER_DEF=$(FLOW)/final.def
 
