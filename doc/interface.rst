@@ -381,11 +381,14 @@ LMS update
 
 After the running sums of channel ``c`` are updated, and unless channel
 ``c`` is frozen (EST_CTRL.freeze), its parameters move by their running sums
-shifted by the step exponents of STEP:
+scaled by the step exponents of STEP and rounded with ``rnd``:
 
-- ``DELAY = min(max(DELAY + (R_skew >> mu_skew), 0), 65535)``
-- ``GAIN = sat(GAIN - (R_gain >> mu_gain), 16)``
-- ``OFFSET = sat(OFFSET + (R_off >> mu_off), 16)``
+- ``DELAY = min(max(DELAY + rnd(R_skew, mu_skew), 0), 65535)``
+- ``GAIN = sat(GAIN - rnd(R_gain, mu_gain), 16)``
+- ``OFFSET = sat(OFFSET + rnd(R_off, mu_off), 16)``
+
+Release 1.1 changed these updates from ``R >> mu``, which rounds toward
+minus infinity, to ``rnd(R, mu)``.
 
 DELAY is an unsigned 8.8 code, GAIN a signed gain error in units of
 ``2**-16``, OFFSET a signed offset in units of ``2**-7`` of an input LSB.

@@ -51,24 +51,28 @@ def report(name, model, visits):
 def main():
     parser = argparse.ArgumentParser(description="offset loop with fractional true offsets, two fraction bits against none")
     parser.add_argument("--visits", type=int, default=640, help="visits of each channel per run")
+    parser.add_argument("--floor-update", action="store_true",
+                        help="two fraction bits with release 1.0's update, R >> mu, which must fail")
     args = parser.parse_args()
     start = time.time()
 
     runs = {}
-    for name, model_class in (("two fraction bits", tsc.Model), ("whole LSB (earlier rule)", WholeOffsetModel)):
+    fractional = tsc.FloorStepModel if args.floor_update else tsc.Model
+    for name, model_class in (("two fraction bits", fractional), ("whole LSB (earlier rule)", WholeOffsetModel)):
         model, truth = convergence.closed_loop(convergence.PROPOSED, 8, args.visits, skew=NO_ERROR, gain=NO_ERROR,
                                                offset=OFFSET, model_class=model_class)
         runs[name] = report(name, model, args.visits)
 
-    # settled: the output moves by at most a quarter input LSB, never by a whole one
+    # settled: the output moves by at most a quarter input LSB, never by a whole one, and rests inside the band
+    # in which rnd(R_off, mu_off) is zero; R_off is 2**11 times the mean error in output LSBs
+    band = 2.0 ** (convergence.PROPOSED["offset"] - 12)
     failures = []
     for channel, true, error, step, swing, changes in runs["two fraction bits"]:
         if swing > 1:
             failures.append("channel %d (%+.3f LSB) still moves by %d output LSBs" % (channel, true, swing))
-        if error > 1:
-            print("note: channel %d (%+.3f LSB) rests %.2f output LSBs from its true offset, inside the band"
-                  % (channel, true, error))
-            print("      of 2**(mu_off - 11) output LSBs in which R_off >> mu_off is zero")
+        if error > band:
+            failures.append("channel %d (%+.3f LSB) rests %.2f output LSBs from its true offset, outside the band"
+                            " of %g in which rnd(R_off, mu_off) is zero" % (channel, true, error, band))
     alternating = [channel for channel, true, error, step, swing, changes in runs["whole LSB (earlier rule)"]
                    if swing >= 4 and changes >= 2]
     print("earlier rule: channels %s alternate by a whole input LSB (the fault that two fraction bits remove)"

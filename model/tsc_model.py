@@ -401,11 +401,15 @@ class Model:
         self.trace.append((channel, int(words[-1]), self.delay[channel], self.gain[channel],
                            self.offset[channel], self.trim[channel]))
 
+    @staticmethod
+    def lms_step(rsum, mu):
+        return rnd(rsum, mu)
+
     def update(self, channel):
         r_skew, r_gain, r_off = (int(value) for value in self.rsum[channel])
-        self.delay[channel] = min(max(self.delay[channel] + (r_skew >> self.mu_skew), 0), 65535)
-        self.gain[channel] = sat(self.gain[channel] - (r_gain >> self.mu_gain), 16)
-        self.offset[channel] = sat(self.offset[channel] + (r_off >> self.mu_off), 16)
+        self.delay[channel] = min(max(self.delay[channel] + self.lms_step(r_skew, self.mu_skew), 0), 65535)
+        self.gain[channel] = sat(self.gain[channel] - self.lms_step(r_gain, self.mu_gain), 16)
+        self.offset[channel] = sat(self.offset[channel] + self.lms_step(r_off, self.mu_off), 16)
 
         code = self.delay[channel] >> 8
         if code > self.hi:
@@ -451,3 +455,11 @@ class Model:
             valid[rows[keep]] = self.stimulus.valid[np.arange(first, end)[keep] % self.stimulus.period]
         trims = np.stack([self.trim_pins[channel].lookup(np.arange(lines)) for channel in range(CHANNELS)], axis=1)
         return valid, samples, trims
+
+
+class FloorStepModel(Model):
+    # release 1.0's update, R >> mu, which rounds toward minus infinity
+
+    @staticmethod
+    def lms_step(rsum, mu):
+        return rsum >> mu
