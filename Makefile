@@ -103,7 +103,7 @@ test:
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) model-checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
-	$(MAKE) reset-x reset-x-fault assertion-faults script-cases
+	$(MAKE) reset-x reset-x-fault assertion-faults lms-rounding script-cases
 	$(MAKE) ci
 
 # trial synthesis at 3, 5 and 7 taps

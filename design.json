@@ -43,7 +43,7 @@
       "+test=core_reset",
       "+test=config_reset",
       "+test=sequence",
-      "+test=gaps",
+      "+test=gaps,rounding",
       "+test=trim_step",
       "+test=convergence",
       "+test=mode_and_loads"

@@ -320,9 +320,9 @@ def channel_register(base, channel):
     return base + 4 * channel
 
 
-def error_notes(skew, gain, offset):
+def error_notes(skew, gain, offset, skew_digits=3):
     return [
-        "injected skew in sample periods: " + " ".join("%+.3f" % value for value in skew),
+        "injected skew in sample periods: " + " ".join("%+.*f" % (skew_digits, value) for value in skew),
         "injected gain error: " + " ".join("%+.4f" % value for value in gain),
         "injected offset in LSB: " + " ".join("%+.2f" % value for value in offset),
     ]
@@ -404,6 +404,38 @@ def convergence(taps, table):
         case.near.append((channel_register(tsc.DELAY, channel), delays[channel], TOLERANCE["delay"]))
         case.near.append((channel_register(tsc.GAIN, channel), gains[channel], TOLERANCE["gain"]))
         case.near.append((channel_register(tsc.OFFSET, channel), offsets[channel], TOLERANCE["offset"]))
+    return case
+
+
+# errors just inside one step of the reset value, where R >> mu and rnd(R, mu) settle apart
+ROUNDING_SKEW = [0.0, 0.0013, -0.0021, 0.0009, -0.0016, 0.0023, -0.0007, 0.0018]
+ROUNDING_GAIN = [0.0, 0.0013, -0.0011, 0.0017, -0.0008, 0.0012, -0.0014, 0.0009]
+ROUNDING_OFFSET = [0.0, 0.45, -0.45, 0.40, -0.38, 0.47, -0.42, 0.35]
+
+# settled error under rnd(R, mu) at the reset exponents (model/rounding_sweep.py): GAIN within 60, OFFSET within
+# 3/8 LSB, which is the quarter LSB in which the update rests plus half the applied offset's quarter-LSB step
+ROUNDING_TOLERANCE = {"delay": 256, "gain": 60, "offset": 48}
+
+
+def rounding(taps, table):
+    source = Multitone(PERIOD, 0.30, 13, HALF_SCALE, 1)
+    samples, refs = adc_words(source, PERIOD, ROUNDING_SKEW, ROUNDING_GAIN, ROUNDING_OFFSET)
+    stimulus = tsc.Stimulus(samples, refs, np.ones(PERIOD, dtype=bool))
+    writes = [
+        (tsc.VISIT, visit_value(8, 16, 0)),
+        (tsc.STEP, step_value(STEPS)),
+        (tsc.EST_CTRL, run_value()),
+    ]
+    notes = ["full rate, estimation from reset values with L = 256, G = 16, D = 0, about 200 visits of each channel",
+             "the stimulus loops; no per-cycle outputs, the registers are compared at the end",
+             "near: true values, within the settled error of rnd(R, mu) at the reset exponents"]
+    notes += source_notes(0.30, 13, HALF_SCALE, 1) + error_notes(ROUNDING_SKEW, ROUNDING_GAIN, ROUNDING_OFFSET, 4)
+    case = Case("rounding", taps, stimulus, 440000, writes, table, notes, expected=False)
+    delays, gains, offsets = true_values(source, ROUNDING_SKEW, ROUNDING_GAIN, ROUNDING_OFFSET, taps)
+    for channel in range(tsc.CHANNELS):
+        case.near.append((channel_register(tsc.DELAY, channel), delays[channel], ROUNDING_TOLERANCE["delay"]))
+        case.near.append((channel_register(tsc.GAIN, channel), gains[channel], ROUNDING_TOLERANCE["gain"]))
+        case.near.append((channel_register(tsc.OFFSET, channel), offsets[channel], ROUNDING_TOLERANCE["offset"]))
     return case
 
 
@@ -528,6 +560,7 @@ CASES = {
     "full_load": full_load,
     "partial_load": partial_load,
     "convergence": convergence,
+    "rounding": rounding,
     "trim_step": trim_step,
     "gaps": gaps,
     "extremes": extremes,

@@ -979,13 +979,13 @@ module viana_tsc_tb;
     longint offset;
     int trim;
     int index;
-    delay = longint'(model_delay[channel]) + (signed_field(rsum_model[channel][0], 32) >>> step_skew);
+    delay = longint'(model_delay[channel]) + rnd(signed_field(rsum_model[channel][0], 32), step_skew);
     if (delay < 0)
       delay = 0;
     if (delay > 65535)
       delay = 65535;
-    gain = sat(longint'(model_gain[channel]) - (signed_field(rsum_model[channel][1], 32) >>> step_gain), 16);
-    offset = sat(longint'(model_offset[channel]) + (signed_field(rsum_model[channel][2], 32) >>> step_offset), 16);
+    gain = sat(longint'(model_gain[channel]) - rnd(signed_field(rsum_model[channel][1], 32), step_gain), 16);
+    offset = sat(longint'(model_offset[channel]) + rnd(signed_field(rsum_model[channel][2], 32), step_offset), 16);
     trim = model_trim[channel];
     index = int'(delay >> 8);
     if (index > trim_high && trim > 0) begin
@@ -2098,8 +2098,7 @@ module viana_tsc_tb;
       $display("FIGURE window_end_ns %0d", end_ns);
     end
 
-    foreach (read_address[i])
-      reg_check(read_address[i], read_value[i], $sformatf("case %s final", name));
+    // the true values first, so that a failing case names its estimates before the 12-error stop
     foreach (near_address[i]) begin
       reg_read(near_address[i], value);
       if ((near_address[i] & 3) == 0)
@@ -2112,6 +2111,8 @@ module viana_tsc_tb;
       else
         $display("%s: register %03h %0d, true value %0d", name, near_address[i], signed_value, near_true[i]);
     end
+    foreach (read_address[i])
+      reg_check(read_address[i], read_value[i], $sformatf("case %s final", name));
   endtask
 
   // running sums equal the sums of the channel's history rows
@@ -3563,23 +3564,10 @@ module viana_tsc_tb;
     block_name = "";
   endtask
 
-  initial begin : main
+  // one test of a run, then its blocks
+  task automatic run_test(string name);
     string blocks [$];
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "full_load";
-    if ($value$plusargs("cases=%s", case_folder))
-      $display("cases from %s", case_folder);
-    $display("test %s, clock period %0.3f ns", test_name, period_ns);
-    if (test_name == "convergence")
-      watchdog_us = 1500;
-    fork
-      begin
-        #(watchdog_us * 1000.0);
-        fail($sformatf("watchdog: test %s still running after %0d us", test_name, watchdog_us));
-        finish_bench();
-      end
-    join_none
-    case (test_name)
+    case (name)
       "full_load": test_full_load();
       "partial_load": test_partial_load();
       "idle": test_idle();
@@ -3600,22 +3588,65 @@ module viana_tsc_tb;
         config_clock_pause = 1'b1;
         test_case_only("convergence");
       end
+      "rounding": begin
+        config_clock_pause = 1'b1;
+        test_case_only("rounding");
+      end
       "mode_and_loads": begin
         start_up();
         blocks = '{"gated_loads", "override_sweep", "mode_taps", "mode_abandon"};
       end
       default: begin
         // one block alone
-        if (block_known(test_name)) begin
+        if (block_known(name)) begin
           start_up();
-          blocks.push_back(test_name);
+          blocks.push_back(name);
         end
         else
-          fail($sformatf("unknown test %s", test_name));
+          fail($sformatf("unknown test %s", name));
       end
     endcase
     foreach (blocks[i])
       run_block(blocks[i]);
+  endtask
+
+  // simulated time that a test may take, in us
+  function automatic int test_budget_us(string name);
+    if (name == "convergence")
+      return 1500;
+    if (name == "rounding")
+      return 800;
+    return 400;
+  endfunction
+
+  initial begin : main
+    string tests [$];
+    int first;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "full_load";
+    if ($value$plusargs("cases=%s", case_folder))
+      $display("cases from %s", case_folder);
+    $display("test %s, clock period %0.3f ns", test_name, period_ns);
+
+    // a run may name several tests, separated by commas, which run in turn
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    watchdog_us = 0;
+    foreach (tests[i])
+      watchdog_us += test_budget_us(tests[i]);
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0d us", test_name, watchdog_us));
+        finish_bench();
+      end
+    join_none
+    foreach (tests[i])
+      run_test(tests[i]);
     wait_cycles(50);
     finish_bench();
   end

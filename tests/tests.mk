@@ -23,24 +23,24 @@ reset-x-fault:
 
 BENCH_SOURCES = tb/tsc_bench_pkg.sv tb/viana_tsc_tb.sv
 
+BENCH_RUN = $(BENCH_SIM) $(SIM_TOP) viana_tsc_tb $(SIM_SOURCES) $(SIM_MODELS) $(BENCH_SOURCES) +period_ns=1
+
 # the RTL assertions in bench runs: the unchanged RTL passes two runs, and each copy with a planted fault
 # that changes no port must fail its run on the assertion's message
-ASSERTION_BENCH = $(BENCH_SIM) $(SIM_TOP) viana_tsc_tb $(SIM_SOURCES) $(SIM_MODELS) $(BENCH_SOURCES) +period_ns=1
-
 define assertion_fault
 	rm -rf $(TEST_BUILD)/$(1)
 	mkdir -p $(TEST_BUILD)/$(1)
 	cp -r rtl sim tb tests $(TEST_BUILD)/$(1)/
 	patch -s -p1 -d $(TEST_BUILD)/$(1) < tests/faults/$(1).patch
-	cd $(TEST_BUILD)/$(1) && ! $(ASSERTION_BENCH) +test=$(2) > bench.log 2>&1
+	cd $(TEST_BUILD)/$(1) && ! $(BENCH_RUN) +test=$(2) > bench.log 2>&1
 	grep -q "$(3)" $(TEST_BUILD)/$(1)/bench.log
 endef
 
 .PHONY: assertion-faults
 assertion-faults:
 	mkdir -p $(TEST_BUILD)
-	$(ASSERTION_BENCH) +test=idle > $(TEST_BUILD)/bench_idle.log 2>&1 || (tail -20 $(TEST_BUILD)/bench_idle.log; exit 1)
-	$(ASSERTION_BENCH) +test=config > $(TEST_BUILD)/bench_config.log 2>&1 || (tail -20 $(TEST_BUILD)/bench_config.log; exit 1)
+	$(BENCH_RUN) +test=idle > $(TEST_BUILD)/bench_idle.log 2>&1 || (tail -20 $(TEST_BUILD)/bench_idle.log; exit 1)
+	$(BENCH_RUN) +test=config > $(TEST_BUILD)/bench_config.log 2>&1 || (tail -20 $(TEST_BUILD)/bench_config.log; exit 1)
 	$(call assertion_fault,estimator_request_stuck,idle,estimator clock requested with estimation paused)
 	$(call assertion_fault,estimator_gate_held,idle,estimator gate open with estimation paused)
 	$(call assertion_fault,history_request_invalid,config,history read requested for op 5)
@@ -85,3 +85,17 @@ bench-taps7-fault:
 	  +test=full_load +cases=cases +period_ns=1.0 > full_load.log 2>&1
 	grep -q "full_load cycle .* expected valid" $(TAPS_BUILD)/fault/full_load.log
 	@echo "TAPS 7  full_load on the planted sum fault: failed as it must" | tee $(TAPS_BUILD)/fault/summary.txt
+
+# the LMS rounding of release 1.1: the rounding case passes on rtl/, and release 1.0's RTL (the ECO patch
+# reversed on a copy) must fail it on channel 1's settled OFFSET, which R >> mu leaves 0.45 LSB low
+.PHONY: lms-rounding
+lms-rounding:
+	mkdir -p $(TEST_BUILD)
+	$(BENCH_RUN) +test=rounding > $(TEST_BUILD)/rounding.log 2>&1 || (tail -20 $(TEST_BUILD)/rounding.log; exit 1)
+	grep -qx "BENCH PASS" $(TEST_BUILD)/rounding.log
+	rm -rf $(TEST_BUILD)/rounding
+	mkdir -p $(TEST_BUILD)/rounding
+	cp -r rtl sim tb tests $(TEST_BUILD)/rounding/
+	patch -R -s -p1 -d $(TEST_BUILD)/rounding < eco/lms_rounding.patch
+	cd $(TEST_BUILD)/rounding && ! $(BENCH_RUN) +test=rounding > bench.log 2>&1
+	grep -q "case rounding: register 016 is .*, true value .* within" $(TEST_BUILD)/rounding/bench.log
