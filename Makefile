@@ -92,10 +92,12 @@ early: $(FLOW)/placed.odb
 ci: place timing check equiv early
 	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/synth.v
 
-# the model's closed loops on the offset's fraction and the rate change, each against its earlier rule
+# the model's closed loops on the offset's fraction and the rate change, each against its earlier rule, and the
+# settled error of every estimate under the update's rounding, about two minutes on four processes
 model-checks:
 	$(PYTHON) model/offset_settling.py
 	$(PYTHON) model/half_rate_delay.py
+	$(PYTHON) model/rounding_sweep.py --processes 4
 
 # the README's test command: the model's cases, the bench with coverage and mutants, the four-state reset
 # simulation and its fault, the RTL assertions on planted faults, then the flow through placement
