@@ -291,3 +291,39 @@ the implementation and its views. None changes the RTL.
        tightens the DSP budget would fence the lanes in east-west stripes.
      - Sign-off's slack check on every run since run 8; the placement
        picture in the plan.
+
+Release 1.1
+-----------
+
+Release 1.0's open list named a bias left by the estimator's updates. It was
+shown as a failing case on release 1.0's RTL and fixed in release 1.1, whose
+only RTL change is ``eco/lms_rounding.patch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - R25
+     - The LMS updates shifted the running sums with ``R >> mu``, which
+       rounds toward minus infinity, so an estimate stopped only where its
+       running sum lay between zero and one step: OFFSET and DELAY rested
+       below their true values and GAIN above. Bench case ``rounding`` on
+       release 1.0's RTL: channel 1's OFFSET stays at 0 against a true
+       offset of 0.45 LSB (58), and five OFFSET and six GAIN registers
+       settle outside the model's band.
+     - fixed
+     - ``rnd(R, mu)`` in the three updates (interface, LMS update), release
+       1.1, by the ECO patch ``eco/lms_rounding.patch`` to ``tsc_lms``.
+     - Bench case ``rounding`` (run ``gaps,rounding``, 440,000 cycles):
+       final registers equal the model's, OFFSET within 3/8 LSB and GAIN
+       within 60 of the true values. ``make lms-rounding``, part of ``make
+       test``: passes on the RTL and fails on channel 1's OFFSET with the
+       patch reversed. ``model/rounding_sweep.py`` in ``make model-checks``:
+       settled errors symmetric about zero at the reset exponents and at
+       both ends of the converging range, and not under ``R >> mu`` (plan,
+       Step exponents).

@@ -350,9 +350,108 @@ The offset is applied to the samples rounded to a quarter LSB, the
 resolution of the corrected word, so the corrected output keeps at most an
 eighth of an LSB of offset. With whole LSBs, as first planned, a channel
 whose offset lies halfway between two codes never settles: the loop moves
-the subtracted value back and forth by one LSB. ``R >> mu`` rounds toward
-minus infinity, so each estimate settles up to about one step below its true
-value.
+the subtracted value back and forth by one LSB.
+
+Each update is rounded to the nearest step (release 1.1), so an estimate
+comes to rest where its running sum lies within half a step of zero, on
+either side of its true value. Release 1.0 shifted with ``R >> mu``, which
+is zero only for running sums from zero up to one step, so OFFSET and DELAY
+rested below their true values and GAIN, which subtracts its step, above.
+
+The reference model (``model/rounding_sweep.py``, run 18 on commit ccf4b5f)
+ran the loop from the reset values on 48 channels whose true skews, gains
+and offsets lie between codes. It took the reset exponents and both ends of
+the range that converges within tolerance, 18, 14 and 11 together and 20, 17
+and 13 together. Smaller exponents do not converge within tolerance, and
+larger ones settle too slowly for a run of 900 visits. A channel's settled
+error is its mean error over the last quarter of 900 visits. DELAY is
+counted as the entry in use, ``D[15:8]``, because the loop sees nothing of
+the register's low byte. Worst is the largest magnitude over the channels,
+and mean is the signed mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exponents
+     - Estimate
+     - 1.0 worst
+     - 1.0 mean
+     - 1.1 worst
+     - 1.1 mean
+   * - 19, 16, 12 (reset)
+     - DELAY (codes)
+     - 0.57
+     - -0.29
+     - 0.28
+     - -0.02
+   * -
+     - GAIN (``2**-16``)
+     - 113
+     - +61.7
+     - 60
+     - -1.9
+   * -
+     - OFFSET (LSB)
+     - 0.55
+     - -0.26
+     - 0.35
+     - -0.004
+   * - 18, 14, 11
+     - DELAY (codes)
+     - 0.28
+     - -0.16
+     - 0.15
+     - -0.002
+   * -
+     - GAIN (``2**-16``)
+     - 36.3
+     - +15.9
+     - 18.8
+     - +1.4
+   * -
+     - OFFSET (LSB)
+     - 0.27
+     - -0.12
+     - 0.12
+     - -0.002
+   * - 20, 17, 13
+     - DELAY (codes)
+     - 1.16
+     - -0.64
+     - 0.57
+     - -0.06
+   * -
+     - GAIN (``2**-16``)
+     - 219
+     - +103.7
+     - 121.6
+     - -8.5
+   * -
+     - OFFSET (LSB)
+     - 0.95
+     - -0.47
+     - 0.45
+     - -0.016
+
+Under ``rnd(R, mu)`` the errors are symmetric about zero, and the worst is
+0.44 to 0.64 times release 1.0's. At the reset exponent an
+offset rests within 0.35 LSB (45 OFFSET units): the update stops within a
+quarter LSB of the true offset, and the register can lie up to an eighth of
+an LSB beyond that, half the step of the applied offset. At the smallest
+exponents the gain and offset loops still ring at the end of the run, so
+their means are small while single visits reach 264 GAIN units and 1 LSB of
+offset. Read as an 8.8 time, the DELAY register lies on average half a code
+above the entry in use, because ``D[15:8]`` truncates and the loop stops
+anywhere inside a code.
+
+At half rate the entry index ``(D + 32768) >> 9`` truncates as well. Over 24
+channels at the reset exponents, the specified floor and an index rounded to
+the nearest entry settle on the same entries: the worst error is 0.51 codes
+with both and the mean -0.02 and -0.01 codes, against an entry two codes
+wide. Only the register's resting place moves, from 0.87 codes above the
+entry in use on average to 0.09 below. The floor
+therefore costs no accuracy beyond the table's resolution, and the index is
+unchanged.
 
 Floorplan
 ---------
