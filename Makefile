@@ -126,10 +126,12 @@ ci: release-1.0-layout eco
 	$(MAKE) eco-frozen-check eco-equiv eco-equiv-fault
 	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/synth.v
 
-# the model's closed loops on the offset's fraction and the rate change, each against its earlier rule
+# the model's closed loops on the offset's fraction and the rate change, each against its earlier rule, and the
+# settled error of every estimate under the update's rounding, about two minutes on four processes
 model-checks:
 	$(PYTHON) model/offset_settling.py
 	$(PYTHON) model/half_rate_delay.py
+	$(PYTHON) model/rounding_sweep.py --processes 4
 
 # the README's test command: the model's cases, the bench with coverage and mutants, the four-state reset
 # simulation and its fault, the RTL assertions on planted faults, then the flow through placement
@@ -137,7 +139,7 @@ test:
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) model-checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
-	$(MAKE) reset-x reset-x-fault assertion-faults lms-step lms-step-fault script-cases
+	$(MAKE) reset-x reset-x-fault assertion-faults lms-step lms-step-fault lms-rounding script-cases
 	$(MAKE) ci
 
 # trial synthesis at 3, 5 and 7 taps
