@@ -636,3 +636,51 @@ synchronizers' first stages, the bypass gates' pin inputs, which
 paths from the pins exist only with ``test_mode`` high, and while the chains
 shift every register loads its scan input, so these paths carry no
 functional data.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes only the rounding of the three LMS steps
+(``eco/lms_rounding.patch``), and it is built as a functional ECO on
+release 1.0's routed layout. The release has no spare cells, so the ECO
+places new cells in free sites of the rows and routes them on every layer
+that signals use. It is an all-layer ECO, not a metal-only one.
+
+The RTL keeps release 1.0's floor shift and adds a round-up bit and an
+increment, so the old shifter stays in the layout. Written as the
+Conventions' sum-first formula, the same function took 1,592 new gates in a
+trial ECO on the release 1.0 layout, against 584 in this form.
+
+The flow rebuilds release 1.0's layout from ``rtl/`` with the patch taken
+back, in ``build/flow/release-1.0``, and requires its final DEF to equal the
+released one byte for byte (MD5 7b3126a2). The ECO then runs in these
+steps:
+
+1. Synthesis of ``rtl/`` as for release 1.0.
+2. ``flow/eco_target.py`` writes the target netlist: the synthesized
+   netlist with every register given the layout's scan flop, scan enable and
+   scan input, and each scan output driven by the end of its chain, so that
+   the chains stay as stitched.
+3. The ECO stage (``flow/patch.tcl``) removes the fill and brings the target
+   netlist into the routed database. The router's netlist update keeps every
+   cell whose output it proves equal to a net of the target, removes the
+   released gates that nothing reads any more, and gives each new gate a
+   place near its nets.
+4. With every released cell held, slew and setup are repaired on the
+   placement's estimate. The new logic loads the released buffer trees of the
+   step exponents and running sums, which then needed buffering.
+5. The new cells are legalized into free sites with every released cell
+   locked, and only the nets on new cells lose their wires and are routed
+   again.
+6. Up to three repair rounds follow on extracted wires. Released cells on a
+   path below 10 ps of setup at SS take the SLVT cell of the same footprint in
+   place, and new cells are sized and buffered.
+7. The finish stage fills the rows again and writes the views, as in
+   release 1.0.
+
+Outline, ports, pin shapes and order, the power grid, the SRAM placement and
+the clock tree are unchanged, and no released cell moves. Sign-off's
+``[frozen]`` section keeps all of these against release 1.0's final DEF. The
+removed gates are listed there as exceptions, generated from the ECO stage's
+own list (``make eco-frozen``). The change adds no register, so the clock
+tree keeps its cells and sinks.
