@@ -472,8 +472,7 @@ TRIM and trim_limit after 2,776 updates against the interface's rules, and
      - Proposed: ``delay_trimmed`` of 0 in that branch of ``tsc_lms``. No
        other RTL change may ride along with this ECO, so the fix is held
        for the next RTL change. Until then the interface's Trim sequencer
-       should state what the core does, or that back must not exceed
-       hi + 1.
+       states what the core does, and that back should not exceed hi + 1.
      - ``make lms-step LMS_STEP_ARGS=+back_above_hi`` fails on release 1.0
        and 1.1 (101 mismatches, the first the case above). It is a listed
        miss and is not part of ``make test``.

@@ -412,6 +412,12 @@ the central range of TRIM_CTRL:
 A larger trim code is taken to sample later, so a large positive digital
 delay is traded for an earlier analog sampling instant.
 
+Releases 1.0 and 1.1 depart from this rule in one case (finding R32 of the
+viana_tsc design review). On a step down where ``back * 256`` exceeds
+DELAY, the core keeps DELAY's low byte, so DELAY becomes ``DELAY[7:0]``
+instead of 0. This needs ``back`` to be at least ``hi + 2``; the reset
+values are far from it. Configurations should keep ``back <= hi + 1``.
+
 Update cycle
 ~~~~~~~~~~~~
 
