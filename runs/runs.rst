@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the flow at ``TAPS = 5`` (run 1 also at 3 and 7). Timing
+One row per run of the flow at ``TAPS = 5`` (run 1 also at 3 and 7). From run 18 on, the layout is release 1.0's with the release 1.1 ECO. Timing
 is in ps at SS for setup and at FF for hold; TNS is setup TNS at SS. The
 commit is the one that holds the scripts and RTL of the run. Records of the
 runs that decided something are beside this table. The bench runs at three
@@ -235,3 +235,13 @@ layout.
      - 57,243 cells, 55.2%, die 144.882 x 173.88 um
      - a31b496
      - ``16_release.rst``
+   * - 18
+     - release 1.1 ECO on release 1.0's layout (rebuilt byte for byte); sign-off frozen, equiv, rtl, routing, slack and electrical PASS
+     - +21.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 58,147 cells: 1,045 added, 141 removed, 54 set to SLVT in place, 0 moved
+     - 2513472
+     - ``21_eco.rst``
