@@ -458,7 +458,10 @@ TRIM and trim_limit after 2,776 updates against the interface's rules, and
        ``update_channel``. A timing exception for it would break the ECO's
        promise of no exception change, so it is left to a later release.
      - The ECO stage's timing reports, read and not rerun. Sign-off's slack
-       check on the ECO layout (the release run).
+       check on the ECO layout passed in run 18: worst SS setup +21.9 ps on a
+       released path from ``u_history.visit_write`` (release 1.0: +27.8 ps),
+       whose start register also drives the new logic; the step registers
+       are not among sign-off's 15 worst SS paths.
    * - R32
      - Found while checking the trim, present in release 1.0 and not caused
        by the ECO. TRIM_CTRL lo 0, hi 100, back 200, DELAY 38,477 (integer
