@@ -13,7 +13,7 @@ import tomllib
 from collections import Counter
 from pathlib import Path
 
-from netlist import Unreadable, def_section, def_units, read_design, read_text
+from netlist import Unreadable, def_section, def_units, read_design, read_lef_sizes, read_text
 from scan_shift import Netlist, trace
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -25,6 +25,8 @@ SHIFT_PERIOD_NS = 10
 PERIOD_PS = {"func": {"clk": 1000.0, "cfg_clk": 4000.0}, "shift": {"clk": 10000.0, "cfg_clk": 10000.0}}
 WORKLOADS = ("full_load", "partial_load", "idle", "idle_adc_stop")
 INSTANCES = 4
+LANES = 8
+CELL_LEFS = [f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
 
 # timing groups of ports: name, port pattern, clock, the constraints' budget key
 INTERFACES = [
@@ -415,8 +417,10 @@ def port_rows(sessions, means, interfaces, mode, corners):
 
 def placements(text, unit, def_path):
     _, records = def_section(text, "COMPONENTS", def_path)
+    sizes, _ = read_lef_sizes([KIT_LEF / name for name in CELL_LEFS])
     stages = {"first": [], "second": []}
     macros = []
+    lanes = {lane: [] for lane in range(LANES)}
     for record in records:
         words = record.split()
         name, master = words[1].replace("\\", ""), words[2]
@@ -425,6 +429,12 @@ def placements(text, unit, def_path):
             if not place:
                 raise Unreadable(f"{def_path}: the macro {name} is not placed")
             macros.append((name, master, int(place[1]) / unit, int(place[2]) / unit, place[3]))
+        lane = re.match(r"g_lane\[(\d+)\]\.", name)
+        if lane:
+            if not place or master not in sizes or int(lane[1]) not in lanes:
+                raise Unreadable(f"{def_path}: {name} is not placed, or its {master} is in no cell LEF")
+            lanes[int(lane[1])].append((int(place[1]) / unit + sizes[master][0] / 2,
+                                        int(place[2]) / unit + sizes[master][1] / 2))
         if not name.startswith("u_through."):
             continue
         if not place:
@@ -439,7 +449,52 @@ def placements(text, unit, def_path):
             raise Unreadable(f"{def_path}: no register of through-bus stage {stage}")
     if not macros:
         raise Unreadable(f"{def_path}: no SRAM macro")
-    return stages, sorted(macros)
+    for lane, points in lanes.items():
+        if not points:
+            raise Unreadable(f"{def_path}: no cell of lane {lane}")
+    return stages, sorted(macros), lanes
+
+
+# each lane's pin groups against the cells that carry the lane's name, which are its registers and clock gates
+
+def lane_rows(pins, lanes, width, height):
+    def group(buses):
+        members = []
+        for bus in buses:
+            bits = sorted(bit for name, bit in map(bus_of, pins) if name == bus)
+            if not bits or len(bits) % LANES or bits != list(range(len(bits))):
+                raise Unreadable(f"the port {bus} does not split into {LANES} lanes")
+            members.append((bus, len(bits) // LANES))
+        return members
+
+    def span(names):
+        chosen = [pins[name] for name in names]
+        edges = {pin["edge"] for pin in chosen}
+        if len(edges) != 1:
+            raise Unreadable(f"{names[0]} and its lane's pins lie on {sorted(edges)}")
+        edge = edges.pop()
+        low, high = min(pin["along"] for pin in chosen), max(pin["along"] for pin in chosen)
+        middle = (low + high) / 2
+        centre = {"west": (0.0, middle), "east": (width, middle), "south": (middle, 0.0), "north": (middle, height)}[edge]
+        axis = "y" if edge in ("west", "east") else "x"
+        return f"{edge}, {axis} = {um(low)} to {um(high)}", centre
+
+    def apart(point, other):
+        return abs(point[0] - other[0]) + abs(point[1] - other[1])
+
+    adc = group(["adc_sample_i", "adc_trim_o"])
+    dsp = group(["dsp_sample_o"])
+    rows = []
+    for lane in range(LANES):
+        points = lanes[lane]
+        centroid = (statistics.fmean(x for x, _ in points), statistics.fmean(y for _, y in points))
+        row = [str(lane), str(len(points)), f"({centroid[0]:.1f}, {centroid[1]:.1f})"]
+        for members in (adc, dsp):
+            names = [f"{bus}[{lane * size + bit}]" for bus, size in members for bit in range(size)]
+            place, centre = span(names)
+            row += [place, f"{apart(centre, centroid):.1f}", f"{min(apart(centre, point) for point in points):.1f}"]
+        rows.append(row)
+    return rows
 
 
 def macro_rows(macros, lef_folder):
@@ -635,7 +690,8 @@ def main():
         obstructions = read_obstructions(lef_path)
         wires = wire_lengths(text, def_path, "NETS")
         supply_wires = wire_lengths(text, def_path, "SPECIALNETS")
-        stages, macros = placements(text, unit, def_path)
+        stages, macros, lanes = placements(text, unit, def_path)
+        lanes = lane_rows(pins, lanes, width, height)
         memory_rows = macro_rows(macros, KIT_LEF)
         rows_and_tracks = outline_grid(text, unit, def_path)
         del text
@@ -689,6 +745,10 @@ def main():
     for group, buses in PIN_GROUPS:
         section(f"pins {group}", table(["Port", "Dir", "Edge", "Layer", "Pins", "Centres (um)", "Order", "Pitch (um)"],
                                        [rows[bus] for bus in buses if bus in rows], [22, 7, 7, 6, 5, 22, 18, 13]))
+    section("lanes", table(["Lane", "Named cells", "Their centroid (um)", "ADC pins, edge and span (um)",
+                            "ADC pins to the centroid (um)", "ADC pins to the nearest named cell (um)",
+                            "DSP pins, edge and span (um)", "DSP pins to the centroid (um)",
+                            "DSP pins to the nearest named cell (um)"], lanes))
     shapes = Counter((pin["layer"], pin["size"]) for pin in pins.values())
     section("pin shapes", table(["Layer", "Pins", "Shape, x by y (um)"],
                                 [[layer, str(count), f"{um(size[0])} x {um(size[1])}"]
