@@ -5,11 +5,11 @@ import os
 import re
 import subprocess
 import sys
-from concurrent.futures import ProcessPoolExecutor, ThreadPoolExecutor
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from netlist import Unreadable, cell_parts, read_design
-from vcd import read_activity
+from vcd import count_activity
 
 WORKLOADS = ("full_load", "partial_load", "idle", "idle_adc_stop")
 # each workload is a bench run and a window in it; None takes --window-from and --window-to
@@ -336,10 +336,24 @@ def replay(args, binary, out, name, records_file, start_ns):
     return trace
 
 
+def counter_build(args, out):
+    source = HERE / "vcd_count.c"
+    binary = out / "vcd_count"
+    stamp = out / "vcd_count.stamp"
+    key = digest([source], args.cc)
+    if binary.is_file() and stamp.is_file() and stamp.read_text() == key:
+        return binary
+    log = out / "vcd_count.build.log"
+    if run([args.cc, "-O2", "-o", str(binary), str(source), "-lm"], log) or not binary.is_file():
+        raise Failed(f"the trace reader does not build; see {log}:\n{tail(log)}")
+    stamp.write_text(key)
+    return binary
+
+
 # power in OpenROAD
 
-def write_activity(scope, name, trace, start, end, out):
-    activity = read_activity(trace, scope, start, end)
+def write_activity(scope, name, trace, start, end, out, counter):
+    activity = count_activity(trace, scope, start, end, counter)
     span = activity.duration_ns
     path = out / f"{name}.activity.tcl"
     with open(path, "w") as stream:
@@ -422,6 +436,7 @@ def main():
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--verilator-flags", nargs="*", default=[])
     parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--cc", default="cc", help="C compiler for the trace reader")
     parser.add_argument("--keep", nargs="*", default=[], choices=WORKLOADS, help="workloads whose netlist traces are kept")
     args = parser.parse_args()
 
@@ -459,29 +474,28 @@ def main():
                 if windows[name][1] is None:
                     raise Failed(f"the window of {name} needs an end")
             binary = replay_build(args, out, Path(args.netlist), design)
+        counter = counter_build(args, out)
 
-            def one(name):
+        # each workload goes on from replay to activity to power by itself, so the long full load sets the pace
+        def one(name):
+            start, end = windows[name]
+            if args.traces:
+                trace = traces[name]
+            else:
                 records = out / f"{name}.stimulus"
-                start, end = windows[name]
                 if not stimulus(runs[RUNS[name]][0], records, end + 10):
                     raise Failed(f"no stimulus in {runs[RUNS[name]][0]}")
-                return replay(args, binary, out, name, records, start or 0.0)
+                trace = replay(args, binary, out, name, records, start or 0.0)
+            activity = write_activity(args.netlist_scope, name, trace, start, end, out, counter)
+            if not args.traces and name not in args.keep:
+                trace.unlink()
+            return activity, measure(args, name, activity[0], out, lefs, libs)
 
-            with ThreadPoolExecutor(args.threads) as pool:
-                jobs = {name: pool.submit(one, name) for name in WORKLOADS}
-                traces = {name: job.result() for name, job in jobs.items()}
-
-        with ProcessPoolExecutor(args.threads) as pool:
-            jobs = {name: pool.submit(write_activity, args.netlist_scope, name, traces[name], *windows[name], out)
-                    for name in WORKLOADS}
-            activities = {name: job.result() for name, job in jobs.items()}
-        if not args.traces:
-            for name, trace in traces.items():
-                if name not in args.keep:
-                    trace.unlink()
         with ThreadPoolExecutor(args.threads) as pool:
-            jobs = {name: pool.submit(measure, args, name, activities[name][0], out, lefs, libs) for name in WORKLOADS}
-            results = {name: job.result() for name, job in jobs.items()}
+            jobs = {name: pool.submit(one, name) for name in WORKLOADS}
+            activities, results = {}, {}
+            for name, job in jobs.items():
+                activities[name], results[name] = job.result()
     except (Failed, Unreadable) as error:
         print(f"power_ratio: {error}")
         return 2

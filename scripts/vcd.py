@@ -1,5 +1,8 @@
 import re
+import subprocess
+import tempfile
 from dataclasses import dataclass, field
+from pathlib import Path
 
 from netlist import Unreadable
 
@@ -197,4 +200,42 @@ def read_activity(path, scope, start_ns=0.0, end_ns=None, keep=None, record=None
                 if times is not None:
                     activity.changes[name] = times
                     activity.initial[name] = before[index]
+    return activity
+
+
+def count_activity(path, scope, start_ns=0.0, end_ns=None, counter="vcd_count"):
+    # read_activity's toggles and time high of every signal under the scope, counted by the compiled reader
+    # (vcd_count.c), because the full-load trace holds over 500 million lines
+    try:
+        stream = open(path, errors="replace")
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    with stream:
+        codes, sizes, scale = read_header(stream, path, scope)
+    start = start_ns / scale
+    end = float("inf") if end_ns is None else end_ns / scale
+    with tempfile.TemporaryDirectory() as folder:
+        listing = Path(folder) / "codes"
+        listing.write_text("".join(f"{code} {sizes[code]}\n" for code in codes))
+        done = subprocess.run([str(counter), str(path), str(listing), repr(start), repr(end)], capture_output=True,
+                              text=True)
+    if done.returncode:
+        raise Unreadable(done.stderr.strip() or f"{path}: the reader stopped with code {done.returncode}")
+    lines = done.stdout.splitlines()
+    if len(lines) != len(codes) + 1 or not lines[0].startswith("window "):
+        raise Unreadable(f"{path}: the reader returned {len(lines)} lines for {len(codes)} signals")
+    _, start, finish, last = lines[0].split()
+    start, finish, last = float(start), float(finish), int(last)
+    if finish <= start:
+        raise Unreadable(f"{path}: the trace ends at {last * scale:g} ns, before the window starts at {start_ns:g} ns")
+    activity = Activity(start * scale, finish * scale)
+    for (code, groups), line in zip(codes.items(), lines[1:]):
+        words = line.split()
+        per_bit = [(int(words[index]), float(words[index + 1])) for index in range(0, len(words), 2)]
+        if len(per_bit) != sizes[code]:
+            raise Unreadable(f"{path}: the reader returned {len(per_bit)} bits for a signal of {sizes[code]}")
+        for group in groups:
+            for name, (toggles, high) in zip(group, per_bit):
+                activity.toggles[name] = toggles
+                activity.high_ns[name] = high * scale
     return activity
