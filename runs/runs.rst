@@ -10,7 +10,8 @@ and seven taps, which are not flow runs, are recorded in
 parasitics and with idle as specified (``09_power_workloads.rst``), the
 timing correlation (``11_timing_correlation.rst``) and the mutant
 survivors' checks (``10_mutant_survivors.rst``) were made on run 13's
-layout.
+layout. The time of ``make power`` (``19_power_time.rst``) was measured on
+run 17's layout.
 
 .. list-table::
    :header-rows: 1
