@@ -296,8 +296,11 @@ scan: $(FLOW)/final.odb
 	$(PYTHON) scripts/scan_shift.py tests/cases/scan/broken_chain.v --out build/scan/broken; test $$? -eq 1
 
 # the whole rebuild from synthesis to GDS and views, the project's own scan check, then sign-off
-signoff: views $(FLOW)/final.png scan own-checks
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+# sign-off runs whatever the own checks give, and the target then fails if they failed
+signoff: views $(FLOW)/final.png scan
+	@own=0; $(MAKE) own-checks || own=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || exit $$?; \
+	if [ $$own -ne 0 ]; then echo "sign-off ran, but the own checks failed (above)"; exit $$own; fi
 
 # the integration notes' figures from the final layout: timing in each mode and corner in a session of its own, then
 # the tables, with the workload power and the sign-off report where they exist and are newer than the layout
@@ -344,14 +347,18 @@ correlation: $(FLOW)/final.odb
 	$(PYTHON) scripts/timing_correlation.py table --signoff $(CORRELATE_SIGNOFF) --out $(CORRELATION)
 
 # the targets that sign-off does not measure, on the final layout (power on its extracted TT parasitics)
+# Every check runs even after another fails, and the target fails at the end if any did, naming them.
 own-checks: $(FLOW)/final.odb $(FLOW)/views/viana_tsc_TT.lib
-	$(MAKE) reset-x
-	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/final.v
-	$(MAKE) vtmix VT_DESIGN=$(FLOW)/final.def
-	$(MAKE) clockgating GATING_DESIGN=$(FLOW)/final.v
-	$(MAKE) utilization UTILIZATION_DEF=$(FLOORPLAN_FLOW)/floorplan.def
-	$(MAKE) power POWER_DEF=$(FLOW)/final.def POWER_SPEF=$(FLOW)/views/viana_tsc_TT.spef
-	$(MAKE) isolation POWER_DEF=$(FLOW)/final.def
+	@failed=""; \
+	$(MAKE) reset-x || failed="$$failed reset-x"; \
+	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/final.v || failed="$$failed reset-assertion"; \
+	$(MAKE) vtmix VT_DESIGN=$(FLOW)/final.def || failed="$$failed vtmix"; \
+	$(MAKE) clockgating GATING_DESIGN=$(FLOW)/final.v || failed="$$failed clockgating"; \
+	$(MAKE) utilization UTILIZATION_DEF=$(FLOORPLAN_FLOW)/floorplan.def || failed="$$failed utilization"; \
+	$(MAKE) power POWER_DEF=$(FLOW)/final.def POWER_SPEF=$(FLOW)/views/viana_tsc_TT.spef || failed="$$failed power"; \
+	$(MAKE) isolation POWER_DEF=$(FLOW)/final.def || failed="$$failed isolation"; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASSED"
 
 clean:
 	rm -rf $(FLOW)

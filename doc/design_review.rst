@@ -486,3 +486,23 @@ TRIM and trim_limit after 2,776 updates against the interface's rules, and
      - none
      - None needed.
      - Lint run in this review, not in the repository.
+   * - R34
+     - Found by the own checks on the ECO layout (run 19). The partial-load
+       ratio rose from 54.1% to 56.1%, against at most 55%. Partial load is
+       unchanged (15.45 mW); full load fell from 28.58 to 27.55 mW. In the
+       full-load case, channels 3 and 5 carry no injected skew. Under
+       release 1.0's floor their DELAY stepped from 0x8000 to 0x7FFF on the
+       first small negative sum, which moves the lane from entry 128, the
+       pass-through filter, to entry 127, where every tap is non-zero. Under
+       ``rnd`` they stay at 0x8000, their side taps stay zero, and their
+       multiplier rows toggle about 30% less. Release 1.0's pass rested on
+       that bias.
+     - medium
+     - Not fixed in release 1.1, which allows no other RTL change, and no
+       layout change alone can take 0.3 mW out of partial load (15.15 mW
+       meets 55%). Listed as a miss of the own checks. The next RTL change
+       must lower partial-load power, or the block owner must say whether
+       full load should carry skew on every channel, which would keep all
+       eight filters busy.
+     - ``make power`` on the ECO layout fails on the ratio and stays in the
+       own checks, which ``make signoff`` runs before sign-off.
