@@ -495,12 +495,13 @@ TRIM and trim_limit after 2,776 updates against the interface's rules, and
        first small negative sum, which moves the lane from entry 128, the
        pass-through filter, to entry 127, where every tap is non-zero. Under
        ``rnd`` they stay at 0x8000, their side taps stay zero, and their
-       multiplier rows toggle about 30% less. Release 1.0's pass rested on
+       multiplier rows toggle 22 to 33% less. Release 1.0's pass rested on
        that bias.
      - medium
-     - Not fixed in release 1.1, which allows no other RTL change, and no
-       layout change alone can take 0.3 mW out of partial load (15.15 mW
-       meets 55%). Listed as a miss of the own checks. The next RTL change
+     - Not fixed in release 1.1, which allows no other RTL change. A layout
+       change lowers both loads alike, and would have to save about 0.66 mW
+       of each to reach 55% (reasoned, not tried). Listed as a miss of the
+       own checks. The next RTL change
        must lower partial-load power, or the block owner must say whether
        full load should carry skew on every channel, which would keep all
        eight filters busy.
