@@ -684,3 +684,8 @@ the clock tree are unchanged, and no released cell moves. Sign-off's
 removed gates are listed there as exceptions, generated from the ECO stage's
 own list (``make eco-frozen``). The change adds no register, so the clock
 tree keeps its cells and sinks.
+
+Sign-off counts 1,045 cells added, 141 removed, 54 resized (the SLVT swaps)
+and none moved, and 1,772 nets rerouted (run 19). Release 1.1 has 58,147
+placed cells against release 1.0's 57,243, and a standard-cell area of
+9,308.4 um2 against 9,214.7 (sign-off's figures); the final layout's utilization is 55.6%.
