@@ -484,8 +484,8 @@ utilization``) measures run 13's DEFs:
 .. image:: images/placement.png
    :width: 600
 
-The picture shows the final layout of the release run, run 17 (run 13's
-placement with three delay cells added), with each
+The picture shows the final layout of release 1.1's release run, run 20
+(release 1.0's placement, with the ECO's 1,045 cells in free sites), with each
 standard cell coloured by its unit, drawn from ``build/flow/taps5/final.def``
 by ``flow/unit_picture.py`` (``make placement-picture``). Registers keep their
 unit in their names. Every other cell takes the unit that most of the cells
