@@ -300,6 +300,14 @@ of standard cells, without taps, fill and the five macros:
      - 57,243
      -
      -
+   * - synthesis, release 1.1 (run 20)
+     - 50,995
+     - 10,545
+     - 168
+   * - final layout, release 1.1 ECO (run 20)
+     - 58,147
+     -
+     -
 
 Placement added 890 port buffers and the buffers of timing and slew repair.
 The clock trees added 588 buffers and hold repair 1,830 hold cells. The

@@ -246,3 +246,33 @@ run 17's layout.
      - 58,147 cells: 1,045 added, 141 removed, 54 set to SLVT in place, 0 moved
      - 2513472
      - ``21_eco.rst``
+   * - 19
+     - release 1.1 record run on a clean clone, sign-off PASS, record written; own checks miss the partial-load ratio (R34)
+     - +21.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 58,147 cells, 55.6%, die 144.882 x 173.88 um
+     - 617e53b
+     - ``22_release_1_1.rst``
+   * - 20
+     - release 1.1 release run on a clean clone, sign-off PASS with ``--release``, record 21 of 21; own checks miss the partial-load ratio (R34)
+     - +21.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 58,147 cells, 55.6%, die 144.882 x 173.88 um
+     - 981bc50
+     - ``22_release_1_1.rst``
+   * - 21
+     - release 1.0 rebuilt from its commit by ``make release-1.0``, sign-off PASS, record 21 of 21, final DEF equal to run 17's
+     - +27.8
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 57,243 cells, 55.2%, die 144.882 x 173.88 um
+     - a31b496
+     - ``22_release_1_1.rst``
