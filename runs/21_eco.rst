@@ -50,14 +50,12 @@ The ECO stage
 
 ``flow/eco_target.py`` gave all 10,541 scan registers the layout's scan
 flop, enable and chain input, and the 16 scan outputs the ends of their
-chains. The router's netlist update then reported::
-
-   Of 43587 inputs of registers, blocks and output ports 51 get another signal. 584 gates of the new
-   netlist come, 0 signals are mended by a few gates, 5 inputs of gates move. The solver proved 8376 nets
-   equal and gave up on 0.
-   Registers, blocks and cells that pair by name: 0 come, 0 go, 0 change their kind, 0 their name, 0 hold
-   the inverse. Ports: 0 come, 0 go.
-   Of 60438 cells 141 go and 676 come; 4 pins of cells that stay change nets; 1035 nets have other pins.
+chains. The router's netlist update then reported (its own lines are in
+``tools/README.rst``, Log excerpts) that 51 inputs of registers, macros and
+output ports get another signal, that 584 gates of the new netlist come in,
+and that it proved 8,376 nets equal and gave up on none. Of the database's
+60,438 cells (fill aside), 141 go and 676 come, and no register changes its
+cell, its name or its polarity.
 
 The 51 register inputs that get another signal are 17 bits of each of the
 three step registers (found by comparing the cell that drives each register
