@@ -109,6 +109,14 @@ eco-frozen-check: $(FLOW)/eco.odb
 	$(PYTHON) flow/eco_frozen.py $(FLOW)/patch_removed.txt $(RELEASE_1_0)/final.def $(FLOW)/viana_tsc.eco.toml
 	diff signoff/viana_tsc.eco.toml $(FLOW)/viana_tsc.eco.toml
 
+# the ECO's target netlist from a copy of the synthesized netlist with one register renamed, so that the names
+# of the two netlists no longer pair, must be refused
+.PHONY: eco-target-fault
+eco-target-fault: $(FLOW)/synth.v $(RELEASE_1_0)/final.v
+	sed 's/u_lms\.skew_step\[0\]/u_lms.skew_step_renamed[0]/' $(FLOW)/synth.v > $(FLOW)/synth_fault.v
+	! $(PYTHON) flow/eco_target.py $(FLOW)/synth_fault.v $(RELEASE_1_0)/final.v $(FLOW)/target_fault.v > $(FLOW)/target_fault.log 2>&1
+	grep -q "skew_step.* not in the" $(FLOW)/target_fault.log
+
 # the ECO's routed database against the RTL; then a copy whose valid output is inverted, which must be found unequal
 .PHONY: eco-equiv eco-equiv-fault
 eco-equiv: $(FLOW)/eco.odb
@@ -123,7 +131,7 @@ eco-equiv-fault: $(FLOW)/eco.odb
 # synthesized netlist
 ci: release-1.0-layout eco
 	$(RELEASE_1_0_MAKE) check early
-	$(MAKE) eco-frozen-check eco-equiv eco-equiv-fault
+	$(MAKE) eco-target-fault eco-frozen-check eco-equiv eco-equiv-fault
 	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/synth.v
 
 # the model's closed loops on the offset's fraction and the rate change, each against its earlier rule, and the

@@ -159,3 +159,20 @@ was stopped.
 
 Not run here: the bench on the netlists (gatesim), power, IR, DRC and LVS,
 which the whole sign-off in runs 19 and 20 covers.
+
+Checks seen to fail
+-------------------
+
+The checks that the ECO added were each run once on a bad input, after the
+release run, at commit 031dbc6 with the new target in place:
+
+- ``make release-1.0-check`` on a copy of release 1.0's final DEF with one
+  character added fails (``FAILED``, ``1 computed checksum did NOT match``).
+- ``make eco-frozen-check`` compares with ``diff``; a copy of the committed
+  exceptions with one name changed differs from the generated file (exit 1).
+  This was run by hand, not by a target.
+- ``make eco-target-fault`` (in ``make ci``) gives ``flow/eco_target.py`` a
+  copy of the synthesized netlist with ``u_lms.skew_step[0]`` renamed and
+  requires it to refuse the pair: ``register u_lms.skew_step[0]$_SDFFE_PP0P_
+  of the layout is not in the synthesized netlist``.
+- ``make eco-equiv-fault`` (in ``make ci``), above.
