@@ -164,7 +164,7 @@ Checks seen to fail
 -------------------
 
 The checks that the ECO added were each run once on a bad input, after the
-release run, at commit 031dbc6 with the new target in place:
+release run, with the scripts of commit 981a8ac:
 
 - ``make release-1.0-check`` on a copy of release 1.0's final DEF with one
   character added fails (``FAILED``, ``1 computed checksum did NOT match``).
