@@ -380,7 +380,8 @@ def kit_views(flavours, macros):
 def measure(args, name, activity, out, lefs, libs):
     settings = out / f"{name}.settings.tcl"
     values = {"def": args.def_file or "", "netlist": args.netlist, "top": args.top, "sdc": args.sdc,
-              "spef": args.spef or "", "rc": PLATFORM / "setRC.tcl", "activity_file": activity}
+              "spef": args.spef or "", "rc": PLATFORM / "setRC.tcl", "activity_file": activity,
+              "instances_file": (out / f"{name}.instances.txt").resolve() if args.breakdown else ""}
     text = f"set lefs {{{' '.join('{' + str(path) + '}' for path in lefs)}}}\n"
     text += f"set libs {{{' '.join('{' + str(path) + '}' for path in libs)}}}\n"
     text += "".join(f"set {key} {{{value}}}\n" for key, value in values.items())
@@ -392,6 +393,8 @@ def measure(args, name, activity, out, lefs, libs):
     groups = {group: float(total) for group, total in
               re.findall(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M)}
     pins = re.search(r"^PINS (\d+) ANNOTATED (\d+)$", text, re.M)
+    if args.breakdown and not re.search(r"^INSTANCES ", text, re.M):
+        raise Failed(f"the power of each cell in {name} was not reported; see {log}:\n{tail(log)}")
     if code or "Total" not in groups or not pins:
         raise Failed(f"the power of {name} was not reported; see {log}:\n{tail(log)}")
     return {"groups": groups, "pins": int(pins[1]), "annotated": int(pins[2]),
@@ -437,6 +440,8 @@ def main():
     parser.add_argument("--verilator-flags", nargs="*", default=[])
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--cc", default="cc", help="C compiler for the trace reader")
+    parser.add_argument("--breakdown", action="store_true",
+                        help="also write each cell's power, NAME.instances.txt, for power_breakdown.py")
     parser.add_argument("--keep", nargs="*", default=[], choices=WORKLOADS, help="workloads whose netlist traces are kept")
     args = parser.parse_args()
 

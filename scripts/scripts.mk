@@ -4,6 +4,7 @@ POWER_DEF ?=
 POWER_SPEF ?=
 POWER_OUT ?= build/power/$(notdir $(FLOW))
 POWER_THREADS ?= 4
+POWER_FLAGS ?=
 POWER_TIMER ?= openroad
 POWER_SIMULATED = $(if $(POWER_DEF),$(POWER_OUT)/placed.v,$(POWER_NETLIST))
 VT_DESIGN ?= $(FLOW)/placed.def
@@ -21,7 +22,7 @@ SCRIPT_CASES = tests/cases/scripts
 power:
 	$(PYTHON) scripts/power_ratio.py $(if $(POWER_DEF),--def $(POWER_DEF),--netlist $(POWER_NETLIST)) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	  --sdc constraints/viana_tsc.sdc --rtl $(RTL) --bench-out build/power/bench --out $(POWER_OUT) \
-	  --threads $(POWER_THREADS) --openroad $(POWER_TIMER) --keep partial_load
+	  --threads $(POWER_THREADS) --openroad $(POWER_TIMER) --keep partial_load $(POWER_FLAGS)
 
 isolation:
 	$(PYTHON) scripts/operand_isolation.py $(POWER_OUT)/partial_load.vcd --netlist $(POWER_SIMULATED)

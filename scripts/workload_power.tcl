@@ -66,3 +66,9 @@ foreach macro $macros {
 if {[llength $macros]} {
   report_power -instances $macros -digits 6
 }
+
+# every cell's power, for the breakdown by unit and kind, when the settings name a file for it
+if {[info exists instances_file] && $instances_file ne ""} {
+  report_power -instances [get_cells -hierarchical *] -digits 9 > $instances_file
+  puts "INSTANCES $instances_file"
+}
