@@ -1,18 +1,31 @@
 TAPS ?= 5
 FLOW ?= build/flow/taps$(TAPS)
 RTL ?= $(shell python3 flow/sources.py)
+# the checkout's own RTL, which the release rebuilds start from whatever RTL a sub-make is given
+SOURCE_RTL := $(shell python3 flow/sources.py)
 PNR_THREADS = 8
 SIGNOFF_CONFIG ?= signoff/viana_tsc.toml
 PYTHON = python3
 
-# Release 1.1 is release 1.0's routed layout with a functional ECO (eco/lms_rounding.patch). Release 1.0's layout
-# is rebuilt from rtl/ with that patch taken back, through the whole flow in a folder of its own, and its final
-# DEF must equal the released one byte for byte. ECO_START= (empty) runs the whole flow on rtl/ instead.
+# Release 1.0's layout is rebuilt from rtl/ with release 1.1's patch (eco/lms_rounding.patch) taken back, through the
+# whole flow in a folder of its own, and its final DEF must equal the released one byte for byte. Release 1.1 is
+# that layout with the functional ECO, rebuilt in a folder of its own and held to its released DEF in turn. Release
+# 1.2 is a new implementation of 1.1's RTL at 1.1's outline, pins and power grid: the whole flow in $(FLOW), whose
+# sign-off compares it with the rebuilt 1.1 layout ([frozen]). ECO_START names the layout that the ECO stage
+# patches; empty runs the whole flow.
 RELEASE_1_0 = build/flow/release-1.0
-RELEASE_1_0_RTL = $(subst rtl/tsc_lms.sv,$(RELEASE_1_0)/rtl/tsc_lms.sv,$(RTL))
+RELEASE_1_1 = build/flow/release-1.1
+# release 1.1's RTL is rtl/ with release 1.2's changes (releases/rtl-1.2.patch) taken back; release 1.0's takes back
+# the rounding ECO's patch too
+RELEASE_1_1_RTL = $(patsubst rtl/%,$(RELEASE_1_1)/src/rtl/%,$(SOURCE_RTL))
+RELEASE_1_0_RTL = $(subst $(RELEASE_1_1)/src/rtl/tsc_lms.sv,$(RELEASE_1_0)/rtl/tsc_lms.sv,$(RELEASE_1_1_RTL))
 RELEASE_1_0_DEF_MD5 = 7b3126a2c85943da056520b5a3e50d02
-ECO_START ?= $(RELEASE_1_0)/final.odb
-RELEASE_1_0_MAKE = $(MAKE) FLOW=$(RELEASE_1_0) RTL="$(RELEASE_1_0_RTL)" ECO_START=
+RELEASE_1_0_MAKE = $(MAKE) FLOW=$(RELEASE_1_0) RTL="$(RELEASE_1_0_RTL)" ECO_START= LAYOUT_VERSION=1.0
+RELEASE_1_1_DEF_MD5 = c203cdd5c8d5a0dc1e9617f92ee78cde
+RELEASE_1_1_MAKE = $(MAKE) FLOW=$(RELEASE_1_1) RTL="$(RELEASE_1_1_RTL)" ECO_START=$(RELEASE_1_0)/final.odb LAYOUT_VERSION=1.1
+ECO_START ?=
+# the layout scripts keep each release's steps: release 1.2 adds spare cells and its clock-tree and placement changes
+LAYOUT_VERSION ?= 1.2
 # the floorplan of the layout that the flow ends in: release 1.0's under the ECO
 FLOORPLAN_FLOW = $(if $(ECO_START),$(RELEASE_1_0),$(FLOW))
 
@@ -20,7 +33,7 @@ include tools/tools.mk
 include tests/tests.mk
 include scripts/scripts.mk
 
-LAYOUT = FLOW_BUILD=$(FLOW) FLOW_THREADS=$(PNR_THREADS) $(PNR)
+LAYOUT = FLOW_BUILD=$(FLOW) FLOW_THREADS=$(PNR_THREADS) LAYOUT_VERSION=$(LAYOUT_VERSION) $(PNR)
 
 # one layout stage: its script, its log, and the log held to no error and no constraint that matches nothing
 define layout
@@ -53,32 +66,32 @@ $(FLOW)/synth.v: $(FLOW)/synth.inputs
 	$(SYNTH) $(TAPS) $(FLOW) $(RTL) > $(FLOW)/synth.log 2>&1 || (tail -20 $(FLOW)/synth.log; exit 1)
 
 $(FLOW)/floorplan.inputs: $(FLOW)/synth.v FORCE
-	@$(STAMP) $@ $(FLOW)/synth.v flow/floorplan.py flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl flow/fences.tcl $(COMMON)
+	@$(STAMP) $@ $(FLOW)/synth.v flow/floorplan.py flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl flow/fences.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs
 	$(PYTHON) flow/floorplan.py $(FLOW)/synth.v $(FLOW)/plan.tcl $(FLOW)/floorplan.json $(CELL_LEFS)
 	$(call layout,floorplan)
 
 $(FLOW)/global.inputs: $(FLOW)/floorplan.odb FORCE
-	@$(STAMP) $@ $(FLOW)/floorplan.odb flow/global_place.tcl $(COMMON)
+	@$(STAMP) $@ $(FLOW)/floorplan.odb flow/global_place.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
 
 $(FLOW)/global.odb: $(FLOW)/global.inputs
 	$(call layout,global_place)
 
 $(FLOW)/scan.inputs: $(FLOW)/global.odb FORCE
-	@$(STAMP) $@ $(FLOW)/global.odb flow/scan.tcl flow/scan_stitch.tcl $(COMMON)
+	@$(STAMP) $@ $(FLOW)/global.odb flow/scan.tcl flow/scan_stitch.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
 
 $(FLOW)/scan.odb: $(FLOW)/scan.inputs
 	$(call layout,scan)
 
 $(FLOW)/placed.inputs: $(FLOW)/scan.odb FORCE
-	@$(STAMP) $@ $(FLOW)/scan.odb $(FLOW)/plan.tcl flow/place.tcl flow/fences.tcl $(COMMON)
+	@$(STAMP) $@ $(FLOW)/scan.odb $(FLOW)/plan.tcl flow/place.tcl flow/fences.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
 
 $(FLOW)/placed.odb: $(FLOW)/placed.inputs
 	$(call layout,place)
 
 $(FLOW)/timing.inputs: $(FLOW)/placed.odb FORCE
-	@$(STAMP) $@ $(FLOW)/placed.odb flow/report.tcl flow/paths.py $(COMMON)
+	@$(STAMP) $@ $(FLOW)/placed.odb flow/report.tcl flow/paths.py $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
 
 $(FLOW)/timing.txt: $(FLOW)/timing.inputs
 	$(call layout,report)
@@ -126,6 +139,14 @@ eco-equiv-fault: $(FLOW)/eco.odb
 	$(PYTHON) tests/faults/invert_output.py $(FLOW)/eco.v dsp_valid_o $(FLOW)/eco_fault.v
 	$(EQUIV) $(FLOW) $(RTL) --netlist $(FLOW)/eco_fault.v; test $$? -eq 1
 
+# release 1.2's RTL changes against release 1.1, which the release layouts' rebuilds take back: written from the
+# repository's history (git diff of rtl/ since release 1.1's commit); the rebuilt layouts' DEF checks hold it
+.PHONY: release-patch
+release-patch:
+	{ printf '%s\n' "release 1.2's changes to rtl/ against release 1.1 (commit $(RELEASE_1_1_COMMIT)), written by make release-patch;" \
+	  "make takes them back (patch -R) to rebuild releases 1.1 and 1.0 from this checkout"; \
+	  git diff $(RELEASE_1_1_COMMIT) -- rtl/; } > releases/rtl-1.2.patch
+
 # continuous integration: release 1.0's whole layout (its final DEF byte for byte), its floorplan check and early
 # sign-off, the release 1.1 ECO on it and the ECO's equivalence with the RTL, and the reset pins' fanout in the
 # synthesized netlist
@@ -160,7 +181,7 @@ trial:
 cts: $(FLOW)/cts.odb
 
 $(FLOW)/cts.inputs: $(FLOW)/placed.odb FORCE
-	@$(STAMP) $@ $(FLOW)/placed.odb flow/cts.tcl flow/clock.tcl $(COMMON)
+	@$(STAMP) $@ $(FLOW)/placed.odb flow/cts.tcl flow/clock.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
 
 $(FLOW)/cts.odb: $(FLOW)/cts.inputs
 	$(call layout,cts)
@@ -168,7 +189,7 @@ $(FLOW)/cts.odb: $(FLOW)/cts.inputs
 route: $(FLOW)/route.odb
 
 $(FLOW)/route.inputs: $(FLOW)/cts.odb FORCE
-	@$(STAMP) $@ $(FLOW)/cts.odb flow/route.tcl flow/clock.tcl $(COMMON)
+	@$(STAMP) $@ $(FLOW)/cts.odb flow/route.tcl flow/clock.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
 
 $(FLOW)/route.odb: $(FLOW)/route.inputs
 	$(call layout,route)
@@ -176,23 +197,39 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs
 eco: $(FLOW)/eco.odb
 
 
-$(RELEASE_1_0)/rtl/tsc_lms.sv: rtl/tsc_lms.sv eco/lms_rounding.patch
+$(RELEASE_1_1_RTL) &: $(SOURCE_RTL) releases/rtl-1.2.patch
+	rm -rf $(RELEASE_1_1)/src
+	mkdir -p $(RELEASE_1_1)/src/rtl
+	cp $(SOURCE_RTL) $(RELEASE_1_1)/src/rtl/
+	patch -R -s -p1 -d $(RELEASE_1_1)/src < releases/rtl-1.2.patch
+
+$(RELEASE_1_0)/rtl/tsc_lms.sv: $(RELEASE_1_1)/src/rtl/tsc_lms.sv eco/lms_rounding.patch
 	mkdir -p $(dir $@)
-	patch -R -s -o - rtl/tsc_lms.sv eco/lms_rounding.patch > $@
+	patch -R -s -o - $(RELEASE_1_1)/src/rtl/tsc_lms.sv eco/lms_rounding.patch > $@
 
 ifneq ($(FLOW),$(RELEASE_1_0))
-$(RELEASE_1_0)/final.odb $(RELEASE_1_0)/final.def $(RELEASE_1_0)/final.v &: $(RELEASE_1_0)/rtl/tsc_lms.sv FORCE
+$(RELEASE_1_0)/final.odb $(RELEASE_1_0)/final.def $(RELEASE_1_0)/final.v &: $(RELEASE_1_0_RTL) FORCE
 	$(RELEASE_1_0_MAKE) finish
 	$(MAKE) release-1.0-check
 endif
 
-# release 1.0 as released: the files of its commit, built from an empty build folder and signed off in a folder of
-# their own, as the release run did (outside CI: about 90 minutes, and it needs this checkout's history). Sign-off
-# there has no specification lock beside it, so its lock check is not applicable; make test runs that check here.
+ifeq ($(filter $(FLOW),$(RELEASE_1_0) $(RELEASE_1_1)),)
+$(RELEASE_1_1)/final.odb $(RELEASE_1_1)/final.def $(RELEASE_1_1)/final.v &: $(RELEASE_1_0)/final.odb $(RELEASE_1_1_RTL) FORCE
+	$(RELEASE_1_1_MAKE) finish
+	$(MAKE) release-1.1-check
+endif
+
+# releases 1.0 and 1.1 as released: the files of the release commit, built from an empty build folder and signed off
+# in a folder of their own, as each release run did (outside CI: one to two hours each, and they need this
+# checkout's history). Sign-off there has no specification lock beside it, so its lock check is not applicable; make
+# test runs that check here. Release 1.1's own checks fail on the partial-load ratio as released (56.1%), so its
+# make signoff exits nonzero after sign-off: the target asks for SIGNOFF PASS and the released DEF.
 RELEASE_1_0_COMMIT = a31b4965a2a422d7059e2475d1f3d1b14eb56f97
 RELEASE_1_0_TREE = build/release-1.0
+RELEASE_1_1_COMMIT = 981bc50
+RELEASE_1_1_TREE = build/release-1.1
 
-.PHONY: release-1.0
+.PHONY: release-1.0 release-1.1
 release-1.0:
 	rm -rf $(RELEASE_1_0_TREE)
 	mkdir -p $(RELEASE_1_0_TREE)/build
@@ -200,11 +237,24 @@ release-1.0:
 	$(MAKE) -C $(RELEASE_1_0_TREE) signoff
 	echo "$(RELEASE_1_0_DEF_MD5)  $(RELEASE_1_0_TREE)/build/flow/taps5/final.def" | md5sum --check --strict
 
-.PHONY: release-1.0-layout release-1.0-check
+release-1.1:
+	rm -rf $(RELEASE_1_1_TREE)
+	mkdir -p $(RELEASE_1_1_TREE)/build
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_1_1_TREE)
+	$(MAKE) -C $(RELEASE_1_1_TREE) signoff 2>&1 | tee $(RELEASE_1_1_TREE)/signoff.log
+	grep -q '^SIGNOFF PASS' $(RELEASE_1_1_TREE)/signoff.log
+	echo "$(RELEASE_1_1_DEF_MD5)  $(RELEASE_1_1_TREE)/build/flow/taps5/final.def" | md5sum --check --strict
+
+.PHONY: release-1.0-layout release-1.0-check release-1.1-layout release-1.1-check
 release-1.0-layout: $(RELEASE_1_0)/final.odb
 
 release-1.0-check:
 	echo "$(RELEASE_1_0_DEF_MD5)  $(RELEASE_1_0)/final.def" | md5sum --check --strict
+
+release-1.1-layout: $(RELEASE_1_1)/final.odb
+
+release-1.1-check:
+	echo "$(RELEASE_1_1_DEF_MD5)  $(RELEASE_1_1)/final.def" | md5sum --check --strict
 
 # slack that the stage holds on its extracted wires, in ps; a larger margin forces a round. Register paths read at
 # most 0.5 ps better here than at sign-off on run 13, so hold keeps 6 ps for sign-off's 5 (inputs: flow/eco.tcl)
@@ -213,7 +263,7 @@ ECO_HOLD_MARGIN ?= 6
 
 ifeq ($(ECO_START),)
 $(FLOW)/eco.inputs: $(FLOW)/route.odb FORCE
-	@$(STAMP) $@ $(FLOW)/route.odb flow/eco.tcl flow/clock.tcl $(COMMON) -- ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	@$(STAMP) $@ $(FLOW)/route.odb flow/eco.tcl flow/clock.tcl $(COMMON) -- ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) LAYOUT_VERSION=$(LAYOUT_VERSION)
 
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call layout,eco)
@@ -223,7 +273,7 @@ $(FLOW)/target.v: $(FLOW)/synth.v $(RELEASE_1_0)/final.v flow/eco_target.py scri
 	$(PYTHON) flow/eco_target.py $(FLOW)/synth.v $(RELEASE_1_0)/final.v $@
 
 $(FLOW)/eco.inputs: $(ECO_START) $(FLOW)/target.v FORCE
-	@$(STAMP) $@ $(ECO_START) $(FLOW)/target.v flow/patch.tcl flow/clock.tcl $(COMMON) -- ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	@$(STAMP) $@ $(ECO_START) $(FLOW)/target.v flow/patch.tcl flow/clock.tcl $(COMMON) -- ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) LAYOUT_VERSION=$(LAYOUT_VERSION)
 
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	ECO_START=$(ECO_START) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call layout,patch)
@@ -232,7 +282,7 @@ endif
 finish: $(FLOW)/final.odb
 
 $(FLOW)/final.inputs: $(FLOW)/eco.odb FORCE
-	@$(STAMP) $@ $(FLOW)/eco.odb flow/finish.tcl flow/clock.tcl $(COMMON)
+	@$(STAMP) $@ $(FLOW)/eco.odb flow/finish.tcl flow/clock.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
 
 $(FLOW)/final.odb: $(FLOW)/final.inputs
 	$(call layout,finish)

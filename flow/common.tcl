@@ -3,6 +3,15 @@ set build $::env(FLOW_BUILD)
 set flow [file dirname [info script]]
 set_thread_count $::env(FLOW_THREADS)
 
+# the release whose layout steps the flow takes (make's LAYOUT_VERSION): releases 1.0 and 1.1 are rebuilt with their
+# own steps, byte for byte, and each later step is taken from the release that added it
+proc layout_since {version} {
+  if {![info exists ::env(LAYOUT_VERSION)] || $::env(LAYOUT_VERSION) eq ""} {
+    error "LAYOUT_VERSION is not set"
+  }
+  expr {[package vcompare $::env(LAYOUT_VERSION) $version] >= 0}
+}
+
 # views: three Vt flavours and the SRAMs, slow corner
 proc read_lefs {} {
   global platform

@@ -36,6 +36,9 @@ ESTIMATOR_DEPTH = 24.3
 NORTH_SPARE = 3.0
 NORTH_ROW = 4 * HISTORY[0] + 2 * PIN_CHANNEL + THROUGH_BAND + COEF[0] + NORTH_SPARE + 4 * SITE
 KEEPOUT_DENSITY = 0.4
+# the outline frozen with the specification's die-area goal: release 1.0's, which its netlist gave at UTILIZATION;
+# later netlists keep it, so that the block's LEF does not change
+FROZEN_DIE = (144.882, 173.88)
 CHAINS = 16
 
 
@@ -109,6 +112,12 @@ def main():
         # a small netlist is held to the width of the north row, at a lower utilization
         die_width = up(max(width, NORTH_ROW + 2 * MARGIN), SITE)
         die_height = up(ASPECT * die_width, ROW)
+        rows = round((die_height - 2 * MARGIN) / ROW)
+        tap_area = rows * (math.ceil((die_width - 2 * MARGIN) / TAP_PITCH) + 2) * TAP_AREA
+    if (die_width, die_height) != FROZEN_DIE:
+        print(f"floorplan.py: the netlist gives a die of {die_width} x {die_height} um at {UTILIZATION:.0%}; "
+              f"the frozen outline {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um stands")
+        die_width, die_height = FROZEN_DIE
         rows = round((die_height - 2 * MARGIN) / ROW)
         tap_area = rows * (math.ceil((die_width - 2 * MARGIN) / TAP_PITCH) + 2) * TAP_AREA
     core = (MARGIN, MARGIN, round(die_width - MARGIN, 4), round(die_height - MARGIN, 4))

@@ -1,5 +1,6 @@
 module tsc_lms (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst,
   input  logic        test_en,
   input  logic        word_valid,
@@ -19,6 +20,7 @@ module tsc_lms (
   input  logic [7:0]  trim_back,
   input  logic [3:0]  trim_latency,
   output logic        tag_active,
+  output logic        visit_part,
   output logic        tag_visit,
   output logic        tag_first,
   output logic        tag_last,
@@ -174,8 +176,10 @@ module tsc_lms (
   // the pin register takes the channel of the next slot at once; a restart moves it to channel 0
   assign ref_sel = sequence_restart ? 3'd0 : channel_next;
 
+  // the visit sequence counts words in every part of a slot, also while the estimator's root gate is closed
+  // between visits, so its gate takes the clock from ahead of the root gate
   tsc_clock_gate u_sequence_gate (
-    .clk(clk),
+    .clk(root_clk),
     .enable(est_run | enabled | restart | tag_visit | rst),
     .test_en(test_en),
     .gclk(sequence_clk)
@@ -231,6 +235,11 @@ module tsc_lms (
   end
 
   assign tag_active = enabled | restart;
+
+  // the estimator needs its clock in a slot's first part (settle and visit) and while the sequence is not
+  // counting; in the other parts of a slot (VISIT.D > 0) nothing below the root gate works but what the visit's
+  // end started, which holds the gate open by itself
+  assign visit_part = repeat_count == 3'd0 | ~enabled | restart;
 
   // settings of a visit end are those of the cycle that captures its last word, as for a restart;
   // the copy lags the registers by a cycle and holds from the visit end until its load request

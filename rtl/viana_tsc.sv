@@ -88,6 +88,7 @@ module viana_tsc #(
   logic [15:0] param_rdata;
 
   logic tag_active;
+  logic visit_part;
   logic tag_visit;
   logic tag_first;
   logic tag_last;
@@ -283,9 +284,11 @@ module viana_tsc #(
   assign dsp_valid_o = lane_valid[0];
 
   // estimator root gate: requests from outside the subtree open it at once, and it stays open
-  // for 127 cycles after the last sign of work inside, so that its pipelines drain after a pause
-  assign estimator_request = est_run | sequence_restart | param_write | mode_reload | (|trim_limit_clear) | hist_request | coef_request;
-  assign estimator_work = tag_active | visit_ending | history_valid | update_valid | update_busy | clearing | loader_busy | reload_busy | mode_switch | (|trim_apply) | (|shadow_we) | (|apply);
+  // for 127 cycles after the last sign of work inside, so that its pipelines drain after a pause.
+  // Running estimation asks for it only in each slot's first part (settle and visit): with VISIT.D > 0
+  // (one visit in eight in partial load) it closes between visits once a visit's work has drained.
+  assign estimator_request = est_run & visit_part | sequence_restart | param_write | mode_reload | (|trim_limit_clear) | hist_request | coef_request;
+  assign estimator_work = tag_active & visit_part | visit_ending | history_valid | update_valid | update_busy | clearing | loader_busy | reload_busy | mode_switch | (|trim_apply) | (|shadow_we) | (|apply);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -318,6 +321,20 @@ module viana_tsc #(
   assert property (@(posedge clk) disable iff (rst)
     !est_run & !u_regs.executing & estimator_hold == '0 |-> !u_estimator_gate.enable)
     else $error("estimator gate open with estimation paused, no access pending and its hold out");
+
+  // estimator gate between visits: with estimation running in a slot's later part (VISIT.D > 0), running
+  // estimation does not ask for the clock, and with no other request or work the hold runs down, so that the
+  // gate closes 127 cycles after the visit's work
+  assert property (@(posedge clk) disable iff (rst)
+    u_lms.enabled & !u_lms.restart & u_lms.repeat_count != 3'd0 &
+    !(sequence_restart | param_write | mode_reload | (|trim_limit_clear) | hist_request | coef_request) |-> !estimator_request)
+    else $error("estimator clock requested between visits");
+
+  assert property (@(posedge clk) disable iff (rst)
+    u_lms.enabled & !u_lms.restart & u_lms.repeat_count != 3'd0 & !estimator_request &
+    !(visit_ending | history_valid | update_valid | update_busy | clearing | loader_busy | reload_busy | mode_switch |
+      (|trim_apply) | (|shadow_we) | (|apply)) & estimator_hold != '0 |=> estimator_hold == $past(estimator_hold) - 1'b1)
+    else $error("estimator gate hold not running down between visits");
 
   tsc_correlator #(
     .TAPS(TAPS)
@@ -364,6 +381,7 @@ module viana_tsc #(
 
   tsc_lms u_lms (
     .clk(estimator_clk),
+    .root_clk(clk),
     .rst(rst),
     .test_en(scan_en),
     .word_valid(word_valid),
@@ -389,6 +407,7 @@ module viana_tsc #(
     .tag_channel(tag_channel),
     .tag_log2_len(tag_log2_len),
     .tag_active(tag_active),
+    .visit_part(visit_part),
     .update_valid(update_valid),
     .update_channel(update_channel),
     .update_skew(update_skew),

@@ -25,7 +25,7 @@ BENCH_SOURCES = tb/tsc_bench_pkg.sv tb/viana_tsc_tb.sv
 
 BENCH_RUN = $(BENCH_SIM) $(SIM_TOP) viana_tsc_tb $(SIM_SOURCES) $(SIM_MODELS) $(BENCH_SOURCES) +period_ns=1
 
-# the RTL assertions in bench runs: the unchanged RTL passes two runs, and each copy with a planted fault
+# the RTL assertions in bench runs: the unchanged RTL passes three runs, and each copy with a planted fault
 # that changes no port must fail its run on the assertion's message
 define assertion_fault
 	rm -rf $(TEST_BUILD)/$(1)
@@ -44,6 +44,9 @@ assertion-faults:
 	$(call assertion_fault,estimator_request_stuck,idle,estimator clock requested with estimation paused)
 	$(call assertion_fault,estimator_gate_held,idle,estimator gate open with estimation paused)
 	$(call assertion_fault,history_request_invalid,config,history read requested for op 5)
+	$(BENCH_RUN) +test=partial_load > $(TEST_BUILD)/bench_partial_load.log 2>&1 || (tail -20 $(TEST_BUILD)/bench_partial_load.log; exit 1)
+	$(call assertion_fault,estimator_open_between_visits,partial_load,estimator clock requested between visits)
+	$(call assertion_fault,estimator_hold_between_visits,partial_load,estimator gate hold not running down between visits)
 
 # the bench at three and seven taps, on cases that the model writes for each into the build folder;
 # outside make test, and failing when any run fails
