@@ -85,7 +85,7 @@ $(FLOW)/scan.odb: $(FLOW)/scan.inputs
 	$(call layout,scan)
 
 $(FLOW)/placed.inputs: $(FLOW)/scan.odb FORCE
-	@$(STAMP) $@ $(FLOW)/scan.odb $(FLOW)/plan.tcl flow/place.tcl flow/fences.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
+	@$(STAMP) $@ $(FLOW)/scan.odb $(FLOW)/plan.tcl flow/place.tcl flow/fences.tcl flow/spares.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
 
 $(FLOW)/placed.odb: $(FLOW)/placed.inputs
 	$(call layout,place)

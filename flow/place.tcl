@@ -2,6 +2,11 @@ source [file dirname [info script]]/common.tcl
 load scan
 source $build/plan.tcl
 
+# release 1.2: spare-cell groups for metal-only changes, before any repair so that legalization finds their sites
+if {[layout_since 1.2]} {
+  source $flow/spares.tcl
+}
+
 # a buffer at every port, kept inside the through-bus fences
 estimate_parasitics -placement
 buffer_ports
