@@ -189,7 +189,7 @@ $(FLOW)/cts.odb: $(FLOW)/cts.inputs
 route: $(FLOW)/route.odb
 
 $(FLOW)/route.inputs: $(FLOW)/cts.odb FORCE
-	@$(STAMP) $@ $(FLOW)/cts.odb flow/route.tcl flow/clock.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
+	@$(STAMP) $@ $(FLOW)/cts.odb flow/route.tcl flow/through_rule.tcl flow/clock.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
 
 $(FLOW)/route.odb: $(FLOW)/route.inputs
 	$(call layout,route)

@@ -7,6 +7,11 @@ set_wire_rc -clock -layer M5
 # a quarter of each layer held back for the detailed router, as in the platform's own flow
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# release 1.2: the through bus's long wires at twice the spacing (flow/through_rule.tcl gives the reason)
+if {[layout_since 1.2]} {
+  source $flow/through_rule.tcl
+}
+
 # global route; overflow stops the stage here
 global_route -congestion_report_file $build/route_congestion.rpt -verbose
 
