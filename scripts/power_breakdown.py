@@ -9,7 +9,8 @@ the cells that it drives, failing that of those that drive it. Clock-tree buffer
 the clock network (clock buffers and clock gates, with the wire that they drive), register internal (a flop's own
 power, its clock pin included) and output switching, combinational internal and switching, and leakage.
 
-The clock network is also split by the clock gates above each buffer, which shows what switches above a gate.
+The clock network is also split by the outermost gate above each cell, into gates and buffers at that gate's own
+level and those below a further gate, which shows what switches above the leaf gates.
 The partial-load column is compared with idle plus half of full load's part above idle, unit by unit.
 Exit 2 when a file is missing or a line of a report cannot be read.
 """
@@ -24,7 +25,7 @@ from netlist import BUFFER, CLOCK_GATE, FLOP, INVERTER, PHYSICAL, Unreadable, ce
 WORKLOADS = ("full_load", "partial_load", "idle")
 CLOCK_PORTS = ("clk", "cfg_clk")
 UNITS = ["input stage"] + [f"lane {lane}" for lane in range(8)] + [
-    "correlator", "history", "LMS", "loader", "configuration", "through bus", "clock tree", "top level"]
+    "correlator", "history", "LMS", "loader", "configuration", "through bus", "clock tree", "spare cells", "top level"]
 NAMED = [
     (re.compile(r"^g_lane\[(\d+)\]\."), None),
     (re.compile(r"^u_input\."), "input stage"),
@@ -35,6 +36,7 @@ NAMED = [
     (re.compile(r"^u_(cfg_stream|cfg_cdc|regs)\."), "configuration"),
     (re.compile(r"^u_through\."), "through bus"),
     (re.compile(r"^(clkbuf_|clkload)"), "clock tree"),
+    (re.compile(r"^spare_g\d+_"), "spare cells"),
     (re.compile(r"^(u_\w+_gate\b|u_core_reset\.|u_config_reset\.|estimator_hold|odd_flight|flight|odd_applied|applied)"),
      "top level"),
 ]
@@ -159,11 +161,13 @@ class Structure:
         return {"combinational internal": internal, "combinational switching": switching, "leakage": leakage}
 
     def domain(self, name):
-        """Where a clock cell sits: the outermost gate above it and the gate just above it."""
+        """Where a clock cell sits: the outermost gate above it (or the port's tree), whether it is a gate or a
+        buffer, and whether a further gate stands between it and the outermost one."""
         gates = self.gates_above[name]
-        if CLOCK_GATE.match(cell_parts(self.cells[name])[0]):
-            return gates[:1] or ("(gate on the port's tree)",)
-        return gates[:1] + gates[1:][-1:] if gates else ("(no gate: port tree)",)
+        outer = gate_label(gates[0]) if gates else "port tree"
+        kind = "gates" if CLOCK_GATE.match(cell_parts(self.cells[name])[0]) else "buffers"
+        level = "below a further gate" if len(gates) > 1 else "at the root's level"
+        return outer, f"{kind} {level}"
 
 
 def gate_label(name):
@@ -255,11 +259,15 @@ def main():
         text += table(f"{name}: unit by kind, mW", ["unit"] + KINDS, rows, [16] + [24] * len(KINDS))
 
     rows = []
-    for domain in sorted(domain_cells, key=lambda key: -by_domain[args.workloads[0]][key]):
-        rows.append([" / ".join(gate_label(gate) for gate in domain), str(domain_cells[domain])] +
+    for domain in sorted(domain_cells, key=lambda key: (-sum(by_domain[args.workloads[0]][other] for other in domain_cells
+                                                            if other[0] == key[0]), key)):
+        if all(by_domain[name][domain] < 1e-6 for name in args.workloads):
+            continue
+        rows.append([domain[0], domain[1], str(domain_cells[domain])] +
                     [mw(by_domain[name][domain]) for name in args.workloads])
-    text += table("Clock network by the gates above each cell (outermost / nearest), internal and switching, mW",
-                  ["gates above", "cells"] + list(args.workloads), rows, [60, 6] + [13] * len(args.workloads))
+    text += table("Clock network by the outermost gate above each cell, internal and switching, mW",
+                  ["outermost gate", "cells", "count"] + list(args.workloads), rows,
+                  [28, 30, 6] + [13] * len(args.workloads))
     output = "\n".join(text)
     if args.out:
         Path(args.out).write_text(output)
