@@ -147,12 +147,13 @@ release-patch:
 	  "make takes them back (patch -R) to rebuild releases 1.1 and 1.0 from this checkout"; \
 	  git diff $(RELEASE_1_1_COMMIT) -- rtl/; } > releases/rtl-1.2.patch
 
-# continuous integration: release 1.0's whole layout (its final DEF byte for byte), its floorplan check and early
-# sign-off, the release 1.1 ECO on it and the ECO's equivalence with the RTL, and the reset pins' fanout in the
-# synthesized netlist
-ci: release-1.0-layout eco
+# continuous integration: release 1.0's whole layout and release 1.1's ECO on it (each final DEF byte for byte),
+# release 1.0's floorplan check and early sign-off, the ECO's checks on release 1.1, then release 1.2 through
+# placement with its floorplan check and early sign-off, and the reset pins' fanout in the synthesized netlist
+ci: release-1.1-layout
 	$(RELEASE_1_0_MAKE) check early
-	$(MAKE) eco-target-fault eco-frozen-check eco-equiv eco-equiv-fault
+	$(RELEASE_1_1_MAKE) eco-target-fault eco-frozen-check eco-equiv eco-equiv-fault
+	$(MAKE) place check early
 	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/synth.v
 
 # the model's closed loops on the offset's fraction and the rate change, each against its earlier rule, and the
@@ -257,9 +258,10 @@ release-1.1-check:
 	echo "$(RELEASE_1_1_DEF_MD5)  $(RELEASE_1_1)/final.def" | md5sum --check --strict
 
 # slack that the stage holds on its extracted wires, in ps; a larger margin forces a round. Register paths read at
-# most 0.5 ps better here than at sign-off on run 13, so hold keeps 6 ps for sign-off's 5 (inputs: flow/eco.tcl)
+# most 0.5 ps better here than at sign-off on run 13, so hold keeps 6 ps for sign-off's 5 (inputs: flow/eco.tcl);
+# release 1.2 holds 10 ps, so that sign-off's hold at FF stays above release 1.1's 7.7 ps
 ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 6
+ECO_HOLD_MARGIN ?= $(if $(filter 1.0 1.1,$(LAYOUT_VERSION)),6,10)
 
 ifeq ($(ECO_START),)
 $(FLOW)/eco.inputs: $(FLOW)/route.odb FORCE
@@ -355,7 +357,7 @@ scan: $(FLOW)/final.odb
 
 # the whole rebuild from synthesis to GDS and views, the project's own scan check, then sign-off
 # sign-off runs whatever the own checks give, and the target then fails if they failed
-signoff: views $(FLOW)/final.png scan
+signoff: views $(FLOW)/final.png scan $(RELEASE_1_1)/final.def
 	@own=0; $(MAKE) own-checks || own=$$?; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || exit $$?; \
 	if [ $$own -ne 0 ]; then echo "sign-off ran, but the own checks failed (above)"; exit $$own; fi

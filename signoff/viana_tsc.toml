@@ -1,4 +1,4 @@
-include = ["signoff/viana_tsc.limits.toml", "signoff/viana_tsc.layout.toml", "signoff/viana_tsc.eco.toml"]
+include = ["signoff/viana_tsc.limits.toml", "signoff/viana_tsc.layout.toml", "signoff/viana_tsc.frozen.toml"]
 design = "design.json"
 patience = 2
 
