@@ -406,6 +406,12 @@ correlation: $(FLOW)/final.odb
 	done; done
 	$(PYTHON) scripts/timing_correlation.py table --signoff $(CORRELATE_SIGNOFF) --out $(CORRELATION)
 
+# the parent's floorplan keeps release 1.1's LEF, so release 1.2's must equal it byte for byte
+.PHONY: lef-check
+lef-check: $(VIEWS_DIR)/viana_tsc.lef $(RELEASE_1_1)/final.def
+	$(RELEASE_1_1_MAKE) views-lef
+	cmp $(RELEASE_1_1)/views/viana_tsc.lef $(VIEWS_DIR)/viana_tsc.lef
+
 # the targets that sign-off does not measure, on the final layout (power on its extracted TT parasitics)
 # Every check runs even after another fails, and the target fails at the end if any did, naming them.
 own-checks: $(FLOW)/final.odb $(FLOW)/views/viana_tsc_TT.lib
@@ -417,6 +423,7 @@ own-checks: $(FLOW)/final.odb $(FLOW)/views/viana_tsc_TT.lib
 	$(MAKE) utilization UTILIZATION_DEF=$(FLOORPLAN_FLOW)/floorplan.def || failed="$$failed utilization"; \
 	$(MAKE) power POWER_DEF=$(FLOW)/final.def POWER_SPEF=$(FLOW)/views/viana_tsc_TT.spef || failed="$$failed power"; \
 	$(MAKE) isolation POWER_DEF=$(FLOW)/final.def || failed="$$failed isolation"; \
+	$(MAKE) lef-check || failed="$$failed lef-check"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASSED"
 
