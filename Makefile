@@ -421,7 +421,8 @@ own-checks: $(FLOW)/final.odb $(FLOW)/views/viana_tsc_TT.lib
 	$(MAKE) vtmix VT_DESIGN=$(FLOW)/final.def || failed="$$failed vtmix"; \
 	$(MAKE) clockgating GATING_DESIGN=$(FLOW)/final.v || failed="$$failed clockgating"; \
 	$(MAKE) utilization UTILIZATION_DEF=$(FLOORPLAN_FLOW)/floorplan.def || failed="$$failed utilization"; \
-	$(MAKE) power POWER_DEF=$(FLOW)/final.def POWER_SPEF=$(FLOW)/views/viana_tsc_TT.spef || failed="$$failed power"; \
+	$(MAKE) power POWER_DEF=$(FLOW)/final.def POWER_SPEF=$(FLOW)/views/viana_tsc_TT.spef POWER_FLAGS=--breakdown || failed="$$failed power"; \
+	$(MAKE) power-breakdown POWER_DEF=$(FLOW)/final.def || failed="$$failed power-breakdown"; \
 	$(MAKE) isolation POWER_DEF=$(FLOW)/final.def || failed="$$failed isolation"; \
 	$(MAKE) lef-check || failed="$$failed lef-check"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \

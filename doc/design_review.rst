@@ -498,12 +498,18 @@ TRIM and trim_limit after 2,776 updates against the interface's rules, and
        multiplier rows toggle 22 to 33% less. Release 1.0's pass rested on
        that bias.
      - medium
-     - Not fixed in release 1.1, which allows no other RTL change. A layout
-       change lowers both loads alike, and would have to save about 0.66 mW
-       of each to reach 55% (reasoned, not tried). Listed as a miss of the
-       own checks. The next RTL change
-       must lower partial-load power, or the block owner must say whether
-       full load should carry skew on every channel, which would keep all
-       eight filters busy.
-     - ``make power`` on the ECO layout fails on the ratio and stays in the
-       own checks, which ``make signoff`` runs before sign-off.
+     - Not fixed in release 1.1, which allowed no other RTL change. Fixed in
+       release 1.2 by spending less in partial load, with the workloads
+       unchanged: the power breakdown of release 1.1's layout found the
+       estimator's root clock gate open through all of partial load,
+       because running estimation requested it in every part of a slot; its
+       own level of the tree and its 82 leaf gates took 0.49 mW there. The
+       visit sequence now has its own gate ahead of the root, and the root
+       gate is requested only in a slot's first part, so it closes between
+       visits. The through bus's wires between its stages are also routed at
+       twice the spacing (0.12 mW less in every workload).
+     - ``make power`` in the own checks of every ``make signoff``, on the
+       final layout's extracted TT parasitics (``runs/23_power_breakdown.rst``
+       and ``runs/24_release_1_2.rst``); RTL assertions on the gate between
+       visits, each seen to fail on a planted copy of release 1.1's rule in
+       the partial-load bench run (``make assertion-faults``).

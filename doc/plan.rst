@@ -52,13 +52,24 @@ Only ``cfg_in_ready_o`` and ``cfg_out_valid_o`` are forced low by the
 through-bus stages have no reset.
 
 The estimator's root gate opens at once for a request from outside the
-estimator (EST_CTRL.run set, or a register, history or coefficient access in
-execution) and stays open for 127 cycles after the last work inside it, so
-that its pipelines drain. With estimation paused and no access in execution
-its clock therefore stops at most 127 cycles after the last work. Concurrent
-assertions in the RTL hold the gate to this. They also hold the history
-SRAMs to one read at each visit end, one write after it and one read for
-each HIST_READ, and keep every memory request away from an access that
+estimator (EST_CTRL.run set while the visit sequence is in a slot's first
+part, or a register, history or coefficient access in execution) and stays
+open for 127 cycles after the last work inside it, so that its pipelines
+drain. With estimation paused and no access in execution its clock therefore
+stops at most 127 cycles after the last work. The visit sequence itself
+(its counters, the settings it started with and the tag registers) has a gate
+on ``clk`` ahead of the root gate, because it counts words in every part of a
+slot. In the slot's later parts (VISIT.D greater than 0) the root gate
+therefore closes 127 cycles after a visit's work has drained, and in
+partial load (one visit in eight) it is open for the visits and their drain
+only. With
+VISIT.D = 0, as in full load, it stays open while estimation runs. Registers
+below it that copy a setting or a sample in every open cycle (the LMS context
+and the correlator's head reference register) hold between visits and are
+refilled at the gate's first open edge, before a visit reads them. Concurrent
+assertions in the RTL hold the gate to this, also between visits. They
+also hold the history SRAMs to one read at each visit end, one write after
+it and one read for each HIST_READ, and keep every memory request away from an access that
 failed its checks. Synthesis ignores the assertions, and every bench run
 evaluates them.
 
@@ -659,8 +670,9 @@ increment, so the old shifter stays in the layout. Written as the
 Conventions' sum-first formula, the same function took 1,592 new gates in a
 trial ECO on the release 1.0 layout, against 584 in this form.
 
-The flow rebuilds release 1.0's layout from ``rtl/`` with the patch taken
-back, in ``build/flow/release-1.0``, and requires its final DEF to equal the
+The flow rebuilds release 1.0's layout from ``rtl/`` with release 1.2's
+changes (``releases/rtl-1.2.patch``) and this patch taken back, in
+``build/flow/release-1.0``, and requires its final DEF to equal the
 released one byte for byte (MD5 7b3126a2). The ECO then runs in these
 steps:
 
@@ -697,3 +709,73 @@ Sign-off counts 1,045 cells added, 141 removed, 54 resized (the SLVT swaps)
 and none moved, and 1,772 nets rerouted (run 19). Release 1.1 has 58,147
 placed cells against release 1.0's 57,243, and a standard-cell area of
 9,308.4 um2 against 9,214.7 (sign-off's figures); the final layout's utilization is 55.6%.
+
+Release 1.2
+-----------
+
+Release 1.2 recovers power at release 1.1's outline, ports, pin shapes and
+order and power grid, so the block's LEF is byte for byte release 1.1's
+(``make lef-check``). It is a new implementation of the RTL, not an ECO: the
+RTL change below moves the estimator's visit sequence to a clock gate of its
+own, and the through bus's wires and the spare cells are placement and
+routing choices, so placement and clock tree are built anew. The SRAMs stay
+where release 1.1 placed them, which the power record gave no reason to
+change. Sign-off's ``[frozen]`` section holds ports, pins, pin order and
+outline against release 1.1's layout, which the flow rebuilds from this
+checkout in ``build/flow/release-1.1`` (the ECO on the rebuilt release 1.0)
+and holds to its released DEF.
+
+Three changes stand, each judged by ``make power`` on a whole layout:
+
+1. The estimator's root gate closes between visits (Clocks and resets).
+   On release 1.1, its own level of the tree and the clock pins of its 82
+   leaf gates took 0.49 mW of partial load, as much as at full load.
+2. The through bus's nets between the two stages are routed at twice the
+   layers' spacing (``flow/through_rule.tcl``), which lowered the bus by
+   0.12 mW in every workload.
+3. Spare cells for metal-only changes.
+
+The layout scripts keep each release's steps: ``LAYOUT_VERSION`` (1.0, 1.1
+or 1.2) selects them, so that releases 1.0 and 1.1 are rebuilt byte for
+byte by the same scripts. The ECO stage holds 10 ps of hold at FF in release
+1.2, against 6 ps before, so that sign-off's hold stays above release 1.1's.
+
+Spare cells
+~~~~~~~~~~~
+
+After global placement ``flow/spares.tcl`` counts the logic cells in tiles of
+24 um. A tile with at least 150 cells gets one spare group at the centre of
+its cells, and a tile whose registers are mostly the estimator's (correlator,
+history, LMS, loader) gets two, at the centres of its west and east halves,
+because the estimator's update rules are the likeliest to change. Each group
+is 18 RVT cells named ``spare_gNNN_KIND_I``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a group
+     - Count
+   * - NAND2x1, NOR2x1
+     - 2 each
+   * - AND2x2, OR2x2, XOR2x2, AOI22x1, OAI21x1
+     - 1 each
+   * - AO22x1 (a two-input multiplexer with an inverter on its select: the kit has no multiplexer cell)
+     - 1
+   * - INVx2, BUFx2
+     - 2 each
+   * - DFFHQNx1 (no scan, clock tied low)
+     - 2
+   * - TIELOx1, each tying at most 17 inputs
+     - 2
+
+Every input is tied low through the group's own tie cells and every output
+is open, so the spares draw only leakage. The gates and tie cells are
+``dont_touch``; the flops are left free, because a ``dont_touch`` flop stops
+the tree builder. Legalization spreads each group over the free sites near
+its place. The release layout has 48 groups (864 cells): 22 over the
+estimator in 11 tiles and 26 elsewhere: 24 over the lanes and the input
+stage and 2 over the configuration logic. The places are in the
+placement stage's log (``spares: group ...``), and the placement picture
+above shows them in black. They count in the cell count, the Vt mix, the
+area and the leakage as any other cell; they add 864 cells and 96.6 um2.
+

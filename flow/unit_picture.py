@@ -27,6 +27,7 @@ UNITS = [
     ("through", "#7d4fc4", "through-bus stages"),
     ("sram", "#5a5a5a", "SRAM macros"),
     ("top", "#d8c53b", "clock tree and top level"),
+    ("spare", "#000000", "spare cells"),
     ("other", "#e04a3a", "not assigned"),
 ]
 
@@ -36,6 +37,7 @@ NAMED = [
     (re.compile(r"^u_(correlator|history|lms|loader)\."), "estimator"),
     (re.compile(r"^u_(cfg_stream|cfg_cdc|regs)\."), "config"),
     (re.compile(r"^u_through\."), "through"),
+    (re.compile(r"^spare_g\d+_"), "spare"),
     (re.compile(r"^(clkbuf_|u_\w+_gate\b|u_core_reset\.|u_config_reset\.|estimator_hold|odd_flight|flight|odd_applied|applied)"), "top"),
 ]
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")

@@ -15,7 +15,7 @@ UTILIZATION_TOLERANCE ?= 1
 RESET_NETLIST ?= $(FLOW)/synth.v
 SCRIPT_CASES = tests/cases/scripts
 
-.PHONY: power isolation vtmix clockgating utilization reset-assertion script-cases
+.PHONY: power power-breakdown isolation vtmix clockgating utilization reset-assertion script-cases
 
 # bench runs on the RTL, replayed on the netlist; the partial-load trace stays for the isolation check;
 # parasitics extracted when POWER_SPEF names them, else estimated from the DEF's placement
@@ -23,6 +23,10 @@ power:
 	$(PYTHON) scripts/power_ratio.py $(if $(POWER_DEF),--def $(POWER_DEF),--netlist $(POWER_NETLIST)) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	  --sdc constraints/viana_tsc.sdc --rtl $(RTL) --bench-out build/power/bench --out $(POWER_OUT) \
 	  --threads $(POWER_THREADS) --openroad $(POWER_TIMER) --keep partial_load $(POWER_FLAGS)
+
+# each workload's power by unit and kind, after make power with POWER_FLAGS=--breakdown on the same layout
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_DEF) $(POWER_OUT) --out $(POWER_OUT)/breakdown.rst
 
 isolation:
 	$(PYTHON) scripts/operand_isolation.py $(POWER_OUT)/partial_load.vcd --netlist $(POWER_SIMULATED)
