@@ -32,6 +32,8 @@ puts $dump "budget $::budget"
 # clock arrival at every register and SRAM clock pin
 foreach pin [all_registers -clock_pins] {
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  # the spare flops' clock pins are tied low
+  if {![llength $clocks]} continue
   set cell [get_property [get_property [$pin instance] liberty_cell] name]
   puts $dump "clock_pin [join $clocks ,] $cell [get_full_name $pin] [early_late $pin]"
 }
