@@ -272,9 +272,10 @@ class Checker:
     def chains(self):
         self.connectivity()
         scan_flops = {name for name, component in self.design["components"].items() if component["master"].startswith("SDF")}
-        # the reset synchronizers stay plain flops, outside the chains
+        # the reset synchronizers stay plain flops, outside the chains, and so do the spare flops, which take no clock
         plain = [name for name, component in self.design["components"].items()
-                 if re.match(r"(DFF|DHL|DLL)", component["master"]) and not re.match(r"u_co(re|nfig)_reset\.", unescape(name))]
+                 if re.match(r"(DFF|DHL|DLL)", component["master"])
+                 and not re.match(r"u_co(re|nfig)_reset\.|spare_g\d+_flop_\d+$", unescape(name))]
         self.expect(not plain, f"scan: {len(plain)} flops have no scan twin, such as {unescape(plain[0]) if plain else ''}")
         domains = {name: self.clock_port(name) for name in scan_flops}
         seen = set()

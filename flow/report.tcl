@@ -11,10 +11,38 @@ report_worst_slack -min >> $report
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-# no unconstrained endpoint, unclocked register, loop or other fault of the constraints
+# no unconstrained endpoint, unclocked register, loop or other fault of the constraints; the spare flops'
+# clock pins are tied low, so a list of unclocked pins that holds only theirs is left out
 check_setup -verbose > $build/check_setup.txt
-if {[file size $build/check_setup.txt] > 0} {
-  error "check_setup: [exec head -5 $build/check_setup.txt]"
+set kept {}
+set spares_only 0
+foreach line [split [string trimright [read [set file [open $build/check_setup.txt]]]] \n] {
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+    set block [list $line]
+    set spares_only 1
+    continue
+  }
+  if {[info exists block] && [regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend block $line
+    if {![regexp {^spare_g\d+_flop_\d+/CLK$} $pin]} {
+      set spares_only 0
+    }
+    continue
+  }
+  if {[info exists block]} {
+    if {!$spares_only} {
+      lappend kept {*}$block
+    }
+    unset block
+  }
+  lappend kept $line
+}
+close $file
+if {[info exists block] && !$spares_only} {
+  lappend kept {*}$block
+}
+if {[llength $kept]} {
+  error "check_setup: [join [lrange $kept 0 4] \n]"
 }
 
 # congestion after placement

@@ -39,10 +39,10 @@ module lms_step_tb;
 
   // visits of one settle word and one accumulated word, for the context case
   tsc_lms dut (
-    .clk(clk), .rst(rst), .test_en(1'b0), .word_valid(word_valid), .est_run(1'b1), .freeze(freeze),
+    .clk(clk), .root_clk(clk), .rst(rst), .test_en(1'b0), .word_valid(word_valid), .est_run(1'b1), .freeze(freeze),
     .half_rate(1'b0), .visit_log2_len(4'd0), .visit_settle(8'd1), .visit_duty(3'd0), .sequence_restart(1'b0),
     .clearing(1'b0), .mu_skew(mu_skew), .mu_gain(mu_gain), .mu_offset(mu_offset), .trim_lo(trim_lo),
-    .trim_hi(trim_hi), .trim_back(trim_back), .trim_latency(4'd0), .tag_active(), .tag_visit(), .tag_first(),
+    .trim_hi(trim_hi), .trim_back(trim_back), .trim_latency(4'd0), .tag_active(), .visit_part(), .tag_visit(), .tag_first(),
     .tag_last(), .tag_half_rate(), .tag_channel(), .tag_log2_len(), .update_valid(update_valid),
     .update_channel(update_channel), .update_skew(update_skew), .update_gain(update_gain),
     .update_offset(update_offset), .update_busy(), .visit_ending(), .mode_reload(1'b0), .mode_target(1'b0),
