@@ -513,3 +513,124 @@ TRIM and trim_limit after 2,776 updates against the interface's rules, and
        and ``runs/24_release_1_2.rst``); RTL assertions on the gate between
        visits, each seen to fail on a planted copy of release 1.1's rule in
        the partial-load bench run (``make assertion-faults``).
+
+Release 1.2 review
+------------------
+
+The release 1.2 change (the estimator's root gate closed between visits,
+the spare cells and the through bus's spacing) was reviewed by a session
+that had no part in it, by cases worked through the RTL and the layout. For
+the RTL cases a bench test was added to a copy of the bench, outside the
+repository, and run on the new RTL and on the RTL before the change, with
+every output port traced at every edge: settle 0 with 256-word visits and
+duty 1, 3 and 7, valid gaps, half rate, MODE writes, EST_CTRL.run cleared
+and set again, VISIT, STEP, EST_CTRL and TRIM_CTRL writes, register, running
+sum, history and coefficient accesses, and parameter writes to frozen
+channels, with ``line_ref[0]`` checked against every visit word. Rows R35
+to R37 are faults that the change brought into the project's own checks;
+the RTL's function at the ports was found unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R35
+     - The floorplan check failed on the placed layout: the 96 spare flops
+       are plain ``DFFHQNx1``, and the check allowed only the reset
+       synchronizers to be plain (``FAIL scan: 96 flops have no scan twin,
+       such as spare_g000_flop_0``). ``make ci`` runs it.
+     - medium
+     - The check lets ``spare_gNNN_flop_N`` stay plain, with the reason
+       beside it (commit 87e5a2a). Spare flops are not scan flops, so that
+       ``scripts/scan_shift.py`` still finds every scan flop on a chain.
+     - ``make check`` on the release layout: 4,780 passed, 0 failed; its
+       fault cases still fail.
+   * - R36
+     - ``make timing`` (the placement report) stopped on ``check_setup``,
+       which lists the spare flops' tied-low clock pins as unclocked.
+     - low
+     - The report leaves out a list of unclocked pins that holds only spare
+       flops' clock pins; a list with any other pin, or any other warning,
+       still stops it.
+     - ``make timing`` on the release layout passes; the filter, run by
+       hand on a list with one other register, stopped as before.
+   * - R37
+     - ``make lms-step`` left the LMS's new ``root_clk`` unconnected, so
+       the visit sequence took no clock: ``LMS-STEP FAIL (6 mismatches in
+       2776 updates)``, with STEP written between a visit end and its update.
+     - medium
+     - The unit bench connects ``root_clk`` to its clock (commit 87e5a2a).
+     - ``make lms-step``: PASS (2,776 updates); ``make lms-step-fault`` still
+       fails on release 1.0's rounding.
+   * - R38
+     - Slot start with VISIT.G = 0 and 256-word visits: does the root gate
+       pass the edge at which ``line_ref[0]`` and the tag line first capture?
+       The first visit word is counted in the first cycle with
+       ``repeat_count`` = 0, where ``est_run & visit_part`` is 1, so the edge
+       at its end passes.
+     - none
+     - None needed.
+     - Review bench: 67 first visit words a run, 43 after a cycle with the
+       gate closed, about 15,900 ``line_ref[0]`` checks without an error.
+       Timer on layout r1: ``repeat_count[0]`` to the gate's enable +314.3 ps
+       of setup at SS, +151.4 ps of hold at FF.
+   * - R39
+     - MODE writes while estimating with VISIT.D = 3, with the hold out and
+       the gate closed.
+     - none
+     - None needed: the request opens the gate in the write's cycle, and the
+       reload and the mode switch count as work.
+     - Review bench: six such writes; traces equal to the RTL before the
+       change.
+   * - R40
+     - Idle entry and exit, restarts and configuration accesses with the
+       gate closed: 14 to 15 of 25 register writes a run fell in a closed
+       gate. Reads need no clock.
+     - none
+     - None needed.
+     - Review bench, seeds 1 to 7 and 11: traces equal over 84,337 cycles,
+       about 22,000 of them with the gate closed while estimating.
+   * - R41
+     - Registers below the root gate that held between visits (``line_ref[0]``
+       and the LMS context copies): can a stale value reach an accumulator,
+       a register read or a port? ``line_ref[0]`` is overwritten at the first
+       open edge, and the context copies are refreshed for at least 255
+       cycles before any visit end.
+     - none
+     - None needed.
+     - Review bench with STEP and TRIM_CTRL written while the gate was closed;
+       the bench's own runs gave equal traces on both RTLs and pass.
+   * - R42
+     - Scan shift through the gates: the sequence gate now hangs on the port
+       tree, and its test enable is on the scan-enable tree.
+     - none
+     - None needed.
+     - ``scripts/scan_shift.py`` on layout r1: 10,541 scan flops on 16
+       chains, SCAN PASS; ``make scan`` in every release run.
+   * - R43
+     - Hold at FF and IR drop of the new placement. The reviewer ran
+       sign-off's slack and IR checks on layout r1 (ECO stage hold margin
+       6 ps): hold +6.05 ps at FF, below release 1.1's +7.7, on
+       ``u_through.out_data[115]/QN`` to ``out_data[92]/SI``; IR 0.78%.
+     - low
+     - The release layout holds 10 ps of hold in the ECO stage (it had been
+       raised before the review for this reason).
+     - Runs 22 to 24: hold +9.6 ps at FF, IR 0.78% (``runs/24_release_1_2.rst``).
+   * - R44
+     - Spare cells in the project's counts: the 96 spare flops count as
+       own flops without a gate, and the 864 RVT spares in the Vt mix.
+     - none
+     - None needed; the plan and the README say so.
+     - ``make clockgating`` 98.69%, ``make vtmix`` 9.80% SLVT on the release
+       layout.
+
+Not run in the review: the convergence run (800,000 cycles), the bench at 3
+and 7 taps, the whole ``make ci``, ``make test`` and sign-off, power and
+gate-level simulation with the spare cells. Sign-off (with the convergence
+run and gate-level simulation), the own checks and CI ran afterwards (runs 22
+to 24); the bench at 3 and 7 taps was not run for release 1.2.
