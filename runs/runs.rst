@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the flow at ``TAPS = 5`` (run 1 also at 3 and 7). From run 18 on, the layout is release 1.0's with the release 1.1 ECO. Timing
+One row per run of the flow at ``TAPS = 5`` (run 1 also at 3 and 7). From run 18 to run 21, the layout is release 1.0's with the release 1.1 ECO; from run 22 on, it is release 1.2's new layout, and the trial layouts that judged its changes are recorded in ``23_power_breakdown.rst``. Timing
 is in ps at SS for setup and at FF for hold; TNS is setup TNS at SS. The
 commit is the one that holds the scripts and RTL of the run. Records of the
 runs that decided something are beside this table. The bench runs at three
@@ -276,3 +276,23 @@ run 17's layout.
      - 57,243 cells, 55.2%, die 144.882 x 173.88 um
      - a31b496
      - ``22_release_1_1.rst``
+   * - 22
+     - release 1.2, whole sign-off in the main checkout, SIGNOFF PASS (30 checks), own checks passed
+     - +29.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 58,835 cells (864 spare), 56.1%, die 144.882 x 173.88 um
+     - 1139f36
+     - ``24_release_1_2.rst``
+   * - 23
+     - release 1.2, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone
+     - +29.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 58,835 cells (864 spare), 56.1%, die 144.882 x 173.88 um
+     - 40f5fce
+     - ``24_release_1_2.rst``
