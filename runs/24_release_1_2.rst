@@ -112,3 +112,49 @@ hold +9.6 ps at FF, 35.15 mW, IR 0.78%, 58,835 cells, mutants 100% and
    SIGNOFF PASS viana_tsc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Its ``runs/signoff.csv`` is commit e457092.
+
+Run 24: the release run
+-----------------------
+
+A clean clone, with ``build/`` empty, was made at commit b5a0be6 and built
+through ``make views``, the final picture, ``make scan`` and release 1.1's
+rebuilt layout while run 23 signed off. It was then fast-forwarded to
+commit e457092, which adds run 23's record and changes no input of a layout
+stage (the floorplan check, the placement report and the LMS unit bench,
+which the review's R35 to R37 mended, are not among them), and ran ``make
+signoff SIGNOFF_FLAGS=--release``: the own checks, then sign-off, in 42
+minutes 4 seconds. No layout stage was rebuilt, and the final DEF is run 22
+and 23's (MD5 906c0c98), with release 1.1's and 1.0's rebuilt DEFs equal to
+the released ones. Every own check passed::
+
+   full_load         18379-35019       27.4863     4.9207     0.6742     100.0%
+   partial_load      18467-35107       14.8600     2.4753     0.6485     100.0%
+   idle                523-16907        3.4477     0.6346     0.6445     100.0%
+   PASS idle/full_load: 12.5% of full-load standard-cell power, at most 15%
+   PASS partial_load/full_load: 54.1% of full-load standard-cell power, at most 55%
+   PASS operand isolation: no toggles at the multiplier inputs of the disabled lanes
+   OWN CHECKS PASSED
+
+``make lef-check`` found release 1.2's LEF equal to release 1.1's (``cmp``
+printed nothing). Sign-off passed with the release bars, and the record
+compared equal::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 302 s
+   PASS  mutants      2 of 2 items passed, 548 s
+   PASS  power        4 of 4 items passed, 770 s
+   PASS  ir           2 of 2 items passed, 897 s
+   PASS  rtl          7 of 7 items passed, 943 s
+   PASS  gatesim      24 of 24 items passed, 1099 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS viana_tsc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal run 22's in every entry of the report. The breakdown of
+its layout (``build/power/taps5/breakdown.rst``) gives, for partial load,
+the estimator's clock at 0.17 mW (0.55 on layout e0), the through bus at
+2.54 mW in every workload, and the spare cells below 1 uW.
+
+Not run for this release: the bench at 3 and 7 taps, ``make view-timing``,
+``make correlation`` and ``make release-1.1`` (the sign-off of release 1.1
+from its own commit; ``make release-1.1-layout``, in CI, rebuilds its
+layout and checks its DEF).

@@ -296,3 +296,13 @@ run 17's layout.
      - 58,835 cells (864 spare), 56.1%, die 144.882 x 173.88 um
      - 40f5fce
      - ``24_release_1_2.rst``
+   * - 24
+     - release 1.2 release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, SIGNOFF PASS (30 checks), record 21 of 21, own checks passed
+     - +29.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 58,835 cells (864 spare), 56.1%, die 144.882 x 173.88 um
+     - e457092
+     - ``24_release_1_2.rst``
