@@ -319,6 +319,14 @@ of standard cells, without taps, fill and the five macros:
      - 58,147
      -
      -
+   * - synthesis, release 1.2 (run 24)
+     - 50,479
+     - 10,545
+     - 168
+   * - final layout, release 1.2 (run 24), 864 spare cells among them
+     - 58,835
+     -
+     -
 
 Placement added 890 port buffers and the buffers of timing and slew repair.
 The clock trees added 588 buffers and hold repair 1,830 hold cells. The
