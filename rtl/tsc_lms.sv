@@ -456,7 +456,7 @@ module tsc_lms (
     if (delay_moved[15:8] > context_hi) begin
       if (selected_trim != 6'd0) begin
         trim_next = selected_trim - 6'd1;
-        delay_trimmed = (delay_moved[15:8] > context_back) ? delay_moved - {context_back, 8'd0} : {8'd0, delay_moved[7:0]};
+        delay_trimmed = (delay_moved[15:8] < context_back) ? 16'd0 : delay_moved - {context_back, 8'd0};
       end else begin
         trim_down = 1'b1;
       end
