@@ -7,27 +7,32 @@ PNR_THREADS = 8
 SIGNOFF_CONFIG ?= signoff/viana_tsc.toml
 PYTHON = python3
 
-# Release 1.0's layout is rebuilt from rtl/ with release 1.1's patch (eco/lms_rounding.patch) taken back, through the
-# whole flow in a folder of its own, and its final DEF must equal the released one byte for byte. Release 1.1 is
-# that layout with the functional ECO, rebuilt in a folder of its own and held to its released DEF in turn. Release
-# 1.2 is a new implementation of 1.1's RTL at 1.1's outline, pins and power grid: the whole flow in $(FLOW), whose
-# sign-off compares it with the rebuilt 1.1 layout ([frozen]). ECO_START names the layout that the ECO stage
-# patches; empty runs the whole flow.
+# Release 1.0's layout is rebuilt from rtl/ with later changes taken back, through the whole flow in a folder of its
+# own, and its final DEF must equal the released one byte for byte. Release 1.1 is that layout with the functional
+# ECO, release 1.2 a new implementation of 1.1's RTL at 1.1's outline, pins and power grid, each rebuilt in a folder
+# of its own and held to its released DEF in turn. Release 1.3 is a metal-only ECO of release 1.2's layout on its
+# spare cells: the ECO stage in $(FLOW) starts from the rebuilt 1.2 layout (ECO_START), and sign-off compares the
+# two ([frozen]). ECO_START empty runs the whole flow.
 RELEASE_1_0 = build/flow/release-1.0
 RELEASE_1_1 = build/flow/release-1.1
-# release 1.1's RTL is rtl/ with release 1.2's changes (releases/rtl-1.2.patch) taken back; release 1.0's takes back
-# the rounding ECO's patch too
+RELEASE_1_2 = build/flow/release-1.2
+# release 1.2's RTL is rtl/ with release 1.3's change (releases/rtl-1.3.patch) taken back; release 1.1's takes back
+# release 1.2's changes (releases/rtl-1.2.patch) too, and release 1.0's the rounding ECO's patch
+RELEASE_1_2_RTL = $(patsubst rtl/%,$(RELEASE_1_2)/src/rtl/%,$(SOURCE_RTL))
 RELEASE_1_1_RTL = $(patsubst rtl/%,$(RELEASE_1_1)/src/rtl/%,$(SOURCE_RTL))
 RELEASE_1_0_RTL = $(subst $(RELEASE_1_1)/src/rtl/tsc_lms.sv,$(RELEASE_1_0)/rtl/tsc_lms.sv,$(RELEASE_1_1_RTL))
 RELEASE_1_0_DEF_MD5 = 7b3126a2c85943da056520b5a3e50d02
 RELEASE_1_0_MAKE = $(MAKE) FLOW=$(RELEASE_1_0) RTL="$(RELEASE_1_0_RTL)" ECO_START= LAYOUT_VERSION=1.0
 RELEASE_1_1_DEF_MD5 = c203cdd5c8d5a0dc1e9617f92ee78cde
 RELEASE_1_1_MAKE = $(MAKE) FLOW=$(RELEASE_1_1) RTL="$(RELEASE_1_1_RTL)" ECO_START=$(RELEASE_1_0)/final.odb LAYOUT_VERSION=1.1
-ECO_START ?=
-# the layout scripts keep each release's steps: release 1.2 adds spare cells and its clock-tree and placement changes
-LAYOUT_VERSION ?= 1.2
-# the floorplan of the layout that the flow ends in: release 1.0's under the ECO
-FLOORPLAN_FLOW = $(if $(ECO_START),$(RELEASE_1_0),$(FLOW))
+RELEASE_1_2_DEF_MD5 = 906c0c9891b9d29fe81b296131523071
+RELEASE_1_2_MAKE = $(MAKE) FLOW=$(RELEASE_1_2) RTL="$(RELEASE_1_2_RTL)" ECO_START= LAYOUT_VERSION=1.2
+ECO_START ?= $(RELEASE_1_2)/final.odb
+# the layout scripts keep each release's steps: release 1.2 adds spare cells and its clock-tree and placement
+# changes, release 1.3 patches on spare cells
+LAYOUT_VERSION ?= 1.3
+# the floorplan of the layout that the flow ends in: the start layout's under an ECO
+FLOORPLAN_FLOW = $(if $(ECO_START),$(patsubst %/,%,$(dir $(ECO_START))),$(FLOW))
 
 include tools/tools.mk
 include tests/tests.mk
@@ -139,13 +144,17 @@ eco-equiv-fault: $(FLOW)/eco.odb
 	$(PYTHON) tests/faults/invert_output.py $(FLOW)/eco.v dsp_valid_o $(FLOW)/eco_fault.v
 	$(EQUIV) $(FLOW) $(RTL) --netlist $(FLOW)/eco_fault.v; test $$? -eq 1
 
-# release 1.2's RTL changes against release 1.1, which the release layouts' rebuilds take back: written from the
-# repository's history (git diff of rtl/ since release 1.1's commit); the rebuilt layouts' DEF checks hold it
+# each release's RTL changes against the one before, which the release layouts' rebuilds take back: written from
+# the repository's history (git diff of rtl/ between the release commits, and since release 1.2's for release 1.3);
+# the rebuilt layouts' DEF checks hold them
 .PHONY: release-patch
 release-patch:
 	{ printf '%s\n' "release 1.2's changes to rtl/ against release 1.1 (commit $(RELEASE_1_1_COMMIT)), written by make release-patch;" \
 	  "make takes them back (patch -R) to rebuild releases 1.1 and 1.0 from this checkout"; \
-	  git diff $(RELEASE_1_1_COMMIT) -- rtl/; } > releases/rtl-1.2.patch
+	  git diff $(RELEASE_1_1_COMMIT) $(RELEASE_1_2_COMMIT) -- rtl/; } > releases/rtl-1.2.patch
+	{ printf '%s\n' "release 1.3's change to rtl/ against release 1.2 (commit $(RELEASE_1_2_COMMIT_SHORT)), written by make release-patch;" \
+	  "make takes it back (patch -R) to rebuild releases 1.2, 1.1 and 1.0 from this checkout"; \
+	  git diff $(RELEASE_1_2_COMMIT) -- rtl/; } > releases/rtl-1.3.patch
 
 # continuous integration: release 1.0's whole layout and release 1.1's ECO on it (each final DEF byte for byte),
 # release 1.0's floorplan check and early sign-off, the ECO's checks on release 1.1, then release 1.2 through
@@ -164,12 +173,15 @@ model-checks:
 	$(PYTHON) model/rounding_sweep.py --processes 4
 
 # the README's test command: the model's cases, the bench with coverage and mutants, the four-state reset
-# simulation and its fault, the RTL assertions on planted faults, then the flow through placement
+# simulation and its fault, the RTL assertions on planted faults, the LMS unit's trim with back above hi and
+# release 1.2's unit on it, then the layouts
 test:
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) model-checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 	$(MAKE) reset-x reset-x-fault assertion-faults lms-step lms-step-fault lms-rounding script-cases
+	$(MAKE) lms-step LMS_STEP_ARGS=+back_above_hi
+	$(MAKE) lms-step-back-fault
 	$(MAKE) ci
 
 # trial synthesis at 3, 5 and 7 taps
@@ -198,10 +210,16 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs
 eco: $(FLOW)/eco.odb
 
 
-$(RELEASE_1_1_RTL) &: $(SOURCE_RTL) releases/rtl-1.2.patch
+$(RELEASE_1_2_RTL) &: $(SOURCE_RTL) releases/rtl-1.3.patch
+	rm -rf $(RELEASE_1_2)/src
+	mkdir -p $(RELEASE_1_2)/src/rtl
+	cp $(SOURCE_RTL) $(RELEASE_1_2)/src/rtl/
+	patch -R -s -p1 -d $(RELEASE_1_2)/src < releases/rtl-1.3.patch
+
+$(RELEASE_1_1_RTL) &: $(RELEASE_1_2_RTL) releases/rtl-1.2.patch
 	rm -rf $(RELEASE_1_1)/src
 	mkdir -p $(RELEASE_1_1)/src/rtl
-	cp $(SOURCE_RTL) $(RELEASE_1_1)/src/rtl/
+	cp $(RELEASE_1_2_RTL) $(RELEASE_1_1)/src/rtl/
 	patch -R -s -p1 -d $(RELEASE_1_1)/src < releases/rtl-1.2.patch
 
 $(RELEASE_1_0)/rtl/tsc_lms.sv: $(RELEASE_1_1)/src/rtl/tsc_lms.sv eco/lms_rounding.patch
@@ -220,6 +238,12 @@ $(RELEASE_1_1)/final.odb $(RELEASE_1_1)/final.def $(RELEASE_1_1)/final.v &: $(RE
 	$(MAKE) release-1.1-check
 endif
 
+ifeq ($(filter $(FLOW),$(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2)),)
+$(RELEASE_1_2)/final.odb $(RELEASE_1_2)/final.def $(RELEASE_1_2)/final.v &: $(RELEASE_1_2_RTL) FORCE
+	$(RELEASE_1_2_MAKE) finish
+	$(MAKE) release-1.2-check
+endif
+
 # releases 1.0 and 1.1 as released: the files of the release commit, built from an empty build folder and signed off
 # in a folder of their own, as each release run did (outside CI: one to two hours each, and they need this
 # checkout's history). Sign-off there has no specification lock beside it, so its lock check is not applicable; make
@@ -229,6 +253,9 @@ RELEASE_1_0_COMMIT = a31b4965a2a422d7059e2475d1f3d1b14eb56f97
 RELEASE_1_0_TREE = build/release-1.0
 RELEASE_1_1_COMMIT = 981bc50
 RELEASE_1_1_TREE = build/release-1.1
+RELEASE_1_2_COMMIT_SHORT = e457092
+RELEASE_1_2_COMMIT = e4570928794411ab570b2f047384282da34ed271
+RELEASE_1_2_TREE = build/release-1.2
 
 .PHONY: release-1.0 release-1.1
 release-1.0:
@@ -256,6 +283,12 @@ release-1.1-layout: $(RELEASE_1_1)/final.odb
 
 release-1.1-check:
 	echo "$(RELEASE_1_1_DEF_MD5)  $(RELEASE_1_1)/final.def" | md5sum --check --strict
+
+.PHONY: release-1.2-layout release-1.2-check
+release-1.2-layout: $(RELEASE_1_2)/final.odb
+
+release-1.2-check:
+	echo "$(RELEASE_1_2_DEF_MD5)  $(RELEASE_1_2)/final.def" | md5sum --check --strict
 
 # slack that the stage holds on its extracted wires, in ps; a larger margin forces a round. Register paths read at
 # most 0.5 ps better here than at sign-off on run 13, so hold keeps 6 ps for sign-off's 5 (inputs: flow/eco.tcl);

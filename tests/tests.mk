@@ -105,6 +105,16 @@ lms-step-fault:
 	! $(SIM) $(SIM_TOP) lms_step_tb $(TEST_BUILD)/lms_step_fault/tsc_lms.sv $(LMS_STEP_BENCH) > $(TEST_BUILD)/lms_step_fault/lms_step.log 2>&1
 	grep -q "LMS-STEP FAIL" $(TEST_BUILD)/lms_step_fault/lms_step.log
 
+# a trim step down with back at least hi + 2 passes DELAY max(D - back * 256, 0); release 1.2's unit (release 1.3's
+# change taken back on a copy) keeps the fraction there and must fail
+.PHONY: lms-step-back-fault
+lms-step-back-fault:
+	rm -rf $(TEST_BUILD)/lms_step_back_fault
+	mkdir -p $(TEST_BUILD)/lms_step_back_fault
+	patch -R -s -o - rtl/tsc_lms.sv releases/rtl-1.3.patch > $(TEST_BUILD)/lms_step_back_fault/tsc_lms.sv
+	! $(SIM) $(SIM_TOP) lms_step_tb $(TEST_BUILD)/lms_step_back_fault/tsc_lms.sv $(LMS_STEP_BENCH) +back_above_hi > $(TEST_BUILD)/lms_step_back_fault/lms_step.log 2>&1
+	grep -q "LMS-STEP FAIL" $(TEST_BUILD)/lms_step_back_fault/lms_step.log
+
 # the LMS rounding of release 1.1: the rounding case passes on rtl/, and release 1.0's RTL (the ECO patch
 # reversed on a copy) must fail it on channel 1's settled OFFSET, which R >> mu leaves 0.45 LSB low
 .PHONY: lms-rounding
