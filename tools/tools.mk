@@ -1,6 +1,10 @@
 # synthesis: gatesyn, by the script beside this file
 SYNTH = gatesyn tools/synth.tcl
 
+# the metal-only ECO's difference synthesized onto the spare cells' functions: gatesyn, by the script beside this file
+PATCH_SYNTH = gatesyn tools/patch_synth.tcl
+PATCH_SYNTH_SCRIPTS = tools/patch_synth.tcl tools/tools.mk
+
 # layout: laypnr takes the flow's OpenROAD scripts, with its own settings from tools/router.tcl
 PNR = ROUTER_SETUP=tools/router.tcl laypnr -exit
 
