@@ -311,7 +311,7 @@ $(FLOW)/eco.inputs: $(FLOW)/route.odb FORCE
 
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call layout,eco)
-else
+else ifeq ($(LAYOUT_VERSION),1.1)
 # the new synthesized netlist with the released scan flops and chains, which the ECO brings into the layout
 $(FLOW)/target.v: $(FLOW)/synth.v $(RELEASE_1_0)/final.v flow/eco_target.py scripts/netlist.py
 	$(PYTHON) flow/eco_target.py $(FLOW)/synth.v $(RELEASE_1_0)/final.v $@
@@ -321,6 +321,44 @@ $(FLOW)/eco.inputs: $(ECO_START) $(FLOW)/target.v FORCE
 
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	ECO_START=$(ECO_START) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(call layout,patch)
+else
+# the metal-only ECO: the registers whose next state differs between the start layout's netlist and the new
+# synthesized one, the logic between them and the nets that both netlists have, that logic synthesized onto the
+# spare cells' functions, and the spares nearest to where it joins the layout (flow/spare_patch.py)
+START_FLOW = $(patsubst %/,%,$(dir $(ECO_START)))
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SPARE_LIBERTY = $(foreach vt,RVT LVT SLVT,$(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SPARE_GATES = NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x2 AOI22x1 AO22x1 OAI21x1 INVx2 BUFx2
+SPARE_CELLS = $(SPARE_GATES:%=%_ASAP7_75t_R)
+# farthest that a gate of the difference may stand from its spare, in um
+SPARE_DISTANCE ?= 30
+SPARE_ARGS = --old $(START_FLOW)/final.v --old-def $(START_FLOW)/final.def --new $(FLOW)/synth.v \
+  $(SPARE_LIBERTY:%=--liberty %) --macro-lef $(LEF)/fakeram_256x64.lef --macro-lef $(LEF)/fakeram_256x128.lef \
+  --hold scan_en=0 --hold test_mode=0 --ignore-port 'scan_out*'
+
+$(FLOW)/spare.inputs: $(FLOW)/synth.v $(ECO_START) FORCE
+	@$(STAMP) $@ $(FLOW)/synth.v $(START_FLOW)/final.v $(START_FLOW)/final.def flow/spare_patch.py scripts/netlist.py \
+	  flow/spare_timing.tcl $(COMMON) $(PATCH_SYNTH_SCRIPTS) -- SPARE_CELLS="$(SPARE_CELLS)" SPARE_DISTANCE=$(SPARE_DISTANCE)
+
+$(FLOW)/spare_edits.tcl: $(FLOW)/spare.inputs
+	$(PYTHON) flow/spare_patch.py cones $(SPARE_ARGS) --out-verilog $(FLOW)/spare_difference.v \
+	  --out-json $(FLOW)/spare_difference.json --out-ports $(FLOW)/spare_ports.txt > $(FLOW)/spare_cones.log 2>&1 || \
+	  (tail -20 $(FLOW)/spare_cones.log; exit 1)
+	ECO_START=$(ECO_START) $(call layout,spare_timing)
+	$(PATCH_SYNTH) $(FLOW)/spare_difference.v $(FLOW)/spare_difference.sdc $(FLOW)/spare_mapped.v $(SPARE_CELLS) \
+	  > $(FLOW)/spare_synth.log 2>&1 || (tail -20 $(FLOW)/spare_synth.log; exit 1)
+	$(PYTHON) flow/spare_patch.py assign $(SPARE_ARGS) --patch $(FLOW)/spare_difference.json --mapped $(FLOW)/spare_mapped.v \
+	  $(SPARE_CELLS:%=--spare-cell %) --max-distance $(SPARE_DISTANCE) --out $@ > $(FLOW)/spare_assign.log 2>&1 || \
+	  (tail -20 $(FLOW)/spare_assign.log; exit 1)
+	@cat $(FLOW)/spare_assign.log
+
+$(FLOW)/eco.inputs: $(ECO_START) $(FLOW)/spare_edits.tcl FORCE
+	@$(STAMP) $@ $(ECO_START) $(FLOW)/spare_edits.tcl flow/spare_eco.tcl flow/clock.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
+
+$(FLOW)/eco.odb: $(FLOW)/eco.inputs
+	ECO_START=$(ECO_START) $(call layout,spare_eco)
 endif
 
 finish: $(FLOW)/final.odb
@@ -399,7 +437,7 @@ scan: $(FLOW)/final.odb
 
 # the whole rebuild from synthesis to GDS and views, the project's own scan check, then sign-off
 # sign-off runs whatever the own checks give, and the target then fails if they failed
-signoff: views $(FLOW)/final.png scan $(RELEASE_1_1)/final.def
+signoff: views $(FLOW)/final.png scan $(RELEASE_1_2)/final.def
 	@own=0; $(MAKE) own-checks || own=$$?; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || exit $$?; \
 	if [ $$own -ne 0 ]; then echo "sign-off ran, but the own checks failed (above)"; exit $$own; fi

@@ -9,7 +9,10 @@ set fillers {}
 foreach vt {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-filler_placement $fillers
+# a metal-only ECO keeps the start layout's fill with every other cell
+if {![layout_since 1.3]} {
+  filler_placement $fillers
+}
 check_placement -verbose
 check_supplies
 save final
