@@ -125,20 +125,35 @@ module lms_step_tb;
   endtask
 
   // one LMS update through the pipeline, and the rule it must follow with the exponents given
+  // A field given (0 to 3) is written to the same channel in the update's cycle, so the update starts from it.
   task automatic update(int channel, longint skew, longint gain_sum, longint offset_sum, int shift_skew,
-                        int shift_gain, int shift_offset, string what);
+                        int shift_gain, int shift_offset, string what, int field = -1, longint value = 0);
     longint moved;
     update_channel = 3'(channel);
     update_skew = 32'(skew);
     update_gain = 32'(gain_sum);
     update_offset = 32'(offset_sum);
     update_valid = 1'b1;
+    if (field >= 0) begin
+      param_channel = 3'(channel);
+      param_field = 2'(field);
+      param_wdata = 16'(value);
+      param_write = 1'b1;
+    end
     @(posedge clk);
     #0.1;
     update_valid = 1'b0;
+    param_write = 1'b0;
     repeat (5) @(posedge clk);
     #0.1;
 
+    case (field)
+      0: delay[channel] = value & 65535;
+      1: gain[channel] = longint'($signed(16'(value)));
+      2: offset[channel] = longint'($signed(16'(value)));
+      3: trim[channel] = value & 63;
+      default: ;
+    endcase
     if (!freeze[channel]) begin
       moved = limit16(delay[channel] + rnd(skew, shift_skew));
       gain[channel] = sat16(gain[channel] - rnd(gain_sum, shift_gain));
@@ -184,6 +199,55 @@ module lms_step_tb;
     trim_limit_clear = 8'h00;
     limit = '0;
   endtask
+
+  // the registers after an update against the values that the trim sequencer gives, read from the
+  // specification case by case and not from the model's formula
+  task automatic want(int channel, longint want_delay, longint want_trim, bit want_limit, string what);
+    if (delay[channel] != want_delay || trim[channel] != want_trim || limit[channel] != want_limit) begin
+      errors++;
+      if (errors <= 20)
+        $error("%s: model gives DELAY %0d TRIM %0d limit %b, the trim sequencer %0d, %0d and %b", what,
+               delay[channel], trim[channel], limit[channel], want_delay, want_trim, want_limit);
+    end
+  endtask
+
+  // steps down from the integer parts back - 1, back and back + 1, and from hi + 1, with no skew step:
+  // DELAY becomes 0, its fraction, and 256 plus its fraction, or 0 below back; TRIM 0 takes no step
+  task automatic step_down_parts();
+    int back;
+    int part;
+    int fractions [3] = '{0, 77, 255};
+    int trims [4] = '{32, 1, 63, 0};
+    int parts [4];
+    back = trim_back;
+    parts = '{back - 1, back, back + 1, trim_hi + 1};
+    foreach (parts[p]) begin
+      part = parts[p];
+      if (part > 255 || (p == 3 && part >= back - 1))
+        continue;
+      foreach (fractions[f])
+        foreach (trims[t]) begin
+          string what;
+          longint want_delay;
+          int channel;
+          channel = (p + f + t) % 8;
+          what = $sformatf("lo %0d hi %0d back %0d, DELAY %0d.%0d TRIM %0d", trim_lo, trim_hi, back, part,
+                           fractions[f], trims[t]);
+          if (trims[t] == 0)
+            want_delay = part * 256 + fractions[f];
+          else if (part < back)
+            want_delay = 0;
+          else
+            want_delay = (part - back) * 256 + fractions[f];
+          preset(channel, part * 256 + fractions[f], 0, 0, trims[t]);
+          update(channel, 0, 0, 0, 19, 16, 12, what);
+          want(channel, want_delay, trims[t] == 0 ? 0 : trims[t] - 1, trims[t] == 0, what);
+        end
+    end
+  endtask
+
+  // lo, hi and back: the finding's range, back at exactly hi + 2, back 255 at hi + 2 and above hi 0
+  int back_ranges [4][3] = '{'{0, 100, 200}, '{0, 100, 102}, '{0, 253, 255}, '{0, 0, 255}};
 
   // register presets: both limits and their neighbours, mid-range, and codes at the trim range's edges
   longint delays [7] = '{0, 1, 65535, 65534, 32768, 49405, 16384};
@@ -253,8 +317,22 @@ module lms_step_tb;
     trim_lo = 8'd64;
     trim_hi = 8'd192;
 
-    // with back above hi + 1 a trim step down can pass DELAY 0, which the core does not yet follow (+back_above_hi)
+    // trim steps with back at least hi + 2 (+back_above_hi), where a step down can pass DELAY 0
     if (back_above_hi) begin
+      freeze = '0;
+      mu_skew = 5'd19;
+      mu_gain = 5'd16;
+      mu_offset = 5'd12;
+      foreach (back_ranges[r]) begin
+        trim_lo = 8'(back_ranges[r][0]);
+        trim_hi = 8'(back_ranges[r][1]);
+        trim_back = 8'(back_ranges[r][2]);
+        repeat (2) @(posedge clk);
+        #0.1;
+        step_down_parts();
+      end
+
+      // the finding's own registers
       trim_lo = 8'd0;
       trim_hi = 8'd100;
       trim_back = 8'd200;
@@ -262,6 +340,49 @@ module lms_step_tb;
       #0.1;
       preset(2, 150 * 256 + 77, 0, 0, 32);
       update(2, 0, 0, 0, 19, 16, 12, "back 200 above hi 100");
+      want(2, 0, 31, 1'b0, "back 200 above hi 100");
+      preset(3, 200 * 256 + 10, 0, 0, 32);
+      update(3, -20 * (64'sd1 <<< 19), 0, 0, 19, 16, 12, "skew step from back to back - 1");
+      want(3, 0, 31, 1'b0, "skew step from back to back - 1");
+
+      // DELAY written in the update's cycle: the step starts from the written code. The register block holds
+      // a parameter write while an update is in flight, because a write at the add or trim edge would also
+      // load its data into another field of the channel.
+      for (int part = 199; part <= 201; part++) begin
+        string what;
+        what = $sformatf("DELAY %0d.77 written at the update", part);
+        preset(4, 128 * 256, 0, 0, 32);
+        update(4, 0, 0, 0, 19, 16, 12, what, 0, part * 256 + 77);
+        want(4, part == 199 ? 0 : (part - 200) * 256 + 77, 31, 1'b0, what);
+      end
+      preset(4, 199 * 256 + 77, 0, 0, 32);
+      update(4, 0, 0, 0, 19, 16, 12, "DELAY 48.0 written at the update", 0, 48 * 256);
+      want(4, 48 * 256, 32, 1'b0, "DELAY 48.0 written at the update");
+
+      // TRIM written in the update's cycle: the limit and both step sizes follow the written code
+      preset(5, 199 * 256 + 77, 0, 0, 32);
+      update(5, 0, 0, 0, 19, 16, 12, "TRIM 0 written at the update", 3, 0);
+      want(5, 199 * 256 + 77, 0, 1'b1, "TRIM 0 written at the update");
+      preset(5, 199 * 256 + 77, 0, 0, 32);
+      update(5, 0, 0, 0, 19, 16, 12, "TRIM 1 written at the update", 3, 1);
+      want(5, 0, 0, 1'b0, "TRIM 1 written at the update");
+      preset(5, 201 * 256 + 77, 0, 0, 0);
+      update(5, 0, 0, 0, 19, 16, 12, "TRIM 63 written at the update", 3, 63);
+      want(5, 256 + 77, 62, 1'b0, "TRIM 63 written at the update");
+
+      // TRIM 63 below lo takes no step; from 62 a step up with back 255 stops at 65535
+      trim_lo = 8'd150;
+      trim_hi = 8'd200;
+      trim_back = 8'd255;
+      repeat (2) @(posedge clk);
+      #0.1;
+      preset(6, 149 * 256 + 77, 0, 0, 63);
+      update(6, 0, 0, 0, 19, 16, 12, "TRIM 63 below lo");
+      want(6, 149 * 256 + 77, 63, 1'b1, "TRIM 63 below lo");
+      preset(6, 149 * 256 + 77, 0, 0, 62);
+      update(6, 0, 0, 0, 19, 16, 12, "TRIM 62 below lo, back 255");
+      want(6, 65535, 63, 1'b0, "TRIM 62 below lo, back 255");
+
       trim_lo = 8'd64;
       trim_hi = 8'd192;
       trim_back = 8'd32;
