@@ -174,7 +174,7 @@ model-checks:
 
 # the README's test command: the model's cases, the bench with coverage and mutants, the four-state reset
 # simulation and its fault, the RTL assertions on planted faults, the LMS unit's trim with back above hi and
-# release 1.2's unit on it, then the layouts
+# release 1.2's unit on it, the bench's trim case with back above hi and release 1.2's RTL on it, then the layouts
 test:
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) model-checks
@@ -182,6 +182,7 @@ test:
 	$(MAKE) reset-x reset-x-fault assertion-faults lms-step lms-step-fault lms-rounding script-cases
 	$(MAKE) lms-step LMS_STEP_ARGS=+back_above_hi
 	$(MAKE) lms-step-back-fault
+	$(MAKE) trim-back
 	$(MAKE) ci
 
 # trial synthesis at 3, 5 and 7 taps

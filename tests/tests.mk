@@ -49,9 +49,10 @@ assertion-faults:
 	$(call assertion_fault,estimator_hold_between_visits,partial_load,estimator gate hold not running down between visits)
 
 # the bench at three and seven taps, on cases that the model writes for each into the build folder;
-# outside make test, and failing when any run fails
+# outside make test, and failing when any run fails. Each run's plusargs come from design.json with their spaces
+# as colons, and a run that names a case folder gets the build folder's copy of it.
 TAPS_BUILD = build/bench_taps
-BENCH_TESTS = $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(arg.replace(" ", ":") for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 .PHONY: bench-taps bench-taps3 bench-taps7 bench-taps7-fault
 bench-taps:
@@ -61,12 +62,15 @@ bench-taps3 bench-taps7: bench-taps%:
 	rm -rf $(TAPS_BUILD)/taps$*
 	mkdir -p $(TAPS_BUILD)/taps$*
 	$(PYTHON) model/gen_cases.py --taps $* --out $(TAPS_BUILD)/taps$*/cases > $(TAPS_BUILD)/taps$*/cases.log 2>&1 || (cat $(TAPS_BUILD)/taps$*/cases.log; exit 1)
-	@test -n "$(BENCH_TESTS)" || (echo "no bench runs read from design.json"; exit 1)
+	@test -n "$(BENCH_RUNS)" || (echo "no bench runs read from design.json"; exit 1)
 	@failed=0; \
-	for test in $(BENCH_TESTS); do \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo "$$run" | tr ':' ' ' | sed 's|+cases=tests/cases|+cases=$(TAPS_BUILD)/taps$*/cases|'); \
+	  case "$$args" in *+cases=*) ;; *) args="$$args +cases=$(TAPS_BUILD)/taps$*/cases" ;; esac; \
+	  test=$$(echo "$$run" | sed 's|^+test=||; s|:+cases=tests/cases/|+|'); \
 	  log=$(TAPS_BUILD)/taps$*/$$test.log; \
 	  /usr/bin/time -f "%U %S" -o $$log.cpu $(BENCH_SIM) $(SIM_TOP) viana_tsc_tb -DBENCH_TAPS=$* $(SIM_SOURCES) $(SIM_MODELS) \
-	    $(BENCH_SOURCES) +test=$$test +cases=$(TAPS_BUILD)/taps$*/cases +period_ns=1.0 > $$log 2>&1; \
+	    $(BENCH_SOURCES) $$args +period_ns=1.0 > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then result=pass; \
 	  else result=FAIL; failed=1; fi; \
@@ -128,3 +132,17 @@ lms-rounding:
 	patch -R -s -p1 -d $(TEST_BUILD)/rounding < eco/lms_rounding.patch
 	cd $(TEST_BUILD)/rounding && ! $(BENCH_RUN) +test=rounding > bench.log 2>&1
 	grep -q "case rounding: register 016 is .*, true value .* within" $(TEST_BUILD)/rounding/bench.log
+
+# the model's trim case with back at least hi + 2 passes on rtl/, and release 1.2's RTL (release 1.3's change taken
+# back on a copy) must fail it on channel 0's final DELAY, where a step down from back - 1 kept the fraction 0x4D
+.PHONY: trim-back
+trim-back:
+	mkdir -p $(TEST_BUILD)
+	$(BENCH_RUN) +test=trim_step +cases=tests/cases/trim_back > $(TEST_BUILD)/trim_back.log 2>&1 || (tail -20 $(TEST_BUILD)/trim_back.log; exit 1)
+	grep -qx "BENCH PASS" $(TEST_BUILD)/trim_back.log
+	rm -rf $(TEST_BUILD)/trim_back_fault
+	mkdir -p $(TEST_BUILD)/trim_back_fault
+	cp -r rtl sim tb tests $(TEST_BUILD)/trim_back_fault/
+	patch -R -s -p1 -d $(TEST_BUILD)/trim_back_fault < releases/rtl-1.3.patch
+	cd $(TEST_BUILD)/trim_back_fault && ! $(BENCH_RUN) +test=trim_step +cases=tests/cases/trim_back > bench.log 2>&1
+	grep -q "case trim_step final: register 010 reads 0000004d, expected 00000000" $(TEST_BUILD)/trim_back_fault/bench.log
