@@ -39,7 +39,7 @@
       "+test=partial_load",
       "+test=idle",
       "+test=datapath",
-      "+test=config",
+      "+test=config,trim_step +cases=tests/cases/trim_back",
       "+test=core_reset",
       "+test=config_reset",
       "+test=sequence",
