@@ -53,3 +53,31 @@ script-cases:
 	$(PYTHON) scripts/power_ratio.py --netlist $(SCRIPT_CASES)/power_ratio/netlist.v --top power_case \
 	  --sdc $(SCRIPT_CASES)/power_ratio/power_case.sdc --traces $(SCRIPT_CASES)/power_ratio \
 	  --window-from 0 --window-to end --out build/power/cases --openroad $(POWER_TIMER); test $$? -eq 1
+
+# release 1.2's GDS against this layout's, layer by layer: no base layer may differ
+GDS_BEFORE ?= $(RELEASE_1_2)/final.gds
+GDS_AFTER ?= $(FLOW)/final.gds
+GDS_CASES = build/gds_layers
+GDS_MOVED_CELL ?= spare_g000_and2_0
+
+.PHONY: gds-layers gds-layers-fault
+gds-layers:
+	$(PYTHON) scripts/gds_layers.py $(GDS_BEFORE) $(GDS_AFTER)
+
+# copies of GDS_BEFORE: a byte copy must pass with no layer listed, one with a box added on M5 must pass with M5
+# alone, and one with a spare cell moved by a site must fail on its base layers
+gds-layers-fault:
+	rm -rf $(GDS_CASES)
+	mkdir -p $(GDS_CASES)
+	cp $(GDS_BEFORE) $(GDS_CASES)/copy.gds
+	$(PYTHON) scripts/gds_layers.py $(GDS_BEFORE) $(GDS_CASES)/copy.gds > $(GDS_CASES)/copy.log; \
+	  status=$$?; cat $(GDS_CASES)/copy.log; test $$status -eq 0
+	grep -qx "PASS gds layers: no layer differs" $(GDS_CASES)/copy.log
+	$(PYTHON) tests/faults/edit_gds.py $(GDS_BEFORE) $(GDS_CASES)/metal.gds --add 50/0 --box 100,100,100.024,102
+	$(PYTHON) scripts/gds_layers.py $(GDS_BEFORE) $(GDS_CASES)/metal.gds > $(GDS_CASES)/metal.log; \
+	  status=$$?; cat $(GDS_CASES)/metal.log; test $$status -eq 0
+	grep -qx "PASS gds layers: 1 metal or via layer differs (M5 drawing), no base layer" $(GDS_CASES)/metal.log
+	$(PYTHON) tests/faults/edit_gds.py $(GDS_BEFORE) $(GDS_CASES)/moved.gds --move $(GDS_MOVED_CELL) --sites 1
+	$(PYTHON) scripts/gds_layers.py $(GDS_BEFORE) $(GDS_CASES)/moved.gds > $(GDS_CASES)/moved.log; \
+	  status=$$?; cat $(GDS_CASES)/moved.log; test $$status -eq 1
+	grep -q "^FAIL gds layers: .*Gate drawing" $(GDS_CASES)/moved.log
