@@ -294,6 +294,11 @@ release-1.1-layout: $(RELEASE_1_1)/final.odb
 release-1.1-check:
 	echo "$(RELEASE_1_1_DEF_MD5)  $(RELEASE_1_1)/final.def" | md5sum --check --strict
 
+ifneq ($(FLOW),$(RELEASE_1_2))
+$(RELEASE_1_2)/final.gds: $(RELEASE_1_2)/final.odb flow/gds.py
+	$(RELEASE_1_2_MAKE) gds
+endif
+
 .PHONY: release-1.2-layout release-1.2-check
 release-1.2-layout: $(RELEASE_1_2)/final.odb
 
@@ -360,6 +365,16 @@ $(FLOW)/eco.inputs: $(ECO_START) $(FLOW)/spare_edits.tcl FORCE
 
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	ECO_START=$(ECO_START) $(call layout,spare_eco)
+	$(PYTHON) flow/spare_wires.py $(START_FLOW)/final.def $(FLOW)/eco.def --tech-lef $(LEF)/asap7_tech_1x_201209.lef \
+	  --out $(FLOW)/spare_wires.txt
+
+# a copy of the patched layout with one wire of a net that kept its pins moved by a track must be refused
+.PHONY: spare-wires-fault
+spare-wires-fault: $(FLOW)/eco.odb
+	$(PYTHON) tests/faults/move_wire.py $(FLOW)/eco.def $(START_FLOW)/final.def $(FLOW)/eco_moved_wire.def
+	! $(PYTHON) flow/spare_wires.py $(START_FLOW)/final.def $(FLOW)/eco_moved_wire.def \
+	  --tech-lef $(LEF)/asap7_tech_1x_201209.lef --out $(FLOW)/spare_wires_fault.txt > $(FLOW)/spare_wires_fault.log 2>&1
+	grep -q "nets whose pins did not change were routed again" $(FLOW)/spare_wires_fault.log
 endif
 
 finish: $(FLOW)/final.odb

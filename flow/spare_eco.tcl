@@ -78,11 +78,16 @@ puts "spare_eco: [dict size $touched] nets have new pins, $created of them new"
 
 # only the nets whose pins changed lose their wires; every other net, the clock tree's too, stays as routed
 set kept {}
+set hold {}
 foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || [$net getSigType] ni {SIGNAL CLOCK}} continue
   if {[$net isDoNotTouch]} {
     lappend kept $net
-  } elseif {![dict exists $touched [$net getName]] && [$net getSigType] in {SIGNAL CLOCK}} {
-    $net setDoNotTouch 1
+  }
+  $net setDoNotTouch 1
+  if {[$net getWire] ne "NULL"} {
+    $net setWireType FIXED
+    lappend hold $net
   }
 }
 dict for {name net} $touched {
@@ -91,6 +96,13 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
+
+# Held wires cannot make way, so the new wires keep twice the spacing themselves: next to the clock tree's and
+# the through bus's wires, whose own rule asks for that spacing, the router can keep it only from this side.
+create_ndr -name eco_spacing -spacing {M2:M7 *2}
+dict for {name net} $touched {
+  assign_ndr -ndr eco_spacing -net $name
+}
 global_route -end_incremental
 detailed_route -output_drc $build/spare_drc.rpt -verbose 1
 foreach net [$block getNets] {
@@ -98,6 +110,9 @@ foreach net [$block getNets] {
 }
 foreach net [concat $kept $held_nets] {
   $net setDoNotTouch 1
+}
+foreach net $hold {
+  $net setWireType ROUTED
 }
 if {[file size $build/spare_drc.rpt] > 0} {
   error "spare_eco: the route does not close; see $build/spare_drc.rpt"

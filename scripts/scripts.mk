@@ -61,12 +61,12 @@ GDS_CASES = build/gds_layers
 GDS_MOVED_CELL ?= spare_g000_and2_0
 
 .PHONY: gds-layers gds-layers-fault
-gds-layers:
+gds-layers: $(GDS_BEFORE) $(GDS_AFTER)
 	$(PYTHON) scripts/gds_layers.py $(GDS_BEFORE) $(GDS_AFTER)
 
 # copies of GDS_BEFORE: a byte copy must pass with no layer listed, one with a box added on M5 must pass with M5
 # alone, and one with a spare cell moved by a site must fail on its base layers
-gds-layers-fault:
+gds-layers-fault: $(GDS_BEFORE)
 	rm -rf $(GDS_CASES)
 	mkdir -p $(GDS_CASES)
 	cp $(GDS_BEFORE) $(GDS_CASES)/copy.gds
