@@ -156,13 +156,15 @@ release-patch:
 	  "make takes it back (patch -R) to rebuild releases 1.2, 1.1 and 1.0 from this checkout"; \
 	  git diff $(RELEASE_1_2_COMMIT) -- rtl/; } > releases/rtl-1.3.patch
 
-# continuous integration: release 1.0's whole layout and release 1.1's ECO on it (each final DEF byte for byte),
-# release 1.0's floorplan check and early sign-off, the ECO's checks on release 1.1, then release 1.2 through
-# placement with its floorplan check and early sign-off, and the reset pins' fanout in the synthesized netlist
-ci: release-1.1-layout
+# continuous integration: release 1.0's whole layout and release 1.1's ECO on it, and release 1.2's whole layout
+# (each final DEF byte for byte), release 1.0's and 1.2's floorplan checks and early sign-off, the ECO checks on
+# release 1.1, then release 1.3's ECO on release 1.2's spares with its failing cases, its equivalence with the RTL,
+# the GDS comparison, and the reset pins' fanout in the synthesized netlist
+ci: release-1.1-layout release-1.2-layout
 	$(RELEASE_1_0_MAKE) check early
 	$(RELEASE_1_1_MAKE) eco-target-fault eco-frozen-check eco-equiv eco-equiv-fault
-	$(MAKE) place check early
+	$(RELEASE_1_2_MAKE) check early
+	$(MAKE) finish spare-patch-fault spare-wires-fault eco-equiv eco-equiv-fault gds-layers gds-layers-fault
 	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/synth.v
 
 # the model's closed loops on the offset's fraction and the rate change, each against its earlier rule, and the
@@ -368,6 +370,18 @@ $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	$(PYTHON) flow/spare_wires.py $(START_FLOW)/final.def $(FLOW)/eco.def --tech-lef $(LEF)/asap7_tech_1x_201209.lef \
 	  --out $(FLOW)/spare_wires.txt
 
+# the assignment must refuse a gate that has no free spare within the distance, and the patched netlist's
+# simulation must find a difference synthesized with one AND gate taken for an OR
+.PHONY: spare-patch-fault
+spare-patch-fault: $(FLOW)/spare_edits.tcl
+	! $(PYTHON) flow/spare_patch.py assign $(SPARE_ARGS) --patch $(FLOW)/spare_difference.json --mapped $(FLOW)/spare_mapped.v \
+	  $(SPARE_CELLS:%=--spare-cell %) --max-distance 1 --out $(FLOW)/spare_fault_edits.tcl > $(FLOW)/spare_fault_distance.log 2>&1
+	grep -q "no free spare within 1.0 um" $(FLOW)/spare_fault_distance.log
+	sed '0,/AND2x2_ASAP7_75t_R/s//OR2x2_ASAP7_75t_R/' $(FLOW)/spare_mapped.v > $(FLOW)/spare_fault_mapped.v
+	! $(PYTHON) flow/spare_patch.py assign $(SPARE_ARGS) --patch $(FLOW)/spare_difference.json --mapped $(FLOW)/spare_fault_mapped.v \
+	  $(SPARE_CELLS:%=--spare-cell %) --max-distance $(SPARE_DISTANCE) --out $(FLOW)/spare_fault_edits.tcl > $(FLOW)/spare_fault_function.log 2>&1
+	grep -q "the patched netlist differs from the new one" $(FLOW)/spare_fault_function.log
+
 # a copy of the patched layout with one wire of a net that kept its pins moved by a track must be refused
 .PHONY: spare-wires-fault
 spare-wires-fault: $(FLOW)/eco.odb
@@ -502,11 +516,11 @@ correlation: $(FLOW)/final.odb
 	done; done
 	$(PYTHON) scripts/timing_correlation.py table --signoff $(CORRELATE_SIGNOFF) --out $(CORRELATION)
 
-# the parent's floorplan keeps release 1.1's LEF, so release 1.2's must equal it byte for byte
+# the parent's floorplan keeps the LEF of releases 1.1 and 1.2, so release 1.3's must equal release 1.2's byte for byte
 .PHONY: lef-check
-lef-check: $(VIEWS_DIR)/viana_tsc.lef $(RELEASE_1_1)/final.def
-	$(RELEASE_1_1_MAKE) views-lef
-	cmp $(RELEASE_1_1)/views/viana_tsc.lef $(VIEWS_DIR)/viana_tsc.lef
+lef-check: $(VIEWS_DIR)/viana_tsc.lef $(RELEASE_1_2)/final.def
+	$(RELEASE_1_2_MAKE) views-lef
+	cmp $(RELEASE_1_2)/views/viana_tsc.lef $(VIEWS_DIR)/viana_tsc.lef
 
 # the targets that sign-off does not measure, on the final layout (power on its extracted TT parasitics)
 # Every check runs even after another fails, and the target fails at the end if any did, naming them.
@@ -521,6 +535,7 @@ own-checks: $(FLOW)/final.odb $(FLOW)/views/viana_tsc_TT.lib
 	$(MAKE) power-breakdown POWER_DEF=$(FLOW)/final.def || failed="$$failed power-breakdown"; \
 	$(MAKE) isolation POWER_DEF=$(FLOW)/final.def || failed="$$failed isolation"; \
 	$(MAKE) lef-check || failed="$$failed lef-check"; \
+	$(MAKE) gds-layers || failed="$$failed gds-layers"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASSED"
 
