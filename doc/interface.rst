@@ -403,8 +403,8 @@ After each LMS update (so never for a frozen channel, and never after a
 configuration write) the integer part ``i = DELAY[15:8]`` is compared with
 the central range of TRIM_CTRL:
 
-- ``i > hi``: if TRIM is above 0, TRIM decreases by 1 and DELAY decreases
-  by ``back * 256`` (not below 0); else the channel's STATUS.trim_limit bit is
+- ``i > hi``: if TRIM is above 0, TRIM decreases by 1 and DELAY becomes
+  ``max(DELAY - back * 256, 0)``; else the channel's STATUS.trim_limit bit is
   set and nothing else changes.
 - ``i < lo``: if TRIM is below 63, TRIM increases by 1 and DELAY increases
   by ``back * 256`` (not above 65535); else the trim_limit bit is set.
@@ -412,11 +412,10 @@ the central range of TRIM_CTRL:
 A larger trim code is taken to sample later, so a large positive digital
 delay is traded for an earlier analog sampling instant.
 
-Releases 1.0 and 1.1 depart from this rule in one case (finding R32 of the
-viana_tsc design review). On a step down where ``back * 256`` exceeds
-DELAY, the core keeps DELAY's low byte, so DELAY becomes ``DELAY[7:0]``
-instead of 0. This needs ``back`` to be at least ``hi + 2``; the reset
-values are far from it. Configurations should keep ``back <= hi + 1``.
+Any ``back`` from 0 to 255 may be set against any range. Releases 1.0 to 1.2
+kept DELAY's low byte on a step down where ``back * 256`` exceeded DELAY
+(finding R32 of the viana_tsc design review), which needs ``back`` of at
+least ``hi + 2``; release 1.3 follows the rule above.
 
 Update cycle
 ~~~~~~~~~~~~
