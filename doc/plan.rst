@@ -787,3 +787,106 @@ placement stage's log (``spares: group ...``), and the placement picture
 above shows them in black. They count in the cell count, the Vt mix, the
 area and the leakage as any other cell; they add 864 cells and 96.6 um2.
 
+Release 1.3
+-----------
+
+Release 1.3 fixes R32 as a metal-only ECO on release 1.2's spare cells.
+Release 1.2's base layers are taken as taped out: from this release on the
+block changes only in its metal and via layers until a new base is planned.
+Every cell keeps its master and place, the fill and the clock tree are
+untouched, and only the nets whose pins change are routed again. Sign-off's
+``[frozen]`` section holds ports, pins, pin order, outline, placement, base
+layers and clock tree against release 1.2's layout, which the flow rebuilds
+from this checkout in ``build/flow/release-1.2`` and holds to its released
+DEF (MD5 906c0c98). The LEF is byte for byte release 1.2's.
+
+The ECO runs in these steps (``LAYOUT_VERSION`` 1.3, the Makefile's spare
+section):
+
+1. Synthesis of ``rtl/`` as for release 1.2. This netlist is sign-off's
+   ``files.synth``, against which the patched netlist is proved.
+2. ``flow/spare_patch.py cones`` simulates release 1.2's final netlist and
+   the new one on the same 8,192 random values at every register, port and
+   SRAM output, with the scan enable and test mode held low, and lists each
+   register whose next state or clock enable differs. Where every changed
+   register's new input is its old input AND one signal (or OR one
+   signal), and an old net gives that signal, the difference is that gate
+   alone. Otherwise the new netlist is followed back from the changed
+   registers to nets that equal an old net, and the logic between is the
+   difference. The difference is written as a small module.
+3. ``flow/spare_timing.tcl`` times release 1.2's layout at SS and writes the
+   difference's constraints: each input's arrival, and each output's
+   required time less 150 ps for the spares' wires.
+4. Synthesis maps the difference onto the spare gates' functions alone.
+5. ``flow/spare_patch.py assign`` places each gate of the mapped difference
+   at the mean of the pins it joins and takes the nearest free spare of its
+   cell. A gate with no free spare within 30 um is refused, and the stage
+   stops. The old netlist with the edits is simulated again against the new
+   one, and every register and output must agree. The edits are written as
+   a script of pin connections (``spare_edits.tcl``).
+6. The ECO stage (``flow/spare_eco.tcl``) unhooks each spare input that is
+   needed from its tie net, connects the spares and the changed registers'
+   inputs, and routes again only the nets whose pins changed. Every other
+   net keeps its wires as fixed wire, and the rerouted nets take twice the
+   layers' spacing, so that the clock tree's and the through bus's rule is
+   kept from their side. ``flow/spare_wires.py`` then compares every net's
+   wiring with release 1.2's and stops the flow if a net that kept its pins
+   was routed again.
+7. The finish stage writes the views as in release 1.2, without filling the
+   rows again.
+
+R32 changes the next state of the eight low DELAY bits of each channel (64
+registers). Each takes its release 1.2 input AND one net of release 1.2
+(``_056180_``, low where a step down is taken with the integer part below
+back), so the difference is eight AND2 gates, and synthesis added three
+inverters that keep the new loads off that net's path. Sign-off's
+equivalence check proves the patched netlist against the new synthesis. The change adds no register and no cell. ``make gds-layers`` compares
+the two releases' GDS files layer by layer and lists M2 to M7 and V1 to V6,
+and no base layer; M1 keeps its geometry.
+
+Spares taken by the ECO (``build/flow/taps5/spare_assign.log``), all but one
+in groups over the estimator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Kind
+     - Taken
+   * - ``spare_g026``, ``spare_g029``, ``spare_g037``, ``spare_g045``, ``spare_g046``
+     - estimator
+     - AND2x2
+   * - ``spare_g027``
+     - estimator
+     - AND2x2, one INVx2
+   * - ``spare_g035``
+     - other
+     - AND2x2
+   * - ``spare_g036``
+     - estimator
+     - AND2x2, both INVx2
+
+Spares left after release 1.3, by cell, of 48 groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Left
+     - Of
+   * - AND2x2
+     - 40
+     - 48
+   * - INVx2
+     - 93
+     - 96
+   * - NAND2x1, NOR2x1, BUFx2, DFFHQNx1
+     - 96 each
+     - 96 each
+   * - OR2x2, XOR2x2, AOI22x1, AO22x1, OAI21x1
+     - 48 each
+     - 48 each
+
+The tie cells stay, each with fewer loads.
+
+
