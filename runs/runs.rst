@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the flow at ``TAPS = 5`` (run 1 also at 3 and 7). From run 18 to run 21, the layout is release 1.0's with the release 1.1 ECO; from run 22 on, it is release 1.2's new layout, and the trial layouts that judged its changes are recorded in ``23_power_breakdown.rst``. Timing
+One row per run of the flow at ``TAPS = 5`` (run 1 also at 3 and 7). From run 18 to run 21, the layout is release 1.0's with the release 1.1 ECO; from run 22 to run 24, it is release 1.2's new layout, and the trial layouts that judged its changes are recorded in ``23_power_breakdown.rst``; from run 25 on, it is release 1.2's layout with release 1.3's metal-only ECO, whose trials are recorded in ``25_spare_eco.rst``. Timing
 is in ps at SS for setup and at FF for hold; TNS is setup TNS at SS. The
 commit is the one that holds the scripts and RTL of the run. Records of the
 runs that decided something are beside this table. The bench runs at three
@@ -306,3 +306,23 @@ run 17's layout.
      - 58,835 cells (864 spare), 56.1%, die 144.882 x 173.88 um
      - e457092
      - ``24_release_1_2.rst``
+   * - 25
+     - release 1.3, the metal-only ECO stage on release 1.2's rebuilt layout (trials e1 to e5; e5 kept), the flow's own timing
+     - +21.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 58,835 cells (11 of 864 spares taken), 56.1%, die 144.882 x 173.88 um
+     - 74d2281
+     - ``25_spare_eco.rst``
+   * - 26
+     - release 1.3, sign-off in the main checkout, ten checks (frozen, equiv, rtl, slack, electrical, clocks, drc, lvs, routing, placement) passed, antenna N/A
+     - +29.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 58,835 cells, 56.1%, 30 nets rerouted
+     - 9d5cf4a
+     - ``25_spare_eco.rst``
