@@ -249,7 +249,7 @@ described in the plan's clocking section and in R34.
 In r2 the LMS fell by 0.045 mW in both loads, but the new netlist gave the
 tree builder another tree: the port tree had 90 buffers (0.528 mW) against
 r1's 43 (0.397 mW), and idle rose by 0.2 mW. The equivalence job between r1's
-RTL and r2's netlist ended without an answer after 15 minutes (eqcheck exit
+RTL and r2's netlist ended without an answer after 15 minutes (the equivalence tool's exit
 2: no relation found between the registers, the new gate named as a register
 without partner). The change was not kept: its saving is below the spread
 between two trees.
