@@ -472,13 +472,21 @@ TRIM and trim_limit after 2,776 updates against the interface's rules, and
        only happen when back is at least hi + 2 (the reset values are 192
        and 32).
      - low
-     - Proposed: ``delay_trimmed`` of 0 in that branch of ``tsc_lms``. No
-       other RTL change may ride along with this ECO, so the fix is held
-       for the next RTL change. Until then the interface's Trim sequencer
-       states what the core does, and that back should not exceed hi + 1.
-     - ``make lms-step LMS_STEP_ARGS=+back_above_hi`` fails on release 1.0
-       and 1.1 (101 mismatches, the first the case above). It is a listed
-       miss and is not part of ``make test``.
+     - Fixed in release 1.3 (commit de8c55a, ``releases/rtl-1.3.patch``):
+       ``delay_trimmed`` is 0 in that branch where the integer part is below
+       back, so a step down gives ``max(D - back * 256, 0)``. The change
+       reaches release 1.2's layout by a metal-only ECO on its spare cells
+       (R45 to R56). Releases 1.0 to 1.2 keep the fraction.
+     - ``make lms-step LMS_STEP_ARGS=+back_above_hi``, in ``make test``:
+       PASS (2,931 updates). ``make lms-step-back-fault``: release 1.2's
+       unit fails it (140 mismatches). ``make trim-back``: the bench's trim
+       case with back above hi passes on ``rtl/``, and release 1.2's RTL
+       fails it on four final DELAY reads. The bench's config run takes the
+       same case (``+test=config,trim_step +cases=tests/cases/trim_back``),
+       so that sign-off's bench and gate-level runs hold it. Those runs, and
+       equiv and rtl on the release layout, are to come from the record
+       and release runs of release 1.3 (R45 and R46 give this review's
+       runs).
    * - R33
      - Lint. The simulator's lints, widths included, on ``tsc_lms``
        report nothing for the new function before or after the
@@ -634,3 +642,214 @@ and 7 taps, the whole ``make ci``, ``make test`` and sign-off, power and
 gate-level simulation with the spare cells. Sign-off (with the convergence
 run and gate-level simulation), the own checks and CI ran afterwards (runs 22
 to 24); the bench at 3 and 7 taps was not run for release 1.2.
+
+Release 1.3 review
+------------------
+
+Release 1.3 carries the fix of R32, its only RTL change, into release 1.2's
+layout by a metal-only ECO on the spare cells. It was reviewed at commit
+9d5cf4a by a session that had no part in the change, by cases worked
+through the RTL, the ECO's final netlist and the routed layout. The
+gate-level runs took the final netlist with the kit's cell models, whose
+RVT models were renamed for the LVT and SLVT cells, without timing. Timing
+was read from the hand-off netlist with each corner's SPEF. The review's
+benches and scripts are not in the repository. Sign-off figures below come
+from a partial sign-off of the ECO layout at that commit (ten checks, not a
+numbered run), which the record and release runs repeat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R45
+     - The boundaries of the trim step at gate level. The bench's config
+       run with the trim case (``+test=config,trim_step
+       +cases=tests/cases/trim_back``) on the ECO's final netlist: integer
+       parts back - 1, back and back + 1 at back 254 above hi 100, hi + 1 at
+       TRIM 1, back - 1 at TRIM 0 and at TRIM 63, TRIM 63 below lo, and
+       R32's DELAY 38,477. 6,208 cycles compared without a mismatch, every
+       final read as the model's, BENCH PASS (257 s). Release 1.2's rebuilt
+       final netlist fails the same run on the final DELAY of channels 0, 3,
+       6 and 7 (0x004D for 0 and 0xFE4D for 0xFE00), as its RTL does in
+       ``make trim-back``. Passed.
+     - none
+     - None needed.
+     - Review run on both netlists. Sign-off's gate-level runs take the
+       config run with this case in the record and release runs.
+   * - R46
+     - Back 255 and a parameter write in the update's cycle, which the
+       locked bench cannot make (Test cases), and what the proofs left. The
+       partial sign-off's equiv proved all 10,551 registers' next states,
+       456 outputs and 439 macro inputs of the ECO netlist equal to
+       release 1.3's resynthesized netlist, as functions of the register
+       values with no reachable state assumed. Its list of unproved points
+       is empty. The rtl check proved 7,631 of 10,551 registers of that
+       netlist against the RTL, and the 2,920 points left to random runs
+       (64 runs of 20,000 cycles, no difference) lie in the lanes,
+       correlator, history and loader, none in ``tsc_lms``. Both compare
+       only with scan_en and test_mode at 0 and leave out the scan outputs,
+       which R50 covers. The two cases therefore hold at gate level as in
+       the RTL. Passed.
+     - none
+     - None needed.
+     - ``make lms-step LMS_STEP_ARGS=+back_above_hi`` (back 255 and DELAY
+       and TRIM written in the update's cycle), PASS at RTL. equiv and rtl
+       in the record and release runs.
+   * - R47
+     - The gate net ``_056180_`` of release 1.2's netlist, which every
+       changed register now takes with its old input through an AND. Traced
+       through that netlist and simulated on 8,192 random register values,
+       it is ``~rst & (param_write | i <= hi | selected_trim == 0 | i >=
+       back)``, with ``i = delay_moved[15:8]`` and the context copies of hi
+       and back. In release 1.2 it selects DELAY's upper byte (``i - back``
+       or 0), where ``i = back`` gives 0 either way. In the step-down branch
+       it is ``i >= back`` and elsewhere 1, so the AND gives release 1.3's
+       DELAY[7:0] exactly, and the upper byte needs no change. It was the
+       only net of release 1.2 that fitted. Passed.
+     - none
+     - None needed.
+     - Review script on release 1.2's netlist. equiv (R46) proves the
+       result.
+   * - R48
+     - A parameter or MODE write at the update. The next values of DELAY,
+       GAIN, OFFSET and TRIM are shared by the channels and take
+       ``param_wdata`` whenever ``param_write`` is high, while the updating
+       channel's field gates open on the add and trim stages. A review
+       bench on ``tsc_lms`` wrote GAIN 0xABCD to channel 2 while channel 4
+       was updated. At the add edge channel 4's GAIN and OFFSET took
+       0xABCD, at the trim edge its DELAY took 0xABCD and its TRIM 13, and
+       at the update_valid and load edges nothing else changed. Release
+       1.2's and 1.3's RTL behave alike. Any parameter write, to any channel
+       and field, corrupts the updating channel at those edges, not only
+       another field of the same channel. Only ``tsc_regs`` prevents it: a
+       parameter write is answered only with ``update_busy``,
+       ``visit_ending`` and ``loader_busy`` low, and ``update_busy`` lasts
+       from the visit end to the load stage. A MODE write's reload waits for
+       the same three and never writes DELAY. The ECO touches no net of
+       ``tsc_regs`` or of the field gates, and ``_056180_`` is 1 while
+       ``param_write`` is high out of reset, so the hold protects release
+       1.3 as it did release 1.2.
+     - low
+     - None in release 1.3, which allows no other RTL change. At the next
+       RTL change, an assertion that ``param_write`` never meets the add or
+       trim stage, and the LMS unit bench's comment to say any channel.
+     - Review bench (not in the repository). No bench or assertion of the
+       project checks the hold itself.
+   * - R49
+     - Spare cells' inputs and outputs. The 11 cells taken are 8
+       ``AND2x2`` and 3 ``INVx2``. One inverter and then two in parallel
+       buffer the gate net to seven of the ANDs. Every input of a taken
+       cell is on a signal net, and each was taken off its group's tie
+       net, which keeps 14 or 15 other spare inputs. Every tie cell still
+       drives loads, no input of the unused spares is open, and their
+       outputs stay open. 661 of the 672 spare gates are left, with all 96
+       spare flops.
+     - none
+     - None needed.
+     - Review script on the final netlist.
+   * - R50
+     - Scan shift. No spare took a flop's role, and all 96 spare flops keep
+       their tied data and clock pins. The 64 changed registers are scan
+       flops whose data pin alone moved, so their scan input and enable are
+       untouched. ``scripts/scan_shift.py`` on the final netlist: 10,541
+       scan flops on 16 chains, a shift of 1,713 cycles, SCAN PASS, as in
+       R42. In the shift mode the timer finds no path through the spares.
+       Passed.
+     - none
+     - None needed.
+     - Review run. ``make scan`` in the release run.
+   * - R51
+     - Hold at FF and setup at SS on the new nets. The worst hold through
+       the spares is +65.7 ps, from ``u_lms.delay_moved[7]`` through
+       ``spare_g036_and2_0`` to ``u_lms.g_channel[4].delay_value[7]``, and
+       through the old loads of ``_056180_`` +93.3 ps. The worst setup is
+       +64.6 ps, from ``u_cfg_cdc.request_address[5]`` through the write
+       decode, ``_056180_``, the inverter pair and ``spare_g029_and2_0`` to
+       ``u_lms.g_channel[5].delay_value[0]``. The ECO stage's own report
+       gives +65.6 and +63.9 ps. The slowest new net is the inverter's
+       output to three ANDs (81 um, 104 ps slew at SS). The block's worst
+       paths do not pass the ECO. The partial sign-off gives setup +29.6 ps
+       at SS and hold +9.6 ps at FF, both as release 1.2's run 24. Passed.
+     - none
+     - None needed.
+     - Timer on the hand-off views in this review, both modes. Sign-off's
+       slack in the record and release runs.
+   * - R52
+     - Wiring and layers. 30 nets have new pins (11 of them new) and are
+       routed again, and no other net's wiring changed
+       (``spare_wires.txt``). The partial sign-off's frozen check gives 0
+       cells added, removed, moved or resized and 30 nets rerouted.
+       ``scripts/gds_layers.py`` on release 1.2's rebuilt GDS and the ECO's
+       GDS passes with 12 layers that differ, M2 to M7 and V1 to V6. M1 has
+       the same geometry in other shapes, and no base layer differs (11 s).
+       The new wiring is 707 um, the longest net 81 um. The kit has no
+       antenna rules, so the new nets' antenna is not checked, by the ECO
+       stage or by sign-off.
+     - none
+     - None needed.
+     - Review run of the comparison. ``make gds-layers`` in the own checks.
+   * - R53
+     - The rerouted nets take twice the spacing, so that the through bus's
+       rule of R34 is kept from their side. The router reports it not kept
+       at 33 places beside fixed wires (51.4 um of 26 nets written as
+       taper). On the final DEF, 11 ECO nets lie at the minimum spacing
+       beside 15 through-bus nets (16 pairs), and beside 10 clock nets that
+       carry no rule. None lies beside the clock tree's ruled nets. Release
+       1.2 already has 209 such pairs between the through bus and other
+       nets, and release 1.3 has 225. Sign-off's routing check holds ruled
+       nets to the LEF's spacing only.
+     - low
+     - None for release 1.3, because the rule saves power and 16 short
+       neighbours add little to 209. The run record of the ECO stage should
+       say where the rule is not kept.
+     - Review script on both final DEFs (not in the repository).
+   * - R54
+     - The ECO stage's own check. ``flow/spare_patch.py`` compares the two
+       netlists on 8,192 random values a register, each seeded by its
+       net's name. In those values ``param_write`` is never 1, because it
+       needs a matching request, address and ready. The gate net was fitted
+       on 650 values where DELAY changes and 3,420 where it must pass. The
+       final check of the patched netlist, whose comment says the values
+       are drawn afresh, draws the same values again, so it finds a wrong
+       mapping (``make spare-patch-fault``) but not a gate net that is wrong
+       only where the values never go.
+     - low
+     - Flow: seed the final check apart from the fit, and run the
+       equivalence of ``eco.v`` with the new synthesized netlist in the ECO
+       stage before routing. Until then the proofs stand behind the stage.
+     - ``make ci`` (``eco-equiv`` on the ECO netlist), sign-off's equiv.
+   * - R55
+     - The distance rule. ``SPARE_DISTANCE`` is 30 um, stated only in the
+       Makefile. It is measured from each gate's place at the mean of the
+       pins that it joins, not from the registers that it drives. The
+       farthest spare taken was 26.1 um away (``spare_g046_and2_0``), and
+       the nets that result reach 81 um. The plan places a group at the
+       centre of each 24 um tile with 150 cells or more, but does not give
+       the rule or its reason.
+     - low
+     - The plan's spare-cell section to give the rule, how it is measured
+       and why 30 um, with the stage's refusal.
+     - ``make spare-patch-fault``: a limit of 1 um is refused.
+   * - R56
+     - The interface at commit 9d5cf4a still carries R32's caveat. It says
+       that releases 1.0 and 1.1 keep the fraction, leaves out release 1.2,
+       and asks configurations to keep back at most hi + 1.
+     - low
+     - Drop the caveat and state the step down as the model does, naming
+       releases 1.0 to 1.2 as the ones that keep the fraction.
+     - Before the record run of release 1.3.
+
+Not run in the review: sign-off in full with the record or release bars,
+the whole ``make test`` and ``make ci`` (``eco-equiv`` among them), the
+release 1.2 rebuild, the LEF comparison, power and its ratios, IR drop, the
+bench at 3 and 7 taps, the convergence run, and any gate-level bench run
+other than the config run with the trim case. The LMS unit bench cannot
+bind the flat netlist, so its cases ran at RTL only. Crosstalk is not
+analysed in this project, and the kit has no antenna rules. The partial
+sign-off's equiv, rtl, frozen, slack, routing, DRC and LVS results are to be
+repeated by the record and release runs of release 1.3.
