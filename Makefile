@@ -382,6 +382,16 @@ spare-patch-fault: $(FLOW)/spare_edits.tcl
 	  $(SPARE_CELLS:%=--spare-cell %) --max-distance $(SPARE_DISTANCE) --out $(FLOW)/spare_fault_edits.tcl > $(FLOW)/spare_fault_function.log 2>&1
 	grep -q "the patched netlist differs from the new one" $(FLOW)/spare_fault_function.log
 
+# the worst setup path at SS and hold path at FF through the spares that the ECO took, on sign-off's parasitics,
+# one corner a session
+SPARE_SIGNOFF ?= build/signoff/viana_tsc
+.PHONY: spare-paths
+spare-paths: $(FLOW)/final.odb
+	for corner in SS FF; do \
+	  TIMING_CORNER=$$corner SIGNOFF_PARASITICS=$(SPARE_SIGNOFF)/parasitics SPARE_PATHS_OUT=$(FLOW)/spare_paths_$$corner.txt \
+	    $(LAYOUT) flow/spare_paths.tcl > $(FLOW)/spare_paths_$$corner.log 2>&1 || { tail -20 $(FLOW)/spare_paths_$$corner.log; exit 1; }; \
+	done
+
 # a copy of the patched layout with one wire of a net that kept its pins moved by a track must be refused
 .PHONY: spare-wires-fault
 spare-wires-fault: $(FLOW)/eco.odb
@@ -465,11 +475,13 @@ scan: $(FLOW)/final.odb
 	$(PYTHON) scripts/scan_shift.py $(FLOW)/final.v --out build/scan/final
 	$(PYTHON) scripts/scan_shift.py tests/cases/scan/broken_chain.v --out build/scan/broken; test $$? -eq 1
 
-# the whole rebuild from synthesis to GDS and views, the project's own scan check, then sign-off
-# sign-off runs whatever the own checks give, and the target then fails if they failed
+# the whole rebuild from synthesis to GDS and views, the project's own scan check, then sign-off and the paths
+# through the ECO's spares on its parasitics; sign-off runs whatever the own checks give, and the target then fails
+# if they failed
 signoff: views $(FLOW)/final.png scan $(RELEASE_1_2)/final.def
 	@own=0; $(MAKE) own-checks || own=$$?; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || exit $$?; \
+	$(MAKE) spare-paths || exit $$?; \
 	if [ $$own -ne 0 ]; then echo "sign-off ran, but the own checks failed (above)"; exit $$own; fi
 
 # the integration notes' figures from the final layout: timing in each mode and corner in a session of its own, then

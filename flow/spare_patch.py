@@ -148,14 +148,15 @@ def read_places(path):
 
 # simulation
 
-def random_word(key):
-    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
+def random_word(key, draw=""):
+    seed = int.from_bytes(hashlib.sha256((draw + key).encode()).digest()[:8], "little")
     return random.Random(seed).getrandbits(WIDTH)
 
 
 class Netlist:
-    def __init__(self, design, cells, macros, held):
+    def __init__(self, design, cells, macros, held, draw=""):
         self.design = design
+        self.draw = draw
         self.cells = cells
         self.held = held
         self.pins = {}
@@ -185,7 +186,7 @@ class Netlist:
 
     def state_word(self, instance):
         cell = self.cells[self.design.instances[instance]]
-        data = random_word("register:" + instance)
+        data = random_word("register:" + instance, self.draw)
         return data ^ MASK if cell.inverted else data
 
     def value(self, net):
@@ -214,19 +215,19 @@ class Netlist:
             return self.held[net], None
         if net not in self.driver:
             if net in self.design.ports:
-                return random_word("port:" + net), None
+                return random_word("port:" + net, self.draw), None
             self.undriven.add(net)
             return 0, None
         instance, pin = self.driver[net]
         master = self.design.instances[instance]
         cell = self.cells.get(master)
         if cell is None:
-            return random_word(f"macro:{instance}/{pin}"), None
+            return random_word(f"macro:{instance}/{pin}", self.draw), None
         if cell.clock_gate:
-            return random_word("clock:" + instance), None
+            return random_word("clock:" + instance, self.draw), None
         if cell.state:
             if cell.state[0] == "latch":
-                return random_word("latch:" + instance), None
+                return random_word("latch:" + instance, self.draw), None
             state = self.state_word(instance)
             values = {cell.state[0]: state, cell.state[1]: state ^ MASK}
             return cell.evaluate(cell.outputs[pin], values), None
@@ -653,9 +654,10 @@ def assign(args):
             connections[(name, "D")] = source
     Path(args.out).write_text("\n".join(edits) + "\n")
 
-    # the old netlist with the edits against the new one, with values drawn afresh
+    # the old netlist with the edits against the new one, on a second draw of values that the fit did not see
     old_design.connections = connections
-    patched = Netlist(old_design, cells, macros, held)
+    patched = Netlist(old_design, cells, macros, held, draw="check:")
+    new = Netlist(new.design, cells, macros, held, draw="check:")
     wrong = [name for name in sorted(new.flops()) if patched.next_data(name) != new.next_data(name)]
     wrong += [port for port in sorted(new.design.ports)
               if port in new.driver and not ignored(args, port) and patched.value(port) != new.value(port)]
