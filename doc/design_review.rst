@@ -805,9 +805,10 @@ numbered run), which the record and release runs repeat.
        nets to the LEF's spacing only.
      - low
      - None for release 1.3, because the rule saves power and 16 short
-       neighbours add little to 209. The run record of the ECO stage should
-       say where the rule is not kept.
-     - Review script on both final DEFs (not in the repository).
+       neighbours add little to 209. The run record of the ECO stage says
+       where the rule is not kept.
+     - Review script on both final DEFs (not in the repository);
+       ``runs/25_spare_eco.rst``.
    * - R54
      - The ECO stage's own check. ``flow/spare_patch.py`` compares the two
        netlists on 8,192 random values a register, each seeded by its
@@ -819,9 +820,10 @@ numbered run), which the record and release runs repeat.
        mapping (``make spare-patch-fault``) but not a gate net that is wrong
        only where the values never go.
      - low
-     - Flow: seed the final check apart from the fit, and run the
-       equivalence of ``eco.v`` with the new synthesized netlist in the ECO
-       stage before routing. Until then the proofs stand behind the stage.
+     - Fixed in part: the final check now draws its values apart from the
+       fit (commit 0b90673), and still draws no
+       parameter write. No equivalence run was added before routing: the
+       proofs stand behind the stage.
      - ``make ci`` (``eco-equiv`` on the ECO netlist), sign-off's equiv.
    * - R55
      - The distance rule. ``SPARE_DISTANCE`` is 30 um, stated only in the
@@ -832,7 +834,7 @@ numbered run), which the record and release runs repeat.
        centre of each 24 um tile with 150 cells or more, but does not give
        the rule or its reason.
      - low
-     - The plan's spare-cell section to give the rule, how it is measured
+     - Fixed: the plan's Release 1.3 gives the rule, how it is measured
        and why 30 um, with the stage's refusal.
      - ``make spare-patch-fault``: a limit of 1 um is refused.
    * - R56
@@ -840,8 +842,9 @@ numbered run), which the record and release runs repeat.
        that releases 1.0 and 1.1 keep the fraction, leaves out release 1.2,
        and asks configurations to keep back at most hi + 1.
      - low
-     - Drop the caveat and state the step down as the model does, naming
-       releases 1.0 to 1.2 as the ones that keep the fraction.
+     - Fixed in commit 1dde3b3: the caveat is dropped, the step down is
+       stated as the model gives it, and releases 1.0 to 1.2 are named as
+       the ones that keep the fraction.
      - Before the record run of release 1.3.
 
 Not run in the review: sign-off in full with the record or release bars,

@@ -820,8 +820,11 @@ section):
 4. Synthesis maps the difference onto the spare gates' functions alone.
 5. ``flow/spare_patch.py assign`` places each gate of the mapped difference
    at the mean of the pins it joins and takes the nearest free spare of its
-   cell. A gate with no free spare within 30 um is refused, and the stage
-   stops. The old netlist with the edits is simulated again against the new
+   cell. A gate with no free spare within 30 um of that place is refused,
+   and the stage stops. Over the estimator two groups stand in each 24 um
+   tile, so 30 um reaches the groups of a gate's own tile and of those
+   around it; a spare farther out makes the wire, not the gate, the larger
+   delay at SS. The old netlist with the edits is simulated again against the new
    one, and every register and output must agree. The edits are written as
    a script of pin connections (``spare_edits.tcl``).
 6. The ECO stage (``flow/spare_eco.tcl``) unhooks each spare input that is

@@ -110,7 +110,11 @@ M3 620, V3 231, M4 397, V4 148, M5 396, V5 125, M6 212, V6 88, M7 46
 segments and vias). The router reported the 33 places beside held wires
 where a rule of twice the spacing is not kept (DRT-9933), and 51.4 um of the
 new nets' wire near pins at the normal spacing (DRT-9919, written as taper).
-Neither is a rule of the kit's deck, and run 26's drc passed.
+Neither is a rule of the kit's deck, and run 26's drc passed. The review
+(R53) counted the pairs on the final DEF: 11 rerouted nets lie at the
+minimum spacing beside 15 through-bus nets, 16 pairs, against 209 such pairs
+between the through bus and other nets in release 1.2; none lies beside a
+clock net that carries a rule.
 
 The spares taken are in ``build/flow/taps5/spare_assign.log`` and the
 viana_tsc plan, Release 1.3. ``make spare-patch-fault`` refuses a gate
