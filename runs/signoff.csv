@@ -13,8 +13,8 @@ viana_tsc,exceptions,8
 viana_tsc,hold_slack_ns,0.009627
 viana_tsc,max_delays_ns,15
 viana_tsc,period_ns,1
-viana_tsc,power_mw,35.1529
+viana_tsc,power_mw,35.1538
 viana_tsc,setup_slack_ns,0.029635
-viana_tsc,synth_cells,50479
+viana_tsc,synth_cells,50619
 viana_tsc,timed_endpoints,44302
-viana_tsc,wire_length_um,392308
+viana_tsc,wire_length_um,392836
