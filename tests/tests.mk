@@ -146,3 +146,21 @@ trim-back:
 	patch -R -s -p1 -d $(TEST_BUILD)/trim_back_fault < releases/rtl-1.3.patch
 	cd $(TEST_BUILD)/trim_back_fault && ! $(BENCH_RUN) +test=trim_step +cases=tests/cases/trim_back > bench.log 2>&1
 	grep -q "case trim_step final: register 010 reads 0000004d, expected 00000000" $(TEST_BUILD)/trim_back_fault/bench.log
+
+# the lane array's clock in the idle run, counted by a module bound into the RTL, and a copy whose root gate's
+# enable is stuck open (sign-off's surviving mutant 11 of release 1.3), which must fail on the count
+LANES_CLOCK_RUN = $(BENCH_SIM) $(SIM_TOP) viana_tsc_tb $(SIM_SOURCES) $(SIM_MODELS) $(BENCH_SOURCES) tests/lanes_clock_idle.sv \
+  +period_ns=1 +test=idle
+
+.PHONY: lanes-clock-idle
+lanes-clock-idle:
+	mkdir -p $(TEST_BUILD)
+	$(LANES_CLOCK_RUN) > $(TEST_BUILD)/lanes_clock_idle.log 2>&1 || (tail -20 $(TEST_BUILD)/lanes_clock_idle.log; exit 1)
+	grep -qx "BENCH PASS" $(TEST_BUILD)/lanes_clock_idle.log
+	rm -rf $(TEST_BUILD)/lanes_enable_stuck
+	mkdir -p $(TEST_BUILD)/lanes_enable_stuck
+	cp -r rtl sim tb tests $(TEST_BUILD)/lanes_enable_stuck/
+	patch -s -p1 -d $(TEST_BUILD)/lanes_enable_stuck < tests/faults/lanes_enable_stuck.patch
+	cd $(TEST_BUILD)/lanes_enable_stuck && ! $(LANES_CLOCK_RUN) > bench.log 2>&1
+	grep -q "lane array clock running in idle" $(TEST_BUILD)/lanes_enable_stuck/bench.log
+
