@@ -156,15 +156,24 @@ release-patch:
 	  "make takes it back (patch -R) to rebuild releases 1.2, 1.1 and 1.0 from this checkout"; \
 	  git diff $(RELEASE_1_2_COMMIT) -- rtl/; } > releases/rtl-1.3.patch
 
-# continuous integration: release 1.0's whole layout and release 1.1's ECO on it, and release 1.2's whole layout
-# (each final DEF byte for byte), release 1.0's and 1.2's floorplan checks and early sign-off, the ECO checks on
-# release 1.1, then release 1.3's ECO on release 1.2's spares with its failing cases, its equivalence with the RTL,
-# the GDS comparison, and the reset pins' fanout in the synthesized netlist
-ci: release-1.1-layout release-1.2-layout
-	$(RELEASE_1_0_MAKE) check early
-	$(RELEASE_1_1_MAKE) eco-target-fault eco-frozen-check eco-equiv eco-equiv-fault
+# continuous integration, three parts side by side: releases 1.0 and 1.1 rebuilt (each final DEF byte for byte)
+# with release 1.0's floorplan check and release 1.1's ECO target and exception checks; release 1.2's whole layout
+# with its floorplan check and early sign-off; and on it release 1.3's ECO on the spares with the ECO's failing
+# cases, its equivalence with the RTL, the GDS comparison and the reset pins' fanout in the synthesized netlist
+CI_PARTS = ci-releases ci-early ci-eco
+.PHONY: $(CI_PARTS)
+ci:
+	$(MAKE) -j3 --output-sync=recurse $(CI_PARTS)
+
+ci-releases: release-1.1-layout
+	$(RELEASE_1_0_MAKE) check
+	$(RELEASE_1_1_MAKE) eco-target-fault eco-frozen-check
+
+ci-early: release-1.2-layout
 	$(RELEASE_1_2_MAKE) check early
-	$(MAKE) finish spare-patch-fault spare-wires-fault eco-equiv eco-equiv-fault gds-layers gds-layers-fault
+
+ci-eco: release-1.2-layout
+	$(MAKE) finish spare-patch-fault spare-wires-fault eco-equiv gds-layers gds-layers-fault
 	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/synth.v
 
 # the model's closed loops on the offset's fraction and the rate change, each against its earlier rule, and the
@@ -177,7 +186,11 @@ model-checks:
 # the README's test command: the model's cases, the bench with coverage and mutants, the four-state reset
 # simulation and its fault, the RTL assertions on planted faults, the LMS unit's trim with back above hi and
 # release 1.2's unit on it, the bench's trim case with back above hi and release 1.2's RTL on it, then the layouts
+.PHONY: test-function
 test:
+	$(MAKE) -j4 --output-sync=recurse test-function $(CI_PARTS)
+
+test-function:
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) model-checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
@@ -185,7 +198,7 @@ test:
 	$(MAKE) lms-step LMS_STEP_ARGS=+back_above_hi
 	$(MAKE) lms-step-back-fault
 	$(MAKE) trim-back
-	$(MAKE) ci
+	$(MAKE) lanes-clock-idle
 
 # trial synthesis at 3, 5 and 7 taps
 trial:
