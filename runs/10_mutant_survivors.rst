@@ -161,3 +161,24 @@ reset simulation and its fault (``make reset-x reset-x-fault``) pass on the
 new RTL. Gate-level simulation, equivalence on a placed netlist and the rest
 of sign-off were not run, because the synthesized netlist is unchanged. No
 finding against the design resulted.
+
+Release 1.3: survivor 11
+------------------------
+
+Release 1.3's bench adds the trim case to the configuration run, and
+sign-off's draw of mutants follows the bench and the RTL. Run 28's draw
+left two survivors: 102, as in release 1.2, and 11::
+
+   survivor 11 (all): rtl/viana_tsc.sv:222: 'word_valid | next_valid | (|flight)' stuck at 1 in
+   'word_valid | next_valid | (|flight) | (|lane_apply)', in the logic of lanes_enable
+
+The mutant keeps the lane array's root gate open on every edge, so the lanes
+compute on stale words that nothing reads. The ports do not change, which no
+bench run can see, but idle power rises. The better test counts the lane
+array's gated clock in the idle run with a module bound into the RTL
+(``tests/lanes_clock_idle.sv``): on ``rtl/`` it runs on 0 of 33,763 core
+clock edges after reset, and on a copy with the mutant planted
+(``tests/faults/lanes_enable_stuck.patch``) on 33,762, against a bar of one
+in a hundred. ``make lanes-clock-idle``, part of ``make test``, runs both.
+The RTL and the draw were left as they are, so sign-off still lists 11 and
+102 (29 of 30 mutants caught, 96.7%, and 19 of 20 in control logic, 95%; both bars passed).
