@@ -327,6 +327,14 @@ of standard cells, without taps, fill and the five macros:
      - 58,835
      -
      -
+   * - synthesis, release 1.3 (run 29), against which the ECO is proved
+     - 50,619
+     - 10,545
+     - 168
+   * - final layout, release 1.3 metal-only ECO (run 29), 11 of the spares taken
+     - 58,835
+     -
+     -
 
 Placement added 890 port buffers and the buffers of timing and slew repair.
 The clock trees added 588 buffers and hold repair 1,830 hold cells. The
