@@ -326,3 +326,24 @@ run 17's layout.
      - 58,835 cells, 56.1%, 30 nets rerouted
      - 9d5cf4a
      - ``25_spare_eco.rst``
+   * - 27
+     - release 1.2 rebuilt from its commit by ``make release-1.2`` and signed off, SIGNOFF PASS (29 checks, lock N/A), record 21 of 21, own checks passed, final DEF the released one
+     - +29.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 58,835 cells (864 spare), 56.1%, die 144.882 x 173.88 um
+     - e457092
+     - ``27_release_1_3.rst``
+   * - 28
+     - release 1.3, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone, SIGNOFF PASS (29 checks), own checks passed
+     - +29.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 58,835 cells (11 of 864 spares taken), 56.1%, 30 nets rerouted
+     - 8f91aca
+     - ``27_release_1_3.rst``
+
