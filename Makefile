@@ -516,6 +516,12 @@ $(FLOW)/integration/timing_%.txt: $(FLOW)/final.odb flow/integration.tcl constra
 layout-picture: $(FLOW)/final.png
 	convert $(FLOW)/final.png -resize 400x -colors 64 PNG8:doc/images/layout.png
 
+# the plan's picture of release 1.3's ECO: the rerouted nets over the cells around the spares that it took
+.PHONY: eco-picture
+eco-picture: $(FLOW)/final.odb flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW) openroad -no_splash -gui -exit flow/eco_picture.tcl > $(FLOW)/eco_picture.log 2>&1 || (tail -20 $(FLOW)/eco_picture.log; exit 1)
+	convert $(FLOW)/eco.png -resize 500x -colors 64 PNG8:doc/images/spare_eco.png
+
 # the plan's picture of the final placement, each cell coloured by its unit
 placement-picture: $(FLOW)/final.odb flow/unit_picture.py
 	$(PYTHON) flow/unit_picture.py $(FLOW)/final.def doc/images/placement.png

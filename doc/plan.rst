@@ -855,8 +855,14 @@ equivalence check proves the patched netlist against the new synthesis. The chan
 the two releases' GDS files layer by layer and lists M2 to M7 and V1 to V6,
 and no base layer; M1 keeps its geometry.
 
-Spares taken by the ECO (``build/flow/taps5/spare_assign.log``), all but one
-in groups over the estimator:
+.. image:: images/spare_eco.png
+   :width: 400
+
+The picture (``make eco-picture``) shows the 30 rerouted nets in green over
+the cells of the LMS and its neighbours, from 72 to 131 um in x and 80 to
+136 um in y; every other wire is hidden. Spares taken by the ECO
+(``build/flow/taps5/spare_assign.log``), all but one in groups over the
+estimator:
 
 .. list-table::
    :header-rows: 1
