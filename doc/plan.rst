@@ -848,8 +848,9 @@ section):
 
 R32 changes the next state of the eight low DELAY bits of each channel (64
 registers). Each takes its release 1.2 input AND one net of release 1.2
-(``_056180_``, low where a step down is taken with the integer part below
-back), so the difference is eight AND2 gates, and synthesis added three
+(``_056180_``, low in reset and where a step down is taken with the
+integer part below back and no parameter write; release 1.2 uses it to
+select DELAY's upper byte), so the difference is eight AND2 gates, and synthesis added three
 inverters that keep the new loads off that net's path. Sign-off's
 equivalence check proves the patched netlist against the new synthesis. The change adds no register and no cell. ``make gds-layers`` compares
 the two releases' GDS files layer by layer and lists M2 to M7 and V1 to V6,
