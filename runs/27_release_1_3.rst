@@ -60,3 +60,76 @@ setup, hold, area and the rest are release 1.2's. The final DEF's MD5 is
 20763679, the same as the main checkout's layout of runs 25 and 26.
 Mutant 11 is new in this draw: ``runs/10_mutant_survivors.rst`` gives the
 test that answers it.
+
+Run 29: the release run
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of the release
+commit df96700 itself (run 28's commit with its ``runs/signoff.csv``, and
+documents), whose ``build/`` started empty, begun after run 28 had ended.
+60 minutes 54 seconds, beside ``make release-1.1`` and a CI run::
+
+   PASS gds layers: 12 metal and via layers differ (M2 drawing, V1 drawing, ..., M7 drawing), no base layer
+   OWN CHECKS PASSED
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 337 s
+   PASS  frozen       7 of 7 items passed, 364 s
+   PASS  mutants      2 of 2 items passed, 481 s
+   PASS  rtl          7 of 7 items passed, 1074 s
+   PASS  drc          3 of 3 items passed, 1184 s
+   PASS  power        4 of 4 items passed, 1347 s
+   PASS  gatesim      24 of 24 items passed, 1467 s
+   PASS  ir           2 of 2 items passed, 1534 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS viana_tsc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make spare-paths`` on its parasitics, one corner a session::
+
+   u_lms.g_channel[5].delay_value[0]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R) 1121.22 1040.32   80.90 (MET)   SS setup
+   u_lms.g_channel[4].delay_value[7]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)  139.02  202.84   63.83 (MET)   FF hold
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 24)
+     - Release 1.3 (run 29)
+   * - setup at SS, ps
+     - +29.6
+     - +29.6
+   * - hold at FF, ps
+     - +9.6
+     - +9.6
+   * - through the spares: setup at SS, hold at FF, ps
+     - none
+     - +80.9, +63.8
+   * - cells added, removed, moved, resized; nets rerouted
+     - new layout
+     - 0, 0, 0, 0; 30
+   * - sign-off power at full load, mW
+     - 35.15
+     - 35.15
+   * - IR drop
+     - 0.78%
+     - 0.78%
+   * - ``make power``: full, partial, idle, mW
+     - 27.49, 14.86, 3.45
+     - 27.49, 14.86, 3.45
+   * - partial load and idle against full load
+     - 54.1%, 12.5%
+     - 54.1%, 12.5%
+   * - coverage, lines and branches
+     - 99.64%, 97.98%
+     - 99.64%, 98.24%
+   * - mutants caught, all and control
+     - 30 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The record check found all 21 figures within their bars against run 28's
+``runs/signoff.csv``, the lock check found the bench and the limits equal
+to the specification's, and the final DEF is run 28's (MD5 20763679). The
+integration notes' tables were generated from this run's build
+(``make integration``, ``doc/integration_figures.rst``).
+
+Not run for release 1.3: crosstalk, which this project does not analyse,
+and antenna checks, for which the kit has no rules.

@@ -346,4 +346,14 @@ run 17's layout.
      - 58,835 cells (11 of 864 spares taken), 56.1%, 30 nets rerouted
      - 8f91aca
      - ``27_release_1_3.rst``
+   * - 29
+     - release 1.3 release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of the release commit, SIGNOFF PASS (30 checks), record 21 of 21, own checks passed; through the spares +80.9 setup, +63.8 hold
+     - +29.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 58,835 cells (11 of 864 spares taken), 56.1%, 30 nets rerouted
+     - df96700
+     - ``27_release_1_3.rst``
 
