@@ -1,5 +1,5 @@
-Runs 27 to 29: release 1.2 rebuilt, release 1.3 recorded and released
-=======================================================================
+Runs 27 to 30: releases 1.2 and 1.1 rebuilt, release 1.3 recorded and released
+==============================================================================
 
 Run 27 rebuilds release 1.2 from its own commit and signs it off again. Run
 28 records release 1.3's figures on a clean clone, and run 29 is release
@@ -133,3 +133,25 @@ integration notes' tables were generated from this run's build
 
 Not run for release 1.3: crosstalk, which this project does not analyse,
 and antenna checks, for which the kit has no rules.
+
+Run 30: ``make release-1.1``
+----------------------------
+
+``make release-1.1`` at commit 7b77fb6 extracts release 1.1's commit
+981bc50 into ``build/release-1.1`` and runs its ``make signoff`` from an
+empty build folder, beside the release run's end and a CI run. 64 minutes
+52 seconds::
+
+   PASS idle/full_load: 13.3% of full-load standard-cell power, at most 15%
+   FAIL partial_load/full_load: 56.1% of full-load standard-cell power, at most 55%
+   OWN CHECKS FAILED: power
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS viana_tsc: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   sign-off ran, but the own checks failed (above)
+   build/release-1.1/build/flow/taps5/final.def: OK
+
+Release 1.1 signs off again as released, with its partial-load ratio of
+56.1% failing its own check as it did in run 20 (R34, fixed in release
+1.2), and its final DEF is the released one (MD5 c203cdd5). Releases 1.0,
+1.1 and 1.2 have each been rebuilt and signed off from their own commits
+(runs 21, 30 and 27).

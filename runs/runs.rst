@@ -356,4 +356,14 @@ run 17's layout.
      - 58,835 cells (11 of 864 spares taken), 56.1%, 30 nets rerouted
      - df96700
      - ``27_release_1_3.rst``
+   * - 30
+     - release 1.1 rebuilt from its commit by ``make release-1.1`` and signed off, SIGNOFF PASS (29 checks, lock N/A), record 21 of 21, own checks failed on the partial-load ratio as released (56.1%), final DEF the released one
+     - +21.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 58,147 cells, release 1.1's layout
+     - 981bc50
+     - ``27_release_1_3.rst``
 
