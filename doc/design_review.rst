@@ -483,10 +483,10 @@ TRIM and trim_limit after 2,776 updates against the interface's rules, and
        case with back above hi passes on ``rtl/``, and release 1.2's RTL
        fails it on four final DELAY reads. The bench's config run takes the
        same case (``+test=config,trim_step +cases=tests/cases/trim_back``),
-       so that sign-off's bench and gate-level runs hold it. Those runs, and
-       equiv and rtl on the release layout, are to come from the record
-       and release runs of release 1.3 (R45 and R46 give this review's
-       runs).
+       so that sign-off's bench and gate-level runs hold it: in runs 28
+       and 29 bench 16 of 16, gatesim 24 of 24 (RTL's synthesis and the
+       ECO's final netlist), equiv and rtl passed (R45 and R46 give this
+       review's own runs).
    * - R33
      - Lint. The simulator's lints, widths included, on ``tsc_lms``
        report nothing for the new function before or after the
