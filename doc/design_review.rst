@@ -484,7 +484,7 @@ TRIM and trim_limit after 2,776 updates against the interface's rules, and
        fails it on four final DELAY reads. The bench's config run takes the
        same case (``+test=config,trim_step +cases=tests/cases/trim_back``),
        so that sign-off's bench and gate-level runs hold it: in runs 28
-       and 29 bench 16 of 16, gatesim 24 of 24 (RTL's synthesis and the
+       and 29 bench 16 of 16, gatesim 24 of 24 (the synthesized netlist and the
        ECO's final netlist), equiv and rtl passed (R45 and R46 give this
        review's own runs).
    * - R33
