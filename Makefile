@@ -192,6 +192,7 @@ test:
 
 test-function:
 	$(PYTHON) model/gen_cases.py --check
+	$(MAKE) grade-design
 	$(MAKE) model-checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 	$(MAKE) reset-x reset-x-fault assertion-faults lms-step lms-step-fault lms-rounding script-cases

@@ -8,12 +8,20 @@ if {$mode ni {func shift}} {
 }
 set shift [expr {$mode eq "shift"}]
 
-# clocks
+# clocks: the core clock's functional period is the speed grade's, 1000 ps unless TSC_CORE_PERIOD_PS gives another
+# (909 for the 1,100 MHz grade)
+set func_core_period 1000
+if {[info exists ::env(TSC_CORE_PERIOD_PS)]} {
+  set func_core_period $::env(TSC_CORE_PERIOD_PS)
+}
+if {![string is double -strict $func_core_period] || $func_core_period <= 0} {
+  error "viana_tsc.sdc: TSC_CORE_PERIOD_PS is not a period in ps: $func_core_period"
+}
 if {$shift} {
   set core_period 10000
   set config_period 10000
 } else {
-  set core_period 1000
+  set core_period $func_core_period
   set config_period 4000
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -110,11 +118,11 @@ set_input_delay {*}$config -min 0 -add_delay $test_inputs
 # crossings
 # clk and cfg_clk are asynchronous. The handshake holds the command and response words stable while the
 # request is up, so data and request need only arrive within one core period, ahead of the two-stage synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # hold has no meaning between asynchronous clocks; the bound above keeps the setup side
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # the same bound from the config side to the core
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # hold has no meaning between asynchronous clocks; the bound above keeps the setup side
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 

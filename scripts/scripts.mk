@@ -15,7 +15,12 @@ UTILIZATION_TOLERANCE ?= 1
 RESET_NETLIST ?= $(FLOW)/synth.v
 SCRIPT_CASES = tests/cases/scripts
 
-.PHONY: power power-breakdown isolation vtmix clockgating utilization reset-assertion script-cases
+.PHONY: power power-breakdown isolation vtmix clockgating utilization reset-assertion script-cases grade-design
+
+# the 1,100 MHz grade's design description must be design.json with the core clock at 0.909 ns
+GRADE_1100_NS = 0.909
+grade-design:
+	$(PYTHON) scripts/grade_design.py $(GRADE_1100_NS) designs/viana_tsc_1100.json --check
 
 # bench runs on the RTL, replayed on the netlist; the partial-load trace stays for the isolation check;
 # parasitics extracted when POWER_SPEF names them, else estimated from the DEF's placement
@@ -45,6 +50,8 @@ reset-assertion:
 
 # each check must fail on its own bad case with exit code 1; 2 would mean that it could not run
 script-cases:
+	sed 's/"period_ns": $(GRADE_1100_NS)/"period_ns": 0.91/' designs/viana_tsc_1100.json > build/grade_design_fault.json
+	$(PYTHON) scripts/grade_design.py $(GRADE_1100_NS) build/grade_design_fault.json --check; test $$? -eq 1
 	$(PYTHON) scripts/vt_mix.py $(SCRIPT_CASES)/vt_mix_slvt.v; test $$? -eq 1
 	$(PYTHON) scripts/clock_gating.py $(SCRIPT_CASES)/clock_gating_ungated.v; test $$? -eq 1
 	$(PYTHON) scripts/utilization.py $(SCRIPT_CASES)/utilization_sparse.def --target $(UTILIZATION_TARGET); test $$? -eq 1

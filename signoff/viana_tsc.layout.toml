@@ -8,14 +8,6 @@ synth = "build/flow/taps$taps/synth.v"
 def = "build/flow/taps$taps/final.def"
 gds = "build/flow/taps$taps/final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/viana_tsc.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/viana_tsc.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -2,6 +2,17 @@ include = ["signoff/viana_tsc.limits.toml", "signoff/viana_tsc.layout.toml", "si
 design = "design.json"
 patience = 2
 
+# the modes, with the core clock's period in ps for the constraints (the 1,100 MHz grade's configuration gives 909)
+[[mode]]
+name = "func"
+sdc = ["constraints/viana_tsc.sdc"]
+vars = { TSC_CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/viana_tsc.sdc"]
+vars = { TSC_CORE_PERIOD_PS = "1000" }
+
 # the kit's model ORs each write into the old word, so the project's own models stand in
 [[macro]]
 name = "fakeram_256x64"
