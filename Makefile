@@ -261,12 +261,12 @@ $(RELEASE_1_2)/final.odb $(RELEASE_1_2)/final.def $(RELEASE_1_2)/final.v &: $(RE
 	$(MAKE) release-1.2-check
 endif
 
-# releases 1.0, 1.1 and 1.2 as released: the files of the release commit, built from an empty build folder and
+# releases 1.0, 1.1, 1.2 and 1.3 as released: the files of the release commit, built from an empty build folder and
 # signed off in a folder of their own, as each release run did (outside CI: one hour or so each, and they need this
 # checkout's history). Sign-off there has no specification lock beside it, so its lock check is not applicable; make
 # test runs that check here. Release 1.1's own checks fail on the partial-load ratio as released (56.1%), so its
 # make signoff exits nonzero after sign-off: the target asks for SIGNOFF PASS and the released DEF. Release 1.2's
-# make signoff must pass as a whole, own checks included.
+# make signoff must pass as a whole, own checks included, and so must release 1.3's.
 RELEASE_1_0_COMMIT = a31b4965a2a422d7059e2475d1f3d1b14eb56f97
 RELEASE_1_0_TREE = build/release-1.0
 RELEASE_1_1_COMMIT = 981bc50
@@ -274,8 +274,11 @@ RELEASE_1_1_TREE = build/release-1.1
 RELEASE_1_2_COMMIT_SHORT = e457092
 RELEASE_1_2_COMMIT = e4570928794411ab570b2f047384282da34ed271
 RELEASE_1_2_TREE = build/release-1.2
+RELEASE_1_3_COMMIT = df96700
+RELEASE_1_3_TREE = build/release-1.3
+RELEASE_1_3_DEF_MD5 = 20763679104db5ee9c1e7b4fc909ac19
 
-.PHONY: release-1.0 release-1.1 release-1.2
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3
 release-1.0:
 	rm -rf $(RELEASE_1_0_TREE)
 	mkdir -p $(RELEASE_1_0_TREE)/build
@@ -298,6 +301,14 @@ release-1.2:
 	$(MAKE) -C $(RELEASE_1_2_TREE) signoff > $(RELEASE_1_2_TREE)/signoff.log 2>&1 || { tail -30 $(RELEASE_1_2_TREE)/signoff.log; exit 1; }
 	grep -q '^SIGNOFF PASS' $(RELEASE_1_2_TREE)/signoff.log
 	echo "$(RELEASE_1_2_DEF_MD5)  $(RELEASE_1_2_TREE)/build/flow/taps5/final.def" | md5sum --check --strict
+
+release-1.3:
+	rm -rf $(RELEASE_1_3_TREE)
+	mkdir -p $(RELEASE_1_3_TREE)/build
+	git archive $(RELEASE_1_3_COMMIT) | tar -x -C $(RELEASE_1_3_TREE)
+	$(MAKE) -C $(RELEASE_1_3_TREE) signoff > $(RELEASE_1_3_TREE)/signoff.log 2>&1 || { tail -30 $(RELEASE_1_3_TREE)/signoff.log; exit 1; }
+	grep -q '^SIGNOFF PASS' $(RELEASE_1_3_TREE)/signoff.log
+	echo "$(RELEASE_1_3_DEF_MD5)  $(RELEASE_1_3_TREE)/build/flow/taps5/final.def" | md5sum --check --strict
 
 .PHONY: release-1.0-layout release-1.0-check release-1.1-layout release-1.1-check
 release-1.0-layout: $(RELEASE_1_0)/final.odb
