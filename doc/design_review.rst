@@ -67,7 +67,7 @@ test or run that covers it. Where a cover is partial, the row says what it leave
      - Root-level gates for the lane array and the estimator, gated SRAM
        clocks, port registers behind a running flag, SLVT only where needed.
      - Power of the three workloads by ``scripts/power_ratio.py`` on the
-       bench's activity (README, Results); sign-off power of full load in run
+       bench's activity (README, Targets); sign-off power of full load in run
        9.
    * - R6
      - No packet framing: a truncated packet or unknown operation misaligned

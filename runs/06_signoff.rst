@@ -105,5 +105,5 @@ scripts and RTL). Its report, the verdict lines and the figures::
    figures: bench_samples_per_cycle=8 bench_latency_cycles=8 bench_window_start_ns=18099 bench_window_end_ns=34739 synth_cells=47456 die_area_um2=24009 c ...
    SIGNOFF PASS viana_tsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The power ratios are not measured by sign-off; the README gives the run of
-``scripts/power_ratio.py`` on this layout.
+The power ratios are not measured by sign-off; the README of commit aa41276
+gives the run of ``scripts/power_ratio.py`` on this layout.

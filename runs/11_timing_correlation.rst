@@ -153,7 +153,7 @@ round:
      - pass
 
 The cost is three cells; the power ratios of the final run are in the
-README. A register-path margin of 6 ps costs nothing on this layout, whose
+record of runs 11 to 13. A register-path margin of 6 ps costs nothing on this layout, whose
 worst register hold in the flow is +8.1 ps.
 
 For setup (+27.8 ps at sign-off), the five worst paths all end on the

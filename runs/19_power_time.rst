@@ -95,9 +95,9 @@ Both runs printed the same figures to the last digit::
    INFO idle_adc_stop/full_load: 12.0% (idle with MODE.adc_stop also written; not a limit)
 
 Run 17 printed 28.5769, 15.4508, 3.6506 and 3.4298 mW. These are the same
-to the printed precision of the README and the integration notes (28.58,
-15.45 = 54.1%, 12.8%, 12.0%), and the cause of the last digit was not
-looked for. The activity files of all four workloads, written by ``vcd.py``
+to the printed precision of the README and the integration notes of commit
+286647c (28.58, 15.45 = 54.1%, 12.8%, 12.0%), and the cause of the last
+digit was not looked for. The activity files of all four workloads, written by ``vcd.py``
 in the first run and by ``vcd_count`` in the second, are byte-identical, and
 so are the OpenROAD power logs and the kept partial-load trace. The two
 readers also gave identical toggles and time high for every name of the
