@@ -31,6 +31,13 @@ ECO_START ?= $(RELEASE_1_2)/final.odb
 # the layout scripts keep each release's steps: release 1.2 adds spare cells and its clock-tree and placement
 # changes, release 1.3 patches on spare cells
 LAYOUT_VERSION ?= 1.3
+# the core clock's period in ps that synthesis and the layout stages close to: release 2.0's layout serves both
+# speed grades, so it closes to the 1,100 MHz grade's 909 ps; earlier releases to 1,000
+FLOW_PERIOD_PS ?= $(if $(filter 1.%,$(LAYOUT_VERSION)),1000,909)
+SYNTH_PERIOD_PS ?= $(FLOW_PERIOD_PS)
+
+PERIOD_STAMP = $(if $(filter-out 1000,$(FLOW_PERIOD_PS)),FLOW_PERIOD_PS=$(FLOW_PERIOD_PS))
+
 # the floorplan of the layout that the flow ends in: the start layout's under an ECO
 FLOORPLAN_FLOW = $(if $(ECO_START),$(patsubst %/,%,$(dir $(ECO_START))),$(FLOW))
 
@@ -38,7 +45,7 @@ include tools/tools.mk
 include tests/tests.mk
 include scripts/scripts.mk
 
-LAYOUT = FLOW_BUILD=$(FLOW) FLOW_THREADS=$(PNR_THREADS) LAYOUT_VERSION=$(LAYOUT_VERSION) $(PNR)
+LAYOUT = FLOW_BUILD=$(FLOW) FLOW_THREADS=$(PNR_THREADS) LAYOUT_VERSION=$(LAYOUT_VERSION) TSC_CORE_PERIOD_PS=$(FLOW_PERIOD_PS) $(PNR)
 
 # one layout stage: its script, its log, and the log held to no error and no constraint that matches nothing
 define layout
@@ -65,38 +72,38 @@ picture: $(FLOW)/placed.png
 
 # each stage reruns when the content of its inputs changes; a stamp holds their hashes
 $(FLOW)/synth.inputs: FORCE
-	@$(STAMP) $@ $(SYNTH_SCRIPTS) constraints/viana_tsc.sdc $(RTL) -- TAPS=$(TAPS) RTL="$(RTL)"
+	@$(STAMP) $@ $(SYNTH_SCRIPTS) constraints/viana_tsc.sdc $(RTL) -- TAPS=$(TAPS) RTL="$(RTL)" $(if $(filter-out 1000,$(SYNTH_PERIOD_PS)),SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS))
 
 $(FLOW)/synth.v: $(FLOW)/synth.inputs
-	$(SYNTH) $(TAPS) $(FLOW) $(RTL) > $(FLOW)/synth.log 2>&1 || (tail -20 $(FLOW)/synth.log; exit 1)
+	TSC_CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) $(SYNTH) $(TAPS) $(FLOW) $(RTL) > $(FLOW)/synth.log 2>&1 || (tail -20 $(FLOW)/synth.log; exit 1)
 
 $(FLOW)/floorplan.inputs: $(FLOW)/synth.v FORCE
-	@$(STAMP) $@ $(FLOW)/synth.v flow/floorplan.py flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl flow/fences.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
+	@$(STAMP) $@ $(FLOW)/synth.v flow/floorplan.py flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl flow/fences.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP)
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs
 	$(PYTHON) flow/floorplan.py $(FLOW)/synth.v $(FLOW)/plan.tcl $(FLOW)/floorplan.json $(CELL_LEFS)
 	$(call layout,floorplan)
 
 $(FLOW)/global.inputs: $(FLOW)/floorplan.odb FORCE
-	@$(STAMP) $@ $(FLOW)/floorplan.odb flow/global_place.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
+	@$(STAMP) $@ $(FLOW)/floorplan.odb flow/global_place.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP)
 
 $(FLOW)/global.odb: $(FLOW)/global.inputs
 	$(call layout,global_place)
 
 $(FLOW)/scan.inputs: $(FLOW)/global.odb FORCE
-	@$(STAMP) $@ $(FLOW)/global.odb flow/scan.tcl flow/scan_stitch.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
+	@$(STAMP) $@ $(FLOW)/global.odb flow/scan.tcl flow/scan_stitch.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP)
 
 $(FLOW)/scan.odb: $(FLOW)/scan.inputs
 	$(call layout,scan)
 
 $(FLOW)/placed.inputs: $(FLOW)/scan.odb FORCE
-	@$(STAMP) $@ $(FLOW)/scan.odb $(FLOW)/plan.tcl flow/place.tcl flow/fences.tcl flow/spares.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
+	@$(STAMP) $@ $(FLOW)/scan.odb $(FLOW)/plan.tcl flow/place.tcl flow/fences.tcl flow/spares.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP)
 
 $(FLOW)/placed.odb: $(FLOW)/placed.inputs
 	$(call layout,place)
 
 $(FLOW)/timing.inputs: $(FLOW)/placed.odb FORCE
-	@$(STAMP) $@ $(FLOW)/placed.odb flow/report.tcl flow/paths.py $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
+	@$(STAMP) $@ $(FLOW)/placed.odb flow/report.tcl flow/paths.py $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP)
 
 $(FLOW)/timing.txt: $(FLOW)/timing.inputs
 	$(call layout,report)
@@ -211,7 +218,7 @@ trial:
 cts: $(FLOW)/cts.odb
 
 $(FLOW)/cts.inputs: $(FLOW)/placed.odb FORCE
-	@$(STAMP) $@ $(FLOW)/placed.odb flow/cts.tcl flow/clock.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
+	@$(STAMP) $@ $(FLOW)/placed.odb flow/cts.tcl flow/clock.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP)
 
 $(FLOW)/cts.odb: $(FLOW)/cts.inputs
 	$(call layout,cts)
@@ -219,7 +226,7 @@ $(FLOW)/cts.odb: $(FLOW)/cts.inputs
 route: $(FLOW)/route.odb
 
 $(FLOW)/route.inputs: $(FLOW)/cts.odb FORCE
-	@$(STAMP) $@ $(FLOW)/cts.odb flow/route.tcl flow/through_rule.tcl flow/clock.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
+	@$(STAMP) $@ $(FLOW)/cts.odb flow/route.tcl flow/through_rule.tcl flow/clock.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP)
 
 $(FLOW)/route.odb: $(FLOW)/route.inputs
 	$(call layout,route)
@@ -388,7 +395,7 @@ $(FLOW)/spare_edits.tcl: $(FLOW)/spare.inputs
 	@cat $(FLOW)/spare_assign.log
 
 $(FLOW)/eco.inputs: $(ECO_START) $(FLOW)/spare_edits.tcl FORCE
-	@$(STAMP) $@ $(ECO_START) $(FLOW)/spare_edits.tcl flow/spare_eco.tcl flow/clock.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
+	@$(STAMP) $@ $(ECO_START) $(FLOW)/spare_edits.tcl flow/spare_eco.tcl flow/clock.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP)
 
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
 	ECO_START=$(ECO_START) $(call layout,spare_eco)
@@ -429,7 +436,7 @@ endif
 finish: $(FLOW)/final.odb
 
 $(FLOW)/final.inputs: $(FLOW)/eco.odb FORCE
-	@$(STAMP) $@ $(FLOW)/eco.odb flow/finish.tcl flow/clock.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION)
+	@$(STAMP) $@ $(FLOW)/eco.odb flow/finish.tcl flow/clock.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP)
 
 $(FLOW)/final.odb: $(FLOW)/final.inputs
 	$(call layout,finish)

@@ -10,7 +10,7 @@ foreach vt {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 # a metal-only ECO keeps the start layout's fill with every other cell
-if {![layout_since 1.3]} {
+if {![layout_since 1.3] || [layout_since 2.0]} {
   filler_placement $fillers
 }
 check_placement -verbose

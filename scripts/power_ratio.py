@@ -188,12 +188,13 @@ def bench_runs(args, out, ports):
     cells = cell_models(out, {"R"})
     sources = [cells, *args.models, *args.rtl, *args.bench, harness]
     binary = verilate(args, out, "power_bench", sources, "bench", trace=False)
-    key = (out / "bench.stamp").read_text()
+    key = (out / "bench.stamp").read_text() + (f" period_ns={args.period_ns}" if args.period_ns else "")
+    period = [f"+period_ns={args.period_ns}"] if args.period_ns else []
 
     def one(name):
         record, log, stamp = out / f"{name}.ports", out / f"{name}.log", out / f"{name}.stamp"
         if not (record.is_file() and stamp.is_file() and stamp.read_text() == key):
-            code = run([str(binary.resolve()), f"+test={name}", f"+ports_file={record.resolve()}"], log, cwd=args.root)
+            code = run([str(binary.resolve()), f"+test={name}", f"+ports_file={record.resolve()}", *period], log, cwd=args.root)
             lines = log.read_text(errors="replace").splitlines()
             passed = "BENCH PASS" in (line.strip() for line in lines)
             if code or not passed or any("BENCH FAIL" in line or line.startswith("%Error") for line in lines):
@@ -388,6 +389,8 @@ def measure(args, name, activity, out, lefs, libs):
     settings.write_text(text)
     log = out / f"{name}.power.log"
     environment = dict(os.environ, POWER_SETTINGS=str(settings.resolve()))
+    if args.period_ns:
+        environment["TSC_CORE_PERIOD_PS"] = f"{args.period_ns * 1000:g}"
     code = run([args.openroad, "-no_init", "-no_splash", "-exit", str(HERE / "workload_power.tcl")], log, env=environment)
     text = log.read_text(errors="replace")
     groups = {group: float(total) for group, total in
@@ -426,6 +429,8 @@ def main():
     parser.add_argument("--models", nargs="*", default=["sim/fakeram_256x64.v", "sim/fakeram_256x128.v"])
     parser.add_argument("--root", default=".", help="folder that the bench runs in")
     parser.add_argument("--bench-out", help="build folder of the RTL bench runs (default OUT/bench)")
+    parser.add_argument("--period-ns", type=float, help="core clock period of the bench runs and the constraints "
+                        "(the speed grade's; default the bench's and the constraints' own, 1.0 ns)")
     parser.add_argument("--traces", help="folder with a netlist trace NAME.vcd for each workload: no simulation")
     parser.add_argument("--uncompared", nargs="*", default=["scan_out"], help="outputs that the replay does not compare")
     parser.add_argument("--netlist-scope", default="power_replay.dut", help="the design's scope in the netlist traces")

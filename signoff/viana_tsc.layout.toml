@@ -1,12 +1,13 @@
 # implementation part of the sign-off configuration, included by signoff/viana_tsc.toml
 
+# the flow's folder; -D flow=FOLDER times another layout of the same netlist kind
 [vars]
-taps = "5"
+flow = "build/flow/taps5"
 
 [files]
-synth = "build/flow/taps$taps/synth.v"
-def = "build/flow/taps$taps/final.def"
-gds = "build/flow/taps$taps/final.gds"
+synth = "$flow/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
