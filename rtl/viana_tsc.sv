@@ -531,6 +531,15 @@ module viana_tsc #(
     .coef_rdata(coef_rdata)
   );
 
+  // parameter write clear of the update
+  // the channels share their next field values, so a write at the update's add or trim edge would load the
+  // updating channel as well, whatever channel and field it names. The register file holds the write while
+  // update_busy is high.
+  assert property (@(posedge clk) disable iff (rst)
+    param_write |-> !u_lms.stage_add & !u_lms.stage_trim)
+    else $error("parameter write to channel %0d at the add or trim edge of the update of channel %0d",
+      param_channel, u_lms.pipe_channel);
+
   tsc_cfg_cdc u_cfg_cdc (
     .clk(clk),
     .rst(rst),

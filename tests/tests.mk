@@ -24,15 +24,18 @@ reset-x-fault:
 BENCH_SOURCES = tb/tsc_bench_pkg.sv tb/viana_tsc_tb.sv
 
 BENCH_RUN = $(BENCH_SIM) $(SIM_TOP) viana_tsc_tb $(SIM_SOURCES) $(SIM_MODELS) $(BENCH_SOURCES) +period_ns=1
+GRADE_1100_BENCH_RUN = $(BENCH_SIM) $(SIM_TOP) viana_tsc_tb $(SIM_SOURCES) $(SIM_MODELS) $(BENCH_SOURCES) +period_ns=$(GRADE_1100_NS)
 
-# the RTL assertions in bench runs: the unchanged RTL passes three runs, and each copy with a planted fault
-# that changes no port must fail its run on the assertion's message
+# the RTL assertions in bench runs: the unchanged RTL passes each run, and each copy with a planted fault
+# that changes no port must fail its run on the assertion's message. A fourth argument replaces the 1.0 GHz run.
+# The parameter write hold is taken away in the 1,100 MHz grade's mode_and_loads run, because only there does a
+# write of the override sweep land on an add or trim edge (at 1.0 GHz the nearest lands on the load edge).
 define assertion_fault
 	rm -rf $(TEST_BUILD)/$(1)
 	mkdir -p $(TEST_BUILD)/$(1)
 	cp -r rtl sim tb tests $(TEST_BUILD)/$(1)/
 	patch -s -p1 -d $(TEST_BUILD)/$(1) < tests/faults/$(1).patch
-	cd $(TEST_BUILD)/$(1) && ! $(BENCH_RUN) +test=$(2) > bench.log 2>&1
+	cd $(TEST_BUILD)/$(1) && ! $(or $(4),$(BENCH_RUN)) +test=$(2) > bench.log 2>&1
 	grep -q "$(3)" $(TEST_BUILD)/$(1)/bench.log
 endef
 
@@ -47,6 +50,8 @@ assertion-faults:
 	$(BENCH_RUN) +test=partial_load > $(TEST_BUILD)/bench_partial_load.log 2>&1 || (tail -20 $(TEST_BUILD)/bench_partial_load.log; exit 1)
 	$(call assertion_fault,estimator_open_between_visits,partial_load,estimator clock requested between visits)
 	$(call assertion_fault,estimator_hold_between_visits,partial_load,estimator gate hold not running down between visits)
+	$(GRADE_1100_BENCH_RUN) +test=mode_and_loads > $(TEST_BUILD)/bench_mode_and_loads_1100.log 2>&1 || (tail -20 $(TEST_BUILD)/bench_mode_and_loads_1100.log; exit 1)
+	$(call assertion_fault,param_write_hold_lost,mode_and_loads,parameter write to channel .* at the add or trim edge,$(GRADE_1100_BENCH_RUN))
 
 # the bench at three and seven taps, on cases that the model writes for each into the build folder;
 # outside make test, and failing when any run fails. Each run's plusargs come from design.json with their spaces
