@@ -346,8 +346,8 @@ module lms_step_tb;
       want(3, 0, 31, 1'b0, "skew step from back to back - 1");
 
       // DELAY written in the update's cycle: the step starts from the written code. The register block holds
-      // a parameter write while an update is in flight, because a write at the add or trim edge would also
-      // load its data into another field of the channel.
+      // a parameter write while an update is in flight, because a write at the add or trim edge, to any channel
+      // and field, would also load its data into the fields of the channel being updated.
       for (int part = 199; part <= 201; part++) begin
         string what;
         what = $sformatf("DELAY %0d.77 written at the update", part);
