@@ -738,8 +738,22 @@ numbered run), which the record and release runs repeat.
      - None in release 1.3, which allows no other RTL change. At the next
        RTL change, an assertion that ``param_write`` never meets the add or
        trim stage, and the LMS unit bench's comment to say any channel.
+       Both went in with release 2.0's RTL change. A concurrent assertion in
+       ``viana_tsc`` fails when ``param_write`` is high in a cycle in which
+       the LMS unit's ``stage_add`` or ``stage_trim`` is high, whatever the
+       channels. It changes no logic, and synthesis gives a byte-identical
+       netlist.
      - Review bench (not in the repository). No bench or assertion of the
-       project checks the hold itself.
+       project checks the hold itself. With release 2.0's RTL change,
+       ``make assertion-faults`` runs the bench's mode_and_loads run at the
+       1,100 MHz grade's period, which passes on ``rtl/``, and on a copy
+       whose register block answers a parameter write while ``update_busy``
+       is high (``tests/faults/param_write_hold_lost.patch``), which must
+       fail on the assertion. On that copy the override sweep's second write
+       lands on the trim edge of channel 4's update. The bench's own checks pass on
+       that copy, because the sweep's channels are frozen. At 1.0 GHz no
+       bench run puts a write on those edges with the hold taken away, the
+       nearest landing on the load edge.
    * - R49
      - Spare cells' inputs and outputs. The 11 cells taken are 8
        ``AND2x2`` and 3 ``INVx2``. One inverter and then two in parallel

@@ -70,7 +70,9 @@ refilled at the gate's first open edge, before a visit reads them. Concurrent
 assertions in the RTL hold the gate to this, also between visits. They
 also hold the history SRAMs to one read at each visit end, one write after
 it and one read for each HIST_READ, and keep every memory request away from an access that
-failed its checks. Synthesis ignores the assertions, and every bench run
+failed its checks. Another keeps a parameter write off the LMS unit's add
+and trim edges, where the shared next values would also load the fields of
+the channel being updated. Synthesis ignores the assertions, and every bench run
 evaluates them.
 
 Pipeline
