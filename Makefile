@@ -11,13 +11,17 @@ PYTHON = python3
 # own, and its final DEF must equal the released one byte for byte. Release 1.1 is that layout with the functional
 # ECO, release 1.2 a new implementation of 1.1's RTL at 1.1's outline, pins and power grid, each rebuilt in a folder
 # of its own and held to its released DEF in turn. Release 1.3 is a metal-only ECO of release 1.2's layout on its
-# spare cells: the ECO stage in $(FLOW) starts from the rebuilt 1.2 layout (ECO_START), and sign-off compares the
-# two ([frozen]). ECO_START empty runs the whole flow.
+# spare cells, rebuilt in its own folder from the rebuilt 1.2 layout (ECO_START). Release 2.0 is a new
+# implementation in $(FLOW), closed at the 1,100 MHz grade's period, at release 1.3's outline, pins and pin order;
+# sign-off compares the two ([frozen]). ECO_START empty runs the whole flow.
 RELEASE_1_0 = build/flow/release-1.0
 RELEASE_1_1 = build/flow/release-1.1
 RELEASE_1_2 = build/flow/release-1.2
-# release 1.2's RTL is rtl/ with release 1.3's change (releases/rtl-1.3.patch) taken back; release 1.1's takes back
-# release 1.2's changes (releases/rtl-1.2.patch) too, and release 1.0's the rounding ECO's patch
+RELEASE_1_3 = build/flow/release-1.3
+# release 1.3's RTL is rtl/ with release 2.0's changes (releases/rtl-2.0.patch) taken back; release 1.2's takes back
+# release 1.3's change (releases/rtl-1.3.patch) too, release 1.1's release 1.2's changes (releases/rtl-1.2.patch),
+# and release 1.0's the rounding ECO's patch
+RELEASE_1_3_RTL = $(patsubst rtl/%,$(RELEASE_1_3)/src/rtl/%,$(SOURCE_RTL))
 RELEASE_1_2_RTL = $(patsubst rtl/%,$(RELEASE_1_2)/src/rtl/%,$(SOURCE_RTL))
 RELEASE_1_1_RTL = $(patsubst rtl/%,$(RELEASE_1_1)/src/rtl/%,$(SOURCE_RTL))
 RELEASE_1_0_RTL = $(subst $(RELEASE_1_1)/src/rtl/tsc_lms.sv,$(RELEASE_1_0)/rtl/tsc_lms.sv,$(RELEASE_1_1_RTL))
@@ -27,10 +31,12 @@ RELEASE_1_1_DEF_MD5 = c203cdd5c8d5a0dc1e9617f92ee78cde
 RELEASE_1_1_MAKE = $(MAKE) FLOW=$(RELEASE_1_1) RTL="$(RELEASE_1_1_RTL)" ECO_START=$(RELEASE_1_0)/final.odb LAYOUT_VERSION=1.1
 RELEASE_1_2_DEF_MD5 = 906c0c9891b9d29fe81b296131523071
 RELEASE_1_2_MAKE = $(MAKE) FLOW=$(RELEASE_1_2) RTL="$(RELEASE_1_2_RTL)" ECO_START= LAYOUT_VERSION=1.2
-ECO_START ?= $(RELEASE_1_2)/final.odb
+RELEASE_1_3_DEF_MD5 = 20763679104db5ee9c1e7b4fc909ac19
+RELEASE_1_3_MAKE = $(MAKE) FLOW=$(RELEASE_1_3) RTL="$(RELEASE_1_3_RTL)" ECO_START=$(RELEASE_1_2)/final.odb LAYOUT_VERSION=1.3
+ECO_START ?=
 # the layout scripts keep each release's steps: release 1.2 adds spare cells and its clock-tree and placement
-# changes, release 1.3 patches on spare cells
-LAYOUT_VERSION ?= 1.3
+# changes, release 1.3 patches on spare cells, release 2.0 places fill again
+LAYOUT_VERSION ?= 2.0
 # the core clock's period in ps that synthesis and the layout stages close to: release 2.0's layout serves both
 # speed grades, so it closes to the 1,100 MHz grade's 909 ps; earlier releases to 1,000
 FLOW_PERIOD_PS ?= $(if $(filter 1.%,$(LAYOUT_VERSION)),1000,909)
@@ -152,7 +158,7 @@ eco-equiv-fault: $(FLOW)/eco.odb
 	$(EQUIV) $(FLOW) $(RTL) --netlist $(FLOW)/eco_fault.v; test $$? -eq 1
 
 # each release's RTL changes against the one before, which the release layouts' rebuilds take back: written from
-# the repository's history (git diff of rtl/ between the release commits, and since release 1.2's for release 1.3);
+# the repository's history (git diff of rtl/ between the release commits, and since release 1.3's for release 2.0);
 # the rebuilt layouts' DEF checks hold them
 .PHONY: release-patch
 release-patch:
@@ -161,12 +167,17 @@ release-patch:
 	  git diff $(RELEASE_1_1_COMMIT) $(RELEASE_1_2_COMMIT) -- rtl/; } > releases/rtl-1.2.patch
 	{ printf '%s\n' "release 1.3's change to rtl/ against release 1.2 (commit $(RELEASE_1_2_COMMIT_SHORT)), written by make release-patch;" \
 	  "make takes it back (patch -R) to rebuild releases 1.2, 1.1 and 1.0 from this checkout"; \
-	  git diff $(RELEASE_1_2_COMMIT) -- rtl/; } > releases/rtl-1.3.patch
+	  git diff $(RELEASE_1_2_COMMIT) $(RELEASE_1_3_COMMIT) -- rtl/; } > releases/rtl-1.3.patch
+	{ printf '%s\n' "release 2.0's changes to rtl/ against release 1.3 (commit $(RELEASE_1_3_COMMIT)), written by make release-patch;" \
+	  "make takes them back (patch -R) to rebuild releases 1.3, 1.2, 1.1 and 1.0 from this checkout"; \
+	  git diff $(RELEASE_1_3_COMMIT) -- rtl/; } > releases/rtl-2.0.patch
 
 # continuous integration, three parts side by side: releases 1.0 and 1.1 rebuilt (each final DEF byte for byte)
-# with release 1.0's floorplan check and release 1.1's ECO target and exception checks; release 1.2's whole layout
-# with its floorplan check and early sign-off; and on it release 1.3's ECO on the spares with the ECO's failing
-# cases, its equivalence with the RTL, the GDS comparison and the reset pins' fanout in the synthesized netlist
+# with release 1.0's floorplan check and release 1.1's ECO target and exception checks; release 2.0's flow through
+# placement with its floorplan check, early sign-off in both grades, the placed netlist's equivalence with the RTL
+# and the reset pins' fanout in the synthesized netlist; and release 1.2's layout with its floorplan check, and on
+# it release 1.3's ECO on the spares (final DEF byte for byte) with the ECO's failing cases, its equivalence with
+# release 1.3's RTL and the GDS comparison
 CI_PARTS = ci-releases ci-early ci-eco
 .PHONY: $(CI_PARTS)
 ci:
@@ -176,12 +187,14 @@ ci-releases: release-1.1-layout
 	$(RELEASE_1_0_MAKE) check
 	$(RELEASE_1_1_MAKE) eco-target-fault eco-frozen-check
 
-ci-early: release-1.2-layout
-	$(RELEASE_1_2_MAKE) check early
-
-ci-eco: release-1.2-layout
-	$(MAKE) finish spare-patch-fault spare-wires-fault eco-equiv gds-layers gds-layers-fault
+ci-early:
+	$(MAKE) check early equiv
+	$(MAKE) early SIGNOFF_CONFIG=signoff/viana_tsc_1100.toml
 	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/synth.v
+
+ci-eco: release-1.3-layout
+	$(RELEASE_1_2_MAKE) check
+	$(RELEASE_1_3_MAKE) spare-patch-fault spare-wires-fault eco-equiv gds-layers gds-layers-fault
 
 # the model's closed loops on the offset's fraction and the rate change, each against its earlier rule, and the
 # settled error of every estimate under the update's rounding, about two minutes on four processes
@@ -234,10 +247,16 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs
 eco: $(FLOW)/eco.odb
 
 
-$(RELEASE_1_2_RTL) &: $(SOURCE_RTL) releases/rtl-1.3.patch
+$(RELEASE_1_3_RTL) &: $(SOURCE_RTL) releases/rtl-2.0.patch
+	rm -rf $(RELEASE_1_3)/src
+	mkdir -p $(RELEASE_1_3)/src/rtl
+	cp $(SOURCE_RTL) $(RELEASE_1_3)/src/rtl/
+	if grep -q '^diff --git' releases/rtl-2.0.patch; then patch -R -s -p1 -d $(RELEASE_1_3)/src < releases/rtl-2.0.patch; fi
+
+$(RELEASE_1_2_RTL) &: $(RELEASE_1_3_RTL) releases/rtl-1.3.patch
 	rm -rf $(RELEASE_1_2)/src
 	mkdir -p $(RELEASE_1_2)/src/rtl
-	cp $(SOURCE_RTL) $(RELEASE_1_2)/src/rtl/
+	cp $(RELEASE_1_3_RTL) $(RELEASE_1_2)/src/rtl/
 	patch -R -s -p1 -d $(RELEASE_1_2)/src < releases/rtl-1.3.patch
 
 $(RELEASE_1_1_RTL) &: $(RELEASE_1_2_RTL) releases/rtl-1.2.patch
@@ -268,6 +287,12 @@ $(RELEASE_1_2)/final.odb $(RELEASE_1_2)/final.def $(RELEASE_1_2)/final.v &: $(RE
 	$(MAKE) release-1.2-check
 endif
 
+ifeq ($(filter $(FLOW),$(RELEASE_1_0) $(RELEASE_1_1) $(RELEASE_1_2) $(RELEASE_1_3)),)
+$(RELEASE_1_3)/final.odb $(RELEASE_1_3)/final.def $(RELEASE_1_3)/final.v &: $(RELEASE_1_2)/final.odb $(RELEASE_1_3_RTL) FORCE
+	$(RELEASE_1_3_MAKE) finish
+	$(MAKE) release-1.3-check
+endif
+
 # releases 1.0, 1.1, 1.2 and 1.3 as released: the files of the release commit, built from an empty build folder and
 # signed off in a folder of their own, as each release run did (outside CI: one hour or so each, and they need this
 # checkout's history). Sign-off there has no specification lock beside it, so its lock check is not applicable; make
@@ -283,7 +308,6 @@ RELEASE_1_2_COMMIT = e4570928794411ab570b2f047384282da34ed271
 RELEASE_1_2_TREE = build/release-1.2
 RELEASE_1_3_COMMIT = df96700
 RELEASE_1_3_TREE = build/release-1.3
-RELEASE_1_3_DEF_MD5 = 20763679104db5ee9c1e7b4fc909ac19
 
 .PHONY: release-1.0 release-1.1 release-1.2 release-1.3
 release-1.0:
@@ -338,6 +362,17 @@ release-1.2-layout: $(RELEASE_1_2)/final.odb
 
 release-1.2-check:
 	echo "$(RELEASE_1_2_DEF_MD5)  $(RELEASE_1_2)/final.def" | md5sum --check --strict
+
+ifneq ($(FLOW),$(RELEASE_1_3))
+$(RELEASE_1_3)/final.gds: $(RELEASE_1_3)/final.odb flow/gds.py
+	$(RELEASE_1_3_MAKE) gds
+endif
+
+.PHONY: release-1.3-layout release-1.3-check
+release-1.3-layout: $(RELEASE_1_3)/final.odb
+
+release-1.3-check:
+	echo "$(RELEASE_1_3_DEF_MD5)  $(RELEASE_1_3)/final.def" | md5sum --check --strict
 
 # slack that the stage holds on its extracted wires, in ps; a larger margin forces a round. Register paths read at
 # most 0.5 ps better here than at sign-off on run 13, so hold keeps 6 ps for sign-off's 5 (inputs: flow/eco.tcl);
@@ -451,13 +486,19 @@ $(FLOW)/final.png: $(FLOW)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW) PICTURE_STAGE=final openroad -no_splash -gui -exit flow/picture.tcl > $(FLOW)/final_picture.log 2>&1 || (tail -20 $(FLOW)/final_picture.log; exit 1)
 
 # hand-off views, all in one folder: Liberty and SPEF for each corner, each corner in a session of its own,
-# LEF and netlist from the slow corner's session, the constraints for each mode, and the GDS
+# LEF and netlist from the slow corner's session, the constraints for each mode, and the GDS. The 1,100 MHz grade
+# has its own Liberty (viana_tsc_1100_CORNER.lib) and constraints (viana_tsc_1100_MODE.sdc); the other views serve
+# both grades.
 VIEWS_DIR = $(FLOW)/views
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-VIEW_LIBERTY = $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_%.lib)
+VIEW_LIBERTY = $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_%.lib) $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_1100_%.lib)
 VIEW_SPEF = $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_%.spef)
-VIEW_SDC = $(VIEW_MODES:%=$(VIEWS_DIR)/viana_tsc_%.sdc)
+VIEW_SDC = $(VIEW_MODES:%=$(VIEWS_DIR)/viana_tsc_%.sdc) $(VIEW_MODES:%=$(VIEWS_DIR)/viana_tsc_1100_%.sdc)
+# each grade's core period in ps, which the views' sessions give the constraints
+GRADE_PERIOD_PS = 1000
+GRADE_1100_PERIOD_PS = 909
+AT_PERIOD = FLOW_BUILD=$(FLOW) FLOW_THREADS=$(PNR_THREADS) LAYOUT_VERSION=$(LAYOUT_VERSION) TSC_CORE_PERIOD_PS=$(1)
 
 views: views-gds views-lef views-liberty views-netlist views-spef views-sdc views-sdc-check
 views-gds: $(VIEWS_DIR)/viana_tsc.gds
@@ -473,26 +514,37 @@ $(FLOW)/views.sdc: constraints/viana_tsc.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 define view_corner
-	VIEW_CORNER=$(1) $(LAYOUT) flow/views.tcl > $(FLOW)/views_$(1).log 2>&1 || (tail -20 $(FLOW)/views_$(1).log; exit 1)
-	$(PYTHON) flow/log_check.py $(FLOW)/views_$(1).log
+	VIEW_CORNER=$(1) VIEW_GRADE=$(2) $(call AT_PERIOD,$(3)) $(PNR) flow/views.tcl > $(FLOW)/views$(2)_$(1).log 2>&1 || (tail -20 $(FLOW)/views$(2)_$(1).log; exit 1)
+	$(PYTHON) flow/log_check.py $(FLOW)/views$(2)_$(1).log
 endef
 
 $(VIEWS_DIR)/viana_tsc_SS.lib $(VIEWS_DIR)/viana_tsc_SS.spef $(VIEWS_DIR)/viana_tsc.lef $(VIEWS_DIR)/viana_tsc.v &: $(FLOW)/final.odb $(FLOW)/views.sdc flow/views.tcl
-	$(call view_corner,SS)
+	$(call view_corner,SS,,$(GRADE_PERIOD_PS))
 
 $(VIEWS_DIR)/viana_tsc_%.lib $(VIEWS_DIR)/viana_tsc_%.spef: $(FLOW)/final.odb $(FLOW)/views.sdc flow/views.tcl
-	$(call view_corner,$*)
+	$(call view_corner,$*,,$(GRADE_PERIOD_PS))
+
+$(VIEWS_DIR)/viana_tsc_1100_%.lib: $(FLOW)/final.odb $(FLOW)/views.sdc flow/views.tcl
+	$(call view_corner,$*,_1100,$(GRADE_1100_PERIOD_PS))
 
 # each mode's constraints as OpenSTA writes them, on the hand-off netlist and SS parasitics. The router is not
 # used here because in shift mode it counted the port budgets from a register behind a clock gate, which OpenSTA
 # sees unclocked, and every budget that counted from it was lost.
-$(VIEWS_DIR)/viana_tsc_%.sdc: $(VIEWS_DIR)/viana_tsc.v $(VIEWS_DIR)/viana_tsc_SS.spef constraints/viana_tsc.sdc flow/views_sdc.tcl
-	SIGNOFF_MODE=$* FLOW_BUILD=$(FLOW) FLOW_THREADS=$(PNR_THREADS) $(STA) -no_splash -exit flow/views_sdc.tcl > $(FLOW)/views_$*.log 2>&1 || (tail -20 $(FLOW)/views_$*.log; exit 1)
-	test -s $(FLOW)/views_$*.log && ! grep -E '^(Error|Warning: .*(not found|does nothing))' $(FLOW)/views_$*.log
+define view_sdc
+	SIGNOFF_MODE=$(1) VIEW_GRADE=$(2) $(call AT_PERIOD,$(3)) $(STA) -no_splash -exit flow/views_sdc.tcl > $(FLOW)/views$(2)_$(1).log 2>&1 || (tail -20 $(FLOW)/views$(2)_$(1).log; exit 1)
+	test -s $(FLOW)/views$(2)_$(1).log && ! grep -E '^(Error|Warning: .*(not found|does nothing))' $(FLOW)/views$(2)_$(1).log
+endef
 
-# each mode's SDC read back on the hand-off netlist must time exactly as the project's constraints do
+$(VIEWS_DIR)/viana_tsc_%.sdc: $(VIEWS_DIR)/viana_tsc.v $(VIEWS_DIR)/viana_tsc_SS.spef constraints/viana_tsc.sdc flow/views_sdc.tcl
+	$(call view_sdc,$*,,$(GRADE_PERIOD_PS))
+
+$(VIEWS_DIR)/viana_tsc_1100_%.sdc: $(VIEWS_DIR)/viana_tsc.v $(VIEWS_DIR)/viana_tsc_SS.spef constraints/viana_tsc.sdc flow/views_sdc.tcl
+	$(call view_sdc,$*,_1100,$(GRADE_1100_PERIOD_PS))
+
+# each mode's SDC read back on the hand-off netlist must time exactly as the project's constraints do, in each grade
 views-sdc-check: $(VIEW_SDC) $(VIEWS_DIR)/viana_tsc.v $(VIEWS_DIR)/viana_tsc_SS.spef
-	$(PYTHON) flow/views_sdc_check.py $(FLOW) $(FLOW)/views_sdc_check --sta "$(STA)" --threads $(PNR_THREADS)
+	TSC_CORE_PERIOD_PS=$(GRADE_PERIOD_PS) $(PYTHON) flow/views_sdc_check.py $(FLOW) $(FLOW)/views_sdc_check --sta "$(STA)" --threads $(PNR_THREADS)
+	TSC_CORE_PERIOD_PS=$(GRADE_1100_PERIOD_PS) $(PYTHON) flow/views_sdc_check.py $(FLOW) $(FLOW)/views_sdc_check_1100 --grade _1100 --sta "$(STA)" --threads $(PNR_THREADS)
 
 $(VIEWS_DIR)/viana_tsc.gds: $(FLOW)/final.gds
 	mkdir -p $(VIEWS_DIR)
@@ -507,13 +559,16 @@ scan: $(FLOW)/final.odb
 	$(PYTHON) scripts/scan_shift.py $(FLOW)/final.v --out build/scan/final
 	$(PYTHON) scripts/scan_shift.py tests/cases/scan/broken_chain.v --out build/scan/broken; test $$? -eq 1
 
-# the whole rebuild from synthesis to GDS and views, the project's own scan check, then sign-off and the paths
-# through the ECO's spares on its parasitics; sign-off runs whatever the own checks give, and the target then fails
-# if they failed
-signoff: views $(FLOW)/final.png scan $(RELEASE_1_2)/final.def
+# the whole rebuild from synthesis to GDS and views, the project's own scan check, then sign-off in each speed
+# grade, the requirements' 1.0 GHz and then 1.1 GHz, on the one layout; sign-off runs whatever the own checks give,
+# both grades run even when the first fails, and the target then fails if anything did
+SIGNOFF_GRADES = signoff/viana_tsc.toml signoff/viana_tsc_1100.toml
+
+signoff: views $(FLOW)/final.png scan $(RELEASE_1_3)/final.def
 	@own=0; $(MAKE) own-checks || own=$$?; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || exit $$?; \
-	$(MAKE) spare-paths || exit $$?; \
+	failed=""; \
+	for config in $(SIGNOFF_GRADES); do signoff run $$config $(SIGNOFF_FLAGS) || failed="$$failed $$config"; done; \
+	if [ -n "$$failed" ]; then echo "sign-off did not pass:$$failed"; exit 1; fi; \
 	if [ $$own -ne 0 ]; then echo "sign-off ran, but the own checks failed (above)"; exit $$own; fi
 
 # the integration notes' figures from the final layout: timing in each mode and corner in a session of its own, then
@@ -566,11 +621,11 @@ correlation: $(FLOW)/final.odb
 	done; done
 	$(PYTHON) scripts/timing_correlation.py table --signoff $(CORRELATE_SIGNOFF) --out $(CORRELATION)
 
-# the parent's floorplan keeps the LEF of releases 1.1 and 1.2, so release 1.3's must equal release 1.2's byte for byte
+# the parent's floorplan keeps the LEF of releases 1.1 to 1.3, so release 2.0's must equal release 1.3's byte for byte
 .PHONY: lef-check
-lef-check: $(VIEWS_DIR)/viana_tsc.lef $(RELEASE_1_2)/final.def
-	$(RELEASE_1_2_MAKE) views-lef
-	cmp $(RELEASE_1_2)/views/viana_tsc.lef $(VIEWS_DIR)/viana_tsc.lef
+lef-check: $(VIEWS_DIR)/viana_tsc.lef $(RELEASE_1_3)/final.def
+	$(RELEASE_1_3_MAKE) views-lef
+	cmp $(RELEASE_1_3)/views/viana_tsc.lef $(VIEWS_DIR)/viana_tsc.lef
 
 # the targets that sign-off does not measure, on the final layout (power on its extracted TT parasitics)
 # Every check runs even after another fails, and the target fails at the end if any did, naming them.
@@ -584,8 +639,10 @@ own-checks: $(FLOW)/final.odb $(FLOW)/views/viana_tsc_TT.lib
 	$(MAKE) power POWER_DEF=$(FLOW)/final.def POWER_SPEF=$(FLOW)/views/viana_tsc_TT.spef POWER_FLAGS=--breakdown || failed="$$failed power"; \
 	$(MAKE) power-breakdown POWER_DEF=$(FLOW)/final.def || failed="$$failed power-breakdown"; \
 	$(MAKE) isolation POWER_DEF=$(FLOW)/final.def || failed="$$failed isolation"; \
+	$(MAKE) power $(POWER_1100) POWER_DEF=$(FLOW)/final.def POWER_SPEF=$(FLOW)/views/viana_tsc_TT.spef POWER_FLAGS=--breakdown || failed="$$failed power-1100"; \
+	$(MAKE) power-breakdown $(POWER_1100) POWER_DEF=$(FLOW)/final.def || failed="$$failed power-breakdown-1100"; \
+	$(MAKE) isolation $(POWER_1100) POWER_DEF=$(FLOW)/final.def || failed="$$failed isolation-1100"; \
 	$(MAKE) lef-check || failed="$$failed lef-check"; \
-	$(MAKE) gds-layers || failed="$$failed gds-layers"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASSED"
 

@@ -1,5 +1,7 @@
 source [file dirname [info script]]/common.tcl
 set corner $::env(VIEW_CORNER)
+# the speed grade's suffix: empty for the requirements' 1.0 GHz, _1100 for the 1,100 MHz grade's timing model
+set grade [expr {[info exists ::env(VIEW_GRADE)] ? $::env(VIEW_GRADE) : ""}]
 set views $build/views
 file mkdir $views
 
@@ -14,8 +16,11 @@ read_sdc $build/views.sdc
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
+write_timing_model -library_name viana_tsc${grade}_$corner $views/viana_tsc${grade}_$corner.lib
+if {$grade ne ""} {
+  exit
+}
 write_spef $views/viana_tsc_$corner.spef
-write_timing_model -library_name viana_tsc_$corner $views/viana_tsc_$corner.lib
 
 # the corner-free views once, with the slow corner
 if {$corner eq "SS"} {

@@ -2,6 +2,7 @@
 interp alias {} set_thread_count {} sta::set_thread_count
 source [file dirname [info script]]/common.tcl
 set mode $::env(SIGNOFF_MODE)
+set grade [expr {[info exists ::env(VIEW_GRADE)] ? $::env(VIEW_GRADE) : ""}]
 set views $build/views
 
 # the constraints as sign-off reads them, on the hand-off netlist with the slow corner's parasitics
@@ -13,4 +14,4 @@ set ::clock_tree_built 1
 read_sdc $flow/../constraints/viana_tsc.sdc
 
 # each port budget now names the register that it counts from
-write_sdc -no_timestamp $views/viana_tsc_$mode.sdc
+write_sdc -no_timestamp $views/viana_tsc${grade}_$mode.sdc

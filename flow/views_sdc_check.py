@@ -48,13 +48,15 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--grade", default="", help="the speed grade's suffix in the SDC's name, such as _1100; the "
+                        "project's constraints take that grade's period from TSC_CORE_PERIOD_PS")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
     lines = [f"{'mode':6} {'figure':40} {'project':>10} {'hand-off':>10}"]
     differ = []
     for mode in args.modes:
-        sdc = args.build / "views" / f"viana_tsc_{mode}.sdc"
+        sdc = args.build / "views" / f"viana_tsc{args.grade}_{mode}.sdc"
         if not sdc.is_file():
             sys.exit(f"views_sdc_check: {sdc} is missing")
         project = read_back(args, mode, "project", args.out / f"project_{mode}.log")

@@ -5,6 +5,11 @@ POWER_SPEF ?=
 POWER_OUT ?= build/power/$(notdir $(FLOW))
 POWER_THREADS ?= 4
 POWER_FLAGS ?=
+# the speed grade's core period for the bench runs and the constraints; empty is the requirements' 1.0 ns
+POWER_PERIOD_NS ?=
+POWER_BENCH_OUT ?= build/power/bench
+# the 1,100 MHz grade's measurement, beside the 1.0 GHz one: make power $(POWER_1100) ...
+POWER_1100 = POWER_PERIOD_NS=0.909 POWER_OUT=build/power/$(notdir $(FLOW))_1100 POWER_BENCH_OUT=build/power/bench_1100
 POWER_TIMER ?= openroad
 POWER_SIMULATED = $(if $(POWER_DEF),$(POWER_OUT)/placed.v,$(POWER_NETLIST))
 VT_DESIGN ?= $(FLOW)/placed.def
@@ -26,8 +31,8 @@ grade-design:
 # parasitics extracted when POWER_SPEF names them, else estimated from the DEF's placement
 power:
 	$(PYTHON) scripts/power_ratio.py $(if $(POWER_DEF),--def $(POWER_DEF),--netlist $(POWER_NETLIST)) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-	  --sdc constraints/viana_tsc.sdc --rtl $(RTL) --bench-out build/power/bench --out $(POWER_OUT) \
-	  --threads $(POWER_THREADS) --openroad $(POWER_TIMER) --keep partial_load $(POWER_FLAGS)
+	  --sdc constraints/viana_tsc.sdc --rtl $(RTL) --bench-out $(POWER_BENCH_OUT) --out $(POWER_OUT) \
+	  --threads $(POWER_THREADS) --openroad $(POWER_TIMER) --keep partial_load $(if $(POWER_PERIOD_NS),--period-ns $(POWER_PERIOD_NS)) $(POWER_FLAGS)
 
 # each workload's power by unit and kind, after make power with POWER_FLAGS=--breakdown on the same layout
 power-breakdown:

@@ -1,6 +1,6 @@
-# release 1.3 is a metal-only ECO of release 1.2's layout on its spare cells; release 1.2's layout is rebuilt from
-# this checkout (make release-1.2-layout). Every cell keeps its master and place, the clock tree is untouched, and
-# only the nets whose pins changed are routed again.
+# release 2.0 is a new implementation, closed at the 1,100 MHz grade's period, that drops into release 1.3's place
+# in the parent's floorplan; release 1.3's layout is rebuilt from this checkout (make release-1.3-layout). Ports,
+# pins, pin order and outline stay; placement, clock tree and every layer below the pins are new.
 [frozen]
-start = "build/flow/release-1.2/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+start = "build/flow/release-1.3/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
