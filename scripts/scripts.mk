@@ -62,6 +62,9 @@ script-cases:
 	$(PYTHON) scripts/utilization.py $(SCRIPT_CASES)/utilization_sparse.def --target $(UTILIZATION_TARGET); test $$? -eq 1
 	$(PYTHON) scripts/operand_isolation.py $(SCRIPT_CASES)/isolation_toggles.vcd; test $$? -eq 1
 	$(PYTHON) scripts/reset_assertion.py $(SCRIPT_CASES)/reset_async.v; test $$? -eq 1
+	$(PYTHON) scripts/through_spacing.py $(SCRIPT_CASES)/through_spacing_neighbours.def --min-nets 2 > build/through_spacing_case.log; \
+	  status=$$?; cat build/through_spacing_case.log; test $$status -eq 1
+	grep -q "^FAIL through spacing: 5 pairs" build/through_spacing_case.log
 	$(PYTHON) scripts/power_ratio.py --netlist $(SCRIPT_CASES)/power_ratio/netlist.v --top power_case \
 	  --sdc $(SCRIPT_CASES)/power_ratio/power_case.sdc --traces $(SCRIPT_CASES)/power_ratio \
 	  --window-from 0 --window-to end --out build/power/cases --openroad $(POWER_TIMER); test $$? -eq 1
@@ -93,3 +96,26 @@ gds-layers-fault: $(GDS_BEFORE)
 	$(PYTHON) scripts/gds_layers.py $(GDS_BEFORE) $(GDS_CASES)/moved.gds > $(GDS_CASES)/moved.log; \
 	  status=$$?; cat $(GDS_CASES)/moved.log; test $$status -eq 1
 	grep -q "^FAIL gds layers: .*Gate drawing" $(GDS_CASES)/moved.log
+
+# the through bus's rule on a routed layout: pairs of a through-bus net and another net closer than the rule's spacing
+THROUGH_DEF ?= $(FLOW)/final.def
+THROUGH_MAX_PAIRS ?= 0
+THROUGH_FLAGS ?=
+THROUGH_FAULT_DEF ?= $(RELEASE_1_2)/final.def
+THROUGH_CASES = build/through_spacing
+
+.PHONY: through-spacing through-spacing-fault
+through-spacing:
+	$(PYTHON) scripts/through_spacing.py $(THROUGH_DEF) --max-pairs $(THROUGH_MAX_PAIRS) $(THROUGH_FLAGS)
+
+# with supply nets and taper wires left out, release 1.2's layout must pass with no pair, and a copy with one
+# through-bus wire on M4 moved to the track beside a signal net's wire must fail
+through-spacing-fault: $(THROUGH_FAULT_DEF)
+	rm -rf $(THROUGH_CASES)
+	mkdir -p $(THROUGH_CASES)
+	$(PYTHON) scripts/through_spacing.py $(THROUGH_FAULT_DEF) --skip-power --skip-taper > $(THROUGH_CASES)/layout.log; \
+	  status=$$?; cat $(THROUGH_CASES)/layout.log; test $$status -eq 0
+	$(PYTHON) tests/faults/through_neighbour.py $(THROUGH_FAULT_DEF) $(THROUGH_CASES)/moved.def
+	$(PYTHON) scripts/through_spacing.py $(THROUGH_CASES)/moved.def --skip-power --skip-taper > $(THROUGH_CASES)/moved.log; \
+	  status=$$?; cat $(THROUGH_CASES)/moved.log; test $$status -eq 1
+	grep -q "^FAIL through spacing: [1-9]" $(THROUGH_CASES)/moved.log
