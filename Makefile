@@ -497,9 +497,11 @@ VIEW_MODES = func shift
 VIEW_LIBERTY = $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_%.lib) $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_1100_%.lib)
 VIEW_SPEF = $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_%.spef)
 VIEW_SDC = $(VIEW_MODES:%=$(VIEWS_DIR)/viana_tsc_%.sdc) $(VIEW_MODES:%=$(VIEWS_DIR)/viana_tsc_1100_%.sdc)
-# each grade's core period in ps, which the views' sessions give the constraints
+# each grade's core period in ps, which the views' sessions give the constraints, and its name in the documents
 GRADE_PERIOD_PS = 1000
 GRADE_1100_PERIOD_PS = 909
+GRADE_NAME = 1.0 GHz
+GRADE_1100_NAME = 1,100 MHz
 AT_PERIOD = FLOW_BUILD=$(FLOW) FLOW_THREADS=$(PNR_THREADS) LAYOUT_VERSION=$(LAYOUT_VERSION) TSC_CORE_PERIOD_PS=$(1)
 
 views: views-gds views-lef views-liberty views-netlist views-spef views-sdc views-sdc-check
@@ -573,20 +575,36 @@ signoff: views $(FLOW)/final.png scan $(RELEASE_1_3)/final.def
 	if [ -n "$$failed" ]; then echo "sign-off did not pass:$$failed"; exit 1; fi; \
 	if [ $$own -ne 0 ]; then echo "sign-off ran, but the own checks failed (above)"; exit $$own; fi
 
-# the integration notes' figures from the final layout: timing in each mode and corner in a session of its own, then
-# the tables, with the workload power and the sign-off report where they exist and are newer than the layout
-INTEGRATION_TIMING = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(FLOW)/integration/timing_$(mode)_$(corner).txt))
+# the integration notes' figures from the final layout, one document for each speed grade: timing in each mode and
+# corner in a session of its own at the grade's period, then the tables, with the grade's workload power and sign-off
+# report where they exist and are newer than the layout
+INTEGRATION_SESSIONS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),timing_$(mode)_$(corner).txt))
+INTEGRATION_TIMING = $(INTEGRATION_SESSIONS:%=$(FLOW)/integration/%) $(INTEGRATION_SESSIONS:%=$(FLOW)/integration_1100/%)
 SIGNOFF_REPORT ?= build/signoff/viana_tsc/report.json
+SIGNOFF_REPORT_1100 ?= build/signoff/viana_tsc_1100/report.json
 INTEGRATION_RUN ?=
 
+define integration_figures
+	$(PYTHON) scripts/integration_figures.py $(FLOW) --timing $(FLOW)/integration$(1) --period-ps $(2) --grade "$(3)" \
+	  --limits $(4) --power $(5) --signoff-report $(6) --out doc/integration_figures$(1).rst $(if $(INTEGRATION_RUN),--run "$(INTEGRATION_RUN)")
+endef
+
 integration: $(INTEGRATION_TIMING) $(FLOW)/views/viana_tsc_SS.lib
-	$(PYTHON) scripts/integration_figures.py $(FLOW) --power $(POWER_OUT) --signoff-report $(SIGNOFF_REPORT) \
-	  --out doc/integration_figures.rst $(if $(INTEGRATION_RUN),--run "$(INTEGRATION_RUN)")
+	$(call integration_figures,,$(GRADE_PERIOD_PS),$(GRADE_NAME),signoff/viana_tsc.limits.toml,$(POWER_OUT),$(SIGNOFF_REPORT))
+	$(call integration_figures,_1100,$(GRADE_1100_PERIOD_PS),$(GRADE_1100_NAME),signoff/viana_tsc_1100.limits.toml,$(POWER_1100_OUT),$(SIGNOFF_REPORT_1100))
+
+define integration_session
+	@mkdir -p $(FLOW)/integration$(2)
+	SIGNOFF_MODE=$(firstword $(subst _, ,$(1))) TIMING_CORNER=$(lastword $(subst _, ,$(1))) INTEGRATION_GRADE=$(2) $(call AT_PERIOD,$(3)) $(PNR) flow/integration.tcl \
+	  > $(FLOW)/integration$(2)/$(1).log 2>&1 || (tail -20 $(FLOW)/integration$(2)/$(1).log; exit 1)
+	$(PYTHON) flow/log_check.py $(FLOW)/integration$(2)/$(1).log
+endef
 
 $(FLOW)/integration/timing_%.txt: $(FLOW)/final.odb flow/integration.tcl constraints/viana_tsc.sdc
-	@mkdir -p $(FLOW)/integration
-	SIGNOFF_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) $(LAYOUT) flow/integration.tcl > $(FLOW)/integration/$*.log 2>&1 || (tail -20 $(FLOW)/integration/$*.log; exit 1)
-	$(PYTHON) flow/log_check.py $(FLOW)/integration/$*.log
+	$(call integration_session,$*,,$(GRADE_PERIOD_PS))
+
+$(FLOW)/integration_1100/timing_%.txt: $(FLOW)/final.odb flow/integration.tcl constraints/viana_tsc.sdc
+	$(call integration_session,$*,_1100,$(GRADE_1100_PERIOD_PS))
 
 # the README's small copy of the final picture
 layout-picture: $(FLOW)/final.png

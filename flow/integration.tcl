@@ -4,7 +4,9 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-set out $build/integration
+# the speed grade's suffix: empty for the requirements' 1.0 GHz, _1100 for the 1,100 MHz grade
+set grade [expr {[info exists ::env(INTEGRATION_GRADE)] ? $::env(INTEGRATION_GRADE) : ""}]
+set out $build/integration$grade
 file mkdir $out
 
 # one corner a session, on the final layout with extracted parasitics
@@ -26,8 +28,9 @@ proc slacks {object} {
   format "%s %s" [get_property $object slack_max] [get_property $object slack_min]
 }
 
-# the constraints' port budgets, by interface
+# the constraints' port budgets, by interface, and each clock's period
 puts $dump "budget $::budget"
+puts $dump "period [join [lmap clock [all_clocks] { format "%s %s" [get_name $clock] [get_property $clock period] }]]"
 
 # clock arrival at every register and SRAM clock pin
 foreach pin [all_registers -clock_pins] {

@@ -22,6 +22,7 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 CHAINS = 16
 SHIFT_PERIOD_NS = 10
+# each mode's clock periods; the speed grade sets the core clock's in func
 PERIOD_PS = {"func": {"clk": 1000.0, "cfg_clk": 4000.0}, "shift": {"clk": 10000.0, "cfg_clk": 10000.0}}
 WORKLOADS = ("full_load", "partial_load", "idle", "idle_adc_stop")
 INSTANCES = 4
@@ -314,10 +315,24 @@ def wire_lengths(text, def_path, section):
 
 # timing sessions
 
-def read_timing(path):
+def grade_periods(core_ps):
+    periods = {mode: dict(clocks) for mode, clocks in PERIOD_PS.items()}
+    periods["func"]["clk"] = core_ps
+    return periods
+
+
+def limits_period(limits_path):
+    limits = tomllib.loads(read_text(limits_path))
+    for clock in limits.get("timing", {}).get("clock", []):
+        if "clk" in clock.get("name", []) and "func" in clock.get("modes", []) and "period_ns" in clock:
+            return 1000 * clock["period_ns"]
+    raise Unreadable(f"{limits_path}: no period_ns for clk in func")
+
+
+def read_timing(path, periods):
     if not path.is_file():
         raise Missing(f"{path}: no timing figures; run make integration")
-    session = {"clock_pins": [], "ports": {}, "stage_pins": [], "budget": {}}
+    session = {"clock_pins": [], "ports": {}, "stage_pins": [], "budget": {}, "period": {}}
     for line in path.read_text().splitlines():
         words = line.split()
         if not words:
@@ -334,6 +349,8 @@ def read_timing(path):
             session["stage_pins"].append((words[1], number(words[2]), number(words[3])))
         elif kind == "budget" and len(words) % 2 == 1:
             session["budget"] = {key: float(value) for key, value in zip(words[1::2], words[2::2])}
+        elif kind == "period" and len(words) % 2 == 1:
+            session["period"] = {key: float(value) for key, value in zip(words[1::2], words[2::2])}
         elif kind == "worst" and len(words) == 3:
             session["worst"] = (number(words[1]), number(words[2]))
         else:
@@ -343,6 +360,12 @@ def read_timing(path):
             raise Unreadable(f"{path}: no {key} line")
     if not session["clock_pins"] or not session["ports"] or not session["stage_pins"] or not session["budget"]:
         raise Unreadable(f"{path}: clock pins, ports, stage pins or budgets are missing")
+    # a session timed at another grade's period would give that grade's slacks
+    for clock, period in periods[session["mode"]].items():
+        found = session["period"].get(clock)
+        if found is None or abs(found - period) > 0.01:
+            timed = "no period" if found is None else f"a period of {found:g} ps"
+            raise Unreadable(f"{path}: {clock} has {timed} in {session['mode']}, where the grade gives {period:g} ps")
     return session
 
 
@@ -383,7 +406,7 @@ def interface_ports(session, pattern):
     return {name: port for name, port in session["ports"].items() if regex.fullmatch(name)}
 
 
-def port_rows(sessions, means, interfaces, mode, corners):
+def port_rows(sessions, means, interfaces, mode, corners, periods):
     inputs, outputs = [], []
     for label, pattern, clock, key in interfaces:
         for corner in corners:
@@ -394,7 +417,7 @@ def port_rows(sessions, means, interfaces, mode, corners):
             if key not in session["budget"]:
                 raise Unreadable(f"the constraints give no {key} budget")
             budget = session["budget"][key]
-            period = PERIOD_PS[mode][clock]
+            period = periods[mode][clock]
             mean = means[(mode, clock, corner)]
             directions = {port["direction"] for port in ports.values()}
             if len(directions) != 1:
@@ -664,7 +687,12 @@ def main():
     parser.add_argument("flow", help="flow build folder, such as build/flow/taps5")
     parser.add_argument("--power", required=True, help="folder of the workload power measurement")
     parser.add_argument("--signoff-report", required=True, help="sign-off report.json of the final layout")
-    parser.add_argument("--limits", default=str(ROOT / "signoff" / "viana_tsc.limits.toml"))
+    parser.add_argument("--limits", default=str(ROOT / "signoff" / "viana_tsc.limits.toml"),
+                        help="the grade's sign-off limits, whose core clock period must be --period-ps")
+    parser.add_argument("--period-ps", type=float, default=PERIOD_PS["func"]["clk"],
+                        help="the speed grade's core clock period in func (default %(default)g)")
+    parser.add_argument("--grade", default="1.0 GHz", help="the speed grade's name in the text, such as '1,100 MHz'")
+    parser.add_argument("--timing", help="folder of the grade's timing sessions (default FLOW/integration)")
     parser.add_argument("--out", required=True, help="generated reStructuredText file")
     parser.add_argument("--run", default="", help="the run record that the layout belongs to, such as 'run 14'")
     args = parser.parse_args()
@@ -678,7 +706,12 @@ def main():
             if not path.is_file():
                 raise Missing(f"{path}: missing")
         commit, dirty, differ = provenance(flow)
-        sessions = {(mode, corner): read_timing(flow / "integration" / f"timing_{mode}_{corner}.txt")
+        limited = limits_period(Path(args.limits))
+        if abs(limited - args.period_ps) > 0.5:
+            raise Unreadable(f"{args.limits} gives clk a period of {limited:g} ps, not --period-ps {args.period_ps:g}")
+        periods = grade_periods(args.period_ps)
+        timing = Path(args.timing) if args.timing else flow / "integration"
+        sessions = {(mode, corner): read_timing(timing / f"timing_{mode}_{corner}.txt", periods)
                     for mode in MODES for corner in CORNERS}
 
         text, unit, (width, height), pins, supply = read_pins(def_path)
@@ -697,8 +730,8 @@ def main():
         del text
 
         clocks, means = clock_rows(sessions)
-        func_inputs, func_outputs = port_rows(sessions, means, INTERFACES, "func", CORNERS)
-        shift_inputs, shift_outputs = port_rows(sessions, means, SCAN_INTERFACES, "shift", ("SS", "FF"))
+        func_inputs, func_outputs = port_rows(sessions, means, INTERFACES, "func", CORNERS, periods)
+        shift_inputs, shift_outputs = port_rows(sessions, means, SCAN_INTERFACES, "shift", ("SS", "FF"), periods)
         place_rows, through_slack = through_rows(sessions, stages, height)
         chains, chained, scan_flops = chain_rows(netlist_path)
         longest = max(int(row[4]) for row in chains)
@@ -720,7 +753,8 @@ def main():
              "The layout's stage stamps do not match the checkout for " + ", ".join(f"``{name}``" for name in differ) + ".")
     out.append(f".. generated by scripts/integration_figures.py (make integration); edits are overwritten\n\n")
     section("source",
-            f"These figures were generated by ``make integration`` at {state} from the layout in ``{flow}`` "
+            f"These figures, for the {args.grade} grade (``clk`` at {args.period_ps:g} ps), were generated by "
+            f"``make integration`` at {state} from the layout in ``{flow}`` "
             + (f"of {args.run} " if args.run else "") +
             f"(``final.def`` SHA-256 {sha256(def_path)[:12]}). {built}\n\n")
 

@@ -9,7 +9,8 @@ POWER_FLAGS ?=
 POWER_PERIOD_NS ?=
 POWER_BENCH_OUT ?= build/power/bench
 # the 1,100 MHz grade's measurement, beside the 1.0 GHz one: make power $(POWER_1100) ...
-POWER_1100 = POWER_PERIOD_NS=0.909 POWER_OUT=build/power/$(notdir $(FLOW))_1100 POWER_BENCH_OUT=build/power/bench_1100
+POWER_1100_OUT = build/power/$(notdir $(FLOW))_1100
+POWER_1100 = POWER_PERIOD_NS=0.909 POWER_OUT=$(POWER_1100_OUT) POWER_BENCH_OUT=build/power/bench_1100
 POWER_TIMER ?= openroad
 POWER_SIMULATED = $(if $(POWER_DEF),$(POWER_OUT)/placed.v,$(POWER_NETLIST))
 VT_DESIGN ?= $(FLOW)/placed.def
