@@ -38,7 +38,13 @@ set_keep_registers
 read_rtl -top viana_tsc -parameter TAPS=$taps {*}$sources
 read_sdc -read_dir /opt/signoff [file dirname [info script]]/../constraints/viana_tsc.sdc
 
-synthesize -effort high -stages $out/stages
+# the goal beside the clock, when the Makefile gives one (release 2.0: area, which keeps the faster adders only
+# where paths need them)
+set goal {}
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+  set goal [list -goal $::env(SYNTH_GOAL)]
+}
+synthesize -effort high {*}$goal -stages $out/stages
 report_results > $out/synth_results.txt
 report_estimate > $out/synth_estimate.txt
 report_cell_usage -flat > $out/synth_cells.txt

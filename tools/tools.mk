@@ -1,4 +1,4 @@
-# synthesis: gatesyn, by the script beside this file
+# synthesis: gatesyn, by the script beside this file; SYNTH_GOAL, where the Makefile sets it, is its -goal
 SYNTH = gatesyn tools/synth.tcl
 
 # the metal-only ECO's difference synthesized onto the spare cells' functions: gatesyn, by the script beside this file
