@@ -41,6 +41,8 @@ LAYOUT_VERSION ?= 2.0
 # speed grades, so it closes to the 1,100 MHz grade's 909 ps; earlier releases to 1,000
 FLOW_PERIOD_PS ?= $(if $(filter 1.%,$(LAYOUT_VERSION)),1000,909)
 SYNTH_PERIOD_PS ?= $(FLOW_PERIOD_PS)
+# release 2.0's synthesis favours area beside the clock, which kept the floorplan at the planned utilization
+SYNTH_GOAL ?= $(if $(filter 1.%,$(LAYOUT_VERSION)),,area)
 
 PERIOD_STAMP = $(if $(filter-out 1000,$(FLOW_PERIOD_PS)),FLOW_PERIOD_PS=$(FLOW_PERIOD_PS))
 
@@ -78,10 +80,10 @@ picture: $(FLOW)/placed.png
 
 # each stage reruns when the content of its inputs changes; a stamp holds their hashes
 $(FLOW)/synth.inputs: FORCE
-	@$(STAMP) $@ $(SYNTH_SCRIPTS) constraints/viana_tsc.sdc $(RTL) -- TAPS=$(TAPS) RTL="$(RTL)" $(if $(filter-out 1000,$(SYNTH_PERIOD_PS)),SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS))
+	@$(STAMP) $@ $(SYNTH_SCRIPTS) constraints/viana_tsc.sdc $(RTL) -- TAPS=$(TAPS) RTL="$(RTL)" $(if $(filter-out 1000,$(SYNTH_PERIOD_PS)),SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS)) $(if $(SYNTH_GOAL),SYNTH_GOAL=$(SYNTH_GOAL))
 
 $(FLOW)/synth.v: $(FLOW)/synth.inputs
-	TSC_CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) $(SYNTH) $(TAPS) $(FLOW) $(RTL) > $(FLOW)/synth.log 2>&1 || (tail -20 $(FLOW)/synth.log; exit 1)
+	TSC_CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) SYNTH_GOAL=$(SYNTH_GOAL) $(SYNTH) $(TAPS) $(FLOW) $(RTL) > $(FLOW)/synth.log 2>&1 || (tail -20 $(FLOW)/synth.log; exit 1)
 
 $(FLOW)/floorplan.inputs: $(FLOW)/synth.v FORCE
 	@$(STAMP) $@ $(FLOW)/synth.v flow/floorplan.py flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl flow/fences.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP)
@@ -563,17 +565,27 @@ scan: $(FLOW)/final.odb
 	$(PYTHON) scripts/scan_shift.py $(FLOW)/final.v --out build/scan/final
 	$(PYTHON) scripts/scan_shift.py tests/cases/scan/broken_chain.v --out build/scan/broken; test $$? -eq 1
 
-# the whole rebuild from synthesis to GDS and views, the project's own scan check, then sign-off in each speed
-# grade, the requirements' 1.0 GHz and then 1.1 GHz, on the one layout; sign-off runs whatever the own checks give,
-# both grades run even when the first fails, and the target then fails if anything did
+# the whole rebuild from synthesis to GDS and views and the project's own scan check; then the own checks and
+# sign-off in each speed grade, the requirements' 1.0 GHz and 1.1 GHz, on the one layout, side by side, each with
+# its log in build/logs (printed when all have ended). The target fails if any of them failed.
 SIGNOFF_GRADES = signoff/viana_tsc.toml signoff/viana_tsc_1100.toml
+SIGNOFF_LOGS = build/logs
 
 signoff: views $(FLOW)/final.png scan $(RELEASE_1_3)/final.def
-	@own=0; $(MAKE) own-checks || own=$$?; \
+	@mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1 & own=$$!; \
+	jobs=""; \
+	for config in $(SIGNOFF_GRADES); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff_$$name.log 2>&1 & jobs="$$jobs $$name:$$!"; \
+	done; \
 	failed=""; \
-	for config in $(SIGNOFF_GRADES); do signoff run $$config $(SIGNOFF_FLAGS) || failed="$$failed $$config"; done; \
-	if [ -n "$$failed" ]; then echo "sign-off did not pass:$$failed"; exit 1; fi; \
-	if [ $$own -ne 0 ]; then echo "sign-off ran, but the own checks failed (above)"; exit $$own; fi
+	for job in $$jobs; do wait $${job#*:} || failed="$$failed $${job%%:*}"; done; \
+	wait $$own || failed="$$failed own-checks"; \
+	for log in $(SIGNOFF_LOGS)/own-checks.log $(SIGNOFF_GRADES:signoff/%.toml=$(SIGNOFF_LOGS)/signoff_%.log); do \
+	  echo "=== $$log"; cat $$log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "did not pass:$$failed"; exit 1; fi
 
 # the integration notes' figures from the final layout, one document for each speed grade: timing in each mode and
 # corner in a session of its own at the grade's period, then the tables, with the grade's workload power and sign-off

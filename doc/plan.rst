@@ -521,8 +521,7 @@ utilization``) measures run 13's DEFs:
 .. image:: images/placement.png
    :width: 600
 
-The picture shows the final layout of release 1.1's release run, run 20
-(release 1.0's placement, with the ECO's 1,045 cells in free sites), with each
+The picture shows release 2.0's final layout (runs 33 to 36), with each
 standard cell coloured by its unit, drawn from ``build/flow/taps5/final.def``
 by ``flow/unit_picture.py`` (``make placement-picture``). Registers keep their
 unit in their names. Every other cell takes the unit that most of the cells
@@ -605,7 +604,7 @@ exception in the router's timer on the same layout and gives the same counts.
      - Endpoints, shift
      - Reason
    * - 1
-     - ``set_max_delay 1000 -ignore_clock_latency``
+     - ``set_max_delay``, one functional ``clk`` period (1000 ps, 909 ps in the 1,100 MHz grade), ``-ignore_clock_latency``
      - response word, status, acknowledge and core reset flag in ``tsc_cfg_cdc`` (``clk``)
      - response and status registers of ``tsc_cfg_stream`` (136) and the first stage of the config-side synchronizer (2), on ``cfg_clk``
      - 138
@@ -619,7 +618,7 @@ exception in the router's timer on the same layout and gives the same counts.
      - 138
      - No hold relation exists between asynchronous clocks. Exception 1 keeps the setup side.
    * - 3
-     - ``set_max_delay 1000 -ignore_clock_latency``
+     - ``set_max_delay``, one functional ``clk`` period, ``-ignore_clock_latency``
      - command data, address and operation in ``tsc_cfg_stream``, request and config-side reset flag in ``tsc_cfg_cdc`` (``cfg_clk``)
      - held command registers of ``tsc_cfg_cdc`` (144) and the first stage of the core-side synchronizer (2), on ``clk``
      - 146
@@ -909,4 +908,76 @@ Spares left after release 1.3, by cell, of 48 groups:
 
 The tie cells stay, each with fewer loads.
 
+Release 2.0
+-----------
 
+Release 2.0 adds a speed grade: the chip's faster receive variant pairs the
+block with an 8.8 GS/s ADC, so it needs the core clock at 1.1 GHz (0.909 ns)
+at SS, 0.63 V, 100 C. One RTL and one layout are signed off in both grades,
+and the block stays a drop-in for release 1.3's place in the parent's
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Core clock
+     - Sign-off configuration
+     - Limits
+   * - 1.0 GHz (the requirements')
+     - 1.0 ns
+     - ``signoff/viana_tsc.toml``
+     - ``signoff/viana_tsc.limits.toml``
+   * - 1.1 GHz
+     - 0.909 ns
+     - ``signoff/viana_tsc_1100.toml``
+     - ``signoff/viana_tsc_1100.limits.toml``
+
+Every port budget keeps its absolute delay in the faster grade (west 400 ps,
+east 450 ps, through bus 500 ps, the config stream 2.0 ns against the
+unchanged 250 MHz ``cfg_clk``), and every other target is measured at the
+grade's own clock. One constraints file serves both grades: it takes the
+functional core period from ``TSC_CORE_PERIOD_PS`` (1000 unless set), and
+the two crossings' bounds follow that period. The 1,100 MHz grade's
+configuration gives it 909 and names ``designs/viana_tsc_1100.json``, which
+differs from ``design.json`` only in the core clock, so that the bench runs
+at ``+period_ns=0.909``.
+
+Function and latency are release 1.3's. The only RTL change is an assertion
+(R48): a parameter write never reaches the LMS unit at an update's add or
+trim edge, which the register file's hold on ``update_busy`` prevents. It
+adds no gate. The latency stays at 8 cycles at 5 taps (9 at 7), within the
+limit of 10, and the throughput at 8 samples per cycle.
+
+The layout is a new implementation (``LAYOUT_VERSION`` 2.0) at release
+1.3's outline, pins, pin order, power grid and SRAM places, so the LEF is
+byte for byte release 1.3's (``make lef-check``). Placement, clock tree and
+every layer are new. Release 1.3's layout timed at 0.909 ns missed setup by
+61 ps in five classes of paths, every one because synthesis and repair had
+closed to 1,000 ps and had built ripple adders and small registers where
+they met it (run 31). Synthesis and every repair stage now close to 909 ps
+(``FLOW_PERIOD_PS``), which the Makefile derives from the layout version,
+so the layout meets the faster grade and the 1.0 GHz grade with 91 ps
+more. Synthesis also favours area beside the clock (``SYNTH_GOAL``), so
+that the faster adder forms stand only on the paths that need them: at the
+frozen outline the cells, taps and macros fill 53.6% of the core at the
+floorplan, within the planned 53% and one point, where synthesis for the
+clock alone gave 54.5% (run 33). SLVT rises from 9.80% to 12.20% of the
+cells, against the limit of 32%. The lanes form one region each without fences, as before, and no
+failing path crossed a lane's region, so R24 stays as it was.
+
+The layout places 48 spare-cell groups of 18 cells (864 cells) from its own
+global placement by the rule of release 1.2 (Spare cells): 22 over the
+estimator and 26 elsewhere. The through bus's nets keep twice the spacing
+(``flow/through_rule.tcl``), and the fill is placed again.
+
+Sign-off's ``[frozen]`` section holds ports, pins, pin order and outline
+against release 1.3's layout, which the flow rebuilds from this checkout in
+``build/flow/release-1.3`` (``make release-1.3-layout``: release 1.2's
+layout and the metal-only ECO on it, held to release 1.3's final DEF, MD5
+20763679). ``make signoff`` runs sign-off in both grades on the one layout,
+and the project's own checks measure power and operand isolation at each
+grade's clock.
+
+The placement picture (Floorplan) is release 2.0's, with the spare cells in
+black.
