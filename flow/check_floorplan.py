@@ -19,6 +19,7 @@ LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "a
 
 ASPECT = 1.2
 UTILIZATION = (0.50, 0.60)
+FROZEN_DIE = (144.882, 173.88)
 KEEPOUT_DENSITY = 0.40
 CHAINS = 16
 SCAN_ENABLE_FANOUT = 128
@@ -129,7 +130,17 @@ class Checker:
         utilization = area / core_area
         self.expect(UTILIZATION[0] <= utilization <= UTILIZATION[1],
                     f"utilization: {utilization:.3f} of the core, outside {UTILIZATION[0]} to {UTILIZATION[1]}")
-        self.expect(abs(self.plan["utilization"] - 0.53) < 0.005, f"utilization: the outline was sized for {self.plan['utilization']}, not 0.53")
+        # a computed outline is sized for 53% to within the sites' and rows' rounding. The outline has been frozen
+        # since release 1.0 (flow/floorplan.py), so a later netlist's fill of that core is held to the band of
+        # make utilization, 53% within one point, and the die to the frozen one.
+        if tuple(self.plan["die_um"]) == FROZEN_DIE:
+            self.expect(abs(self.plan["utilization"] - 0.53) <= 0.01,
+                        f"utilization: the netlist fills {self.plan['utilization']} of the frozen core, not 0.53 within 0.01")
+        else:
+            self.expect(abs(self.plan["utilization"] - 0.53) < 0.005,
+                        f"utilization: the outline was sized for {self.plan['utilization']}, not 0.53")
+        self.expect(tuple(self.plan["die_um"]) == FROZEN_DIE,
+                    f"outline: {self.plan['die_um'][0]} x {self.plan['die_um'][1]} um, not the frozen {FROZEN_DIE[0]} x {FROZEN_DIE[1]}")
         return utilization
 
     # macros: history pairs MY then R0 along the north edge, coefficient SRAM in the north-east corner in R0
@@ -387,7 +398,7 @@ class Checker:
             self.expect(buffered, f"ports: {unescape(name)} has no buffer of its own")
 
 
-def plant(design, fault):
+def plant(design, plan, fault):
     if "orient" in fault:
         for component in design["components"].values():
             if component["master"] == fault["master"]:
@@ -400,6 +411,8 @@ def plant(design, fault):
         design["nets"][design["pins"][fault["cut"]]["net"]] = []
     if "layers" in fault:
         design["supply_layers"] = [layer for layer in design["supply_layers"] if layer not in fault["layers"]]
+    if "plan" in fault:
+        plan.update(fault["plan"])
 
 
 def judge(design, plan, masters):
@@ -441,8 +454,9 @@ def main():
     missed = 0
     for fault in faults:
         design = parse_def(flow / "placed.def")
-        plant(design, fault)
-        checker, _, _ = judge(design, plan, masters)
+        planted = json.loads(json.dumps(plan))
+        plant(design, planted, fault)
+        checker, _, _ = judge(design, planted, masters)
         caught = bool(checker.failures)
         missed += not caught
         print(f"{'caught' if caught else 'MISSED'} {fault['name']}: {checker.failures[0] if caught else 'no failure'}")
