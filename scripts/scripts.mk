@@ -56,6 +56,7 @@ reset-assertion:
 
 # each check must fail on its own bad case with exit code 1; 2 would mean that it could not run
 script-cases:
+	$(PYTHON) scripts/slack_classes.py $(SCRIPT_CASES)/slack_classes; test $$? -eq 2
 	sed 's/"period_ns": $(GRADE_1100_NS)/"period_ns": 0.91/' designs/viana_tsc_1100.json > build/grade_design_fault.json
 	$(PYTHON) scripts/grade_design.py $(GRADE_1100_NS) build/grade_design_fault.json --check; test $$? -eq 1
 	$(PYTHON) scripts/vt_mix.py $(SCRIPT_CASES)/vt_mix_slvt.v; test $$? -eq 1

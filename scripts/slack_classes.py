@@ -13,6 +13,11 @@ import pathlib
 import re
 import sys
 
+
+def stop(message):
+    print(f"slack_classes.py: {message}", file=sys.stderr)
+    sys.exit(2)
+
 # class, endpoint pattern, startpoint pattern (None: any); the first match wins
 CLASSES = [
     ("port: west (ADC) inputs", None, r"^adc_"),
@@ -61,21 +66,21 @@ def main():
     args = parser.parse_args()
     table = pathlib.Path(args.signoff_out) / "timing" / args.mode / args.corner / "sta.tsv"
     if not table.is_file():
-        sys.exit(f"slack_classes.py: no {table}")
+        stop(f"no {table}")
     endpoints = {}
     for line in table.read_text().splitlines():
         fields = line.split("\t")
         if fields[0] != "slack" or fields[1] != "max":
             continue
         if len(fields) < 7:
-            sys.exit(f"slack_classes.py: unparsed slack row: {line}")
+            stop(f"unparsed slack row: {line}")
         check, slack, endpoint, startpoint = fields[2], float(fields[4]), fields[5], fields[6]
         if check not in ("setup", "output setup", "recovery", "removal", "gating setup", "max_delay"):
             continue
         if endpoint not in endpoints or slack < endpoints[endpoint][0]:
             endpoints[endpoint] = (slack, startpoint)
     if not endpoints:
-        sys.exit(f"slack_classes.py: no setup rows in {table}")
+        stop(f"no setup rows in {table}")
     by_class = collections.defaultdict(list)
     unclassed = []
     for endpoint, (slack, startpoint) in endpoints.items():
@@ -85,7 +90,7 @@ def main():
         else:
             by_class[name].append((slack, endpoint, startpoint))
     if unclassed:
-        sys.exit(f"slack_classes.py: {len(unclassed)} endpoints in no class, such as {unclassed[:5]}")
+        stop(f"{len(unclassed)} endpoints in no class, such as {unclassed[:5]}")
     lines = []
     total_fail = sum(1 for slack, _ in endpoints.values() if slack < 0)
     lines.append(f"{len(endpoints)} setup endpoints at {args.mode}/{args.corner}, {total_fail} failing, "
