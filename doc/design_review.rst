@@ -870,3 +870,235 @@ bind the flat netlist, so its cases ran at RTL only. Crosstalk is not
 analysed in this project, and the kit has no antenna rules. The partial
 sign-off's equiv, rtl, frozen, slack, routing, DRC and LVS results are to be
 repeated by the record and release runs of release 1.3.
+
+Release 2.0 review
+------------------
+
+Release 2.0 takes release 1.3's function into a new layout closed at
+909 ps, signed off at the requirements' 1.0 GHz and at 1,100 MHz (0.909 ns
+at SS) with the port budgets at their absolute delays. Its only RTL change
+is R48's assertion. It was reviewed at commit 21e86d7, apart from the work
+on the change, by cases worked through the RTL, the bench at both periods,
+the final netlists of releases 1.3 and 2.0, and the hand-off views of the
+release layout (run 33's a3, rebuilt in ``build/flow/taps5``, final DEF
+MD5 93887ade). Timing was read from the hand-off netlist with one corner's
+SPEF and the 1,100 MHz grade's SDC in each timer run, and from sign-off's
+timing of a3 in run 33. The review's benches and scripts are not in the
+repository. Power figures come from ``make own-checks`` on that layout at
+the same commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R57
+     - Latency at 3, 5 and 7 taps. Between release 1.3 and this commit
+       ``rtl/`` differs only by the assertion's nine lines in
+       ``viana_tsc``, so the lane's pipeline is release 1.3's, with its
+       output register in stage 8 (stage 9 with the two sum stages at 7
+       taps). ``make bench-taps``, whose runs are fixed
+       at ``+period_ns=1.0``, passed all 24 runs with latency 8 at 3 taps
+       and 9 at 7, and the planted sum fault failed as it must (4 min). A
+       review script ran the same twelve runs of ``design.json`` at
+       ``+period_ns=0.909`` at 3, 5 and 7 taps. All 36 passed, with
+       ``FIGURE latency_cycles`` 8, 8 and 9, within the limit of 10.
+       Passed.
+     - none
+     - None needed. ``make bench-taps`` takes no period, so the 1,100 MHz
+       grade's runs at 3 and 7 taps are the review's only.
+     - ``make bench-taps`` at 1.0 ns. Sign-off's bench in the 1,100 MHz
+       grade (``make test``) at 5 taps.
+   * - R58
+     - Each reset alone at 0.909 ns. The core_reset and config_reset runs
+       passed at ``+period_ns=0.909`` at 3, 5 and 7 taps (in R57's runs),
+       as at 1.0 ns. In core_reset, rst_n falls in traffic for 3, 11 (with
+       30% valid gaps) and 30 cycles, with valid words from the last cycle
+       in reset on. The sample path is compared with the formulas except
+       in the two edges after rst_n falls. Trims, reference select and
+       ``dsp_valid_o`` must hold their reset values from the third edge,
+       and the through bus must be exact in every cycle. Twelve requests
+       with the reset from 60 ns before to 55 ns after their last word
+       were answered alike at both periods: CORE_RESET three times,
+       ABORTED six times and OK three times. A write sent in the first
+       ``cfg_clk`` cycle after rst_n rises was answered CORE_RESET at both
+       periods, and the bench checks that it had no effect. In
+       config_reset, cfg_rst_n falls mid-packet, mid-response under
+       back-pressure, inside a response and at five offsets of a write in
+       the core, with ready and valid low 0.05 ns after it falls and the
+       sample path compared throughout. A packet from the first cycle
+       after the reset was answered OK. Two cases are not reached. No
+       request reaches the core in its first cycle out of reset, because
+       the first one after rst_n rises is turned away by the config side.
+       The five cut writes all took effect at both periods, so a write
+       dropped by the config reset is not exercised. The runs are zero-delay RTL, so the shorter period
+       moves only the phase of ``clk`` against the 4 ns ``cfg_clk``. The
+       synchronizers' timing is left to the timer (rst_n's bound is 909 ps
+       in the grade).
+     - none
+     - None needed. The crossing and reset logic are release 1.3's.
+     - Review runs. Sign-off's bench in the 1,100 MHz grade.
+   * - R59
+     - Scan shift. The final netlists of releases 1.3 and 2.0 hold the same
+       10,713 registers and clock gates by name, with their synthesis
+       suffixes: 10,541 scan flops, 4 reset synchronizer flops and 168
+       clock gates. Only the spare flops differ (96 and 100), which are
+       not on the chains. ``scripts/scan_shift.py`` on release 2.0's final
+       netlist: 16 chains, ten of 688 flops and five of 689 (inverting) on
+       ``clk`` and 216 on ``cfg_clk``, 10,541 of 10,541 flops in chains,
+       scan_en through 543 buffers and inverters (largest fanout 61), a
+       shift of 1,713 cycles, SCAN PASS (3 min 32 s). On release 1.3's the
+       chains have the same count and lengths in another order, with 564
+       buffers (fanout 65), SCAN PASS. Passed.
+     - none
+     - None needed.
+     - Review runs. ``make scan`` in ``make signoff``.
+   * - R60
+     - Gate enables and isolation controls. The assertion is the only RTL
+       change, and it adds no stage. Synthesis at 909 ps with the area goal
+       gives the same netlist byte for byte from ``rtl/`` and from release
+       1.3's RTL (MD5 51865aec, the flow's ``synth.v``). At 0.909 ns the
+       class has 1,666 endpoints and none fails. Its worst setup is
+       ``u_estimator_gate.u_cell/ENA`` from
+       ``u_cfg_cdc.request_address[9]``, +79.5 ps in sign-off's SS table of
+       a3 (``scripts/slack_classes.py``) and +70.1 ps on the hand-off views.
+       The worst hold at FF at a gate enable is +50.3 ps
+       (``g_lane[1].u_lane.u_output_gate`` from its ``output_enable``).
+       Release 1.3's layout kept +6.4 ps in this class at 0.909 ns
+       (run 31). Passed.
+     - none
+     - None needed.
+     - Review timer runs. Sign-off's slack in both grades.
+   * - R61
+     - The through bus at 0.909 ns, on the hand-off views. Setup at SS:
+       ``dac_in_data_i[58]`` to stage one +131.3 ps, stage one to stage two
+       +340.9 ps (bit 85), stage two to ``dac_out_valid_o`` +203.2 ps. Hold
+       at FF: input +21.8 ps (bit 13), between the stages +87.4 ps (bit
+       252), output +50.2 ps (bit 146). Sign-off gives +134.6, +369.6 and
+       +203.7 ps at SS for a3. Bit 58 spends 184 ps in the block at SS,
+       127 ps of it in two hold buffers, and both 500 ps budgets still
+       hold with more than 130 ps. The budgets count from the register
+       nearest the tree's mean arrival (``g_lane[3].u_lane.sum[34]``,
+       242.5 ps at SS). Passed.
+     - none
+     - None needed.
+     - Review timer runs. Sign-off's port checks in both grades.
+   * - R62
+     - Power with more SLVT (12.20% of the cells against 9.80%). ``make
+       power`` on the final layout at TT with extracted parasitics,
+       standard cells in mW (release 1.3 from run 29):
+
+       ============  ============  ============  ============
+       workload      1.3, 1 GHz    2.0, 1 GHz    2.0, 1.1 GHz
+       ============  ============  ============  ============
+       full load     27.49         28.13         30.90
+       partial load  14.86         15.23         16.73
+       idle          3.45          3.68          4.03
+       ============  ============  ============  ============
+
+       Partial load stays at 54.1% in both grades (54.15% and 54.12%,
+       limit 55%), and idle rises from 12.5% to 13.1% at 1.0 GHz and 13.0%
+       at 1.1 GHz (limit 15%). Leakage is 0.113 mW at full load to
+       0.138 mW in idle in both grades, under 4% of idle. With every net at
+       duty 0.5 the timer gives 0.066 mW for release 1.3's final netlist
+       and 0.086 mW for release 2.0's. Of the idle rise, 0.14 mW is the
+       through bus, which draws 2.68 mW in every workload against 2.54 mW
+       in release 1.2's layout (run 24). The disabled lanes' multiplier
+       inputs show no toggle in partial load in either grade. Passed.
+     - none
+     - None needed. Partial load keeps 0.9 points, as in release 1.3.
+     - ``make own-checks`` (``make power`` in each grade).
+   * - R63
+     - The crossings' bounds follow the functional period in shift mode
+       too. Release 1.3 gave 1,000 ps in both modes, so the 1.0 GHz grade's
+       constraints are unchanged. In the 1,100 MHz grade's shift mode both
+       clocks run at 10 ns, and the timer bounds one path only,
+       ``u_cfg_cdc.u_config_sync.q[0]`` to the D pin of
+       ``u_cfg_cdc.u_core_sync.first[0]``, at +703.1 ps. While the chains
+       shift that flop takes its scan input, so the bound is tighter than
+       needed and harmless. In functional mode at 909 ps the crossings
+       keep +560.6 ps (``clk`` to ``cfg_clk``) and +584.0 ps. The two
+       grades' SDC files differ in four lines: the period of ``clk``, the
+       two crossings' bounds and rst_n's bound in functional mode, and the
+       two crossings' bounds in shift mode. Passed.
+     - none
+     - None needed.
+     - Review timer runs. ``make views-sdc-check`` in each grade.
+   * - R64
+     - The 1,100 MHz grade's timing models equal the 1.0 GHz ones but for
+       the library name, and at FF for a minimum period 0.1 fs apart.
+       Nothing in a model depends on the constraints' period. The
+       ``minimum_period`` on ``clk`` (891.5 ps at SS, 643.4 at TT, 520.0 at
+       FF) is the same in both grades, so the parent's timer holds the
+       909 ps clock against it in either. The second set adds three router
+       runs and three files with nothing new.
+     - none
+     - None needed. One set of models could serve both grades.
+     - Review comparison of the six files.
+   * - R65
+     - ``make signoff`` runs both grades' sign-offs and the own checks at
+       once and takes each one's exit code by its process, so a failing
+       grade fails the target, and each log is printed in full at the end.
+       Exit 0 also covers SIGNOFF OPEN and PARTIAL, as before, and the
+       logs do not say which grade passed unless read. With
+       ``SIGNOFF_FLAGS=--record`` both runs update ``runs/signoff.csv`` at
+       the same time, and that file holds rows for ``viana_tsc`` only (19),
+       so the 1,100 MHz grade's record check has nothing to compare until
+       a record run has written its rows. Two whole sign-offs then run
+       beside the own checks' power measurements on the 48 GB machine. No
+       whole run of the target in this form is recorded yet, so its memory
+       use is not known.
+     - low
+     - Open. The target should ask for the last line SIGNOFF PASS in each
+       grade's log, and the record run should run the grades in turn and
+       show both names' rows in ``runs/signoff.csv``.
+     - The record and release runs of release 2.0.
+   * - R66
+     - The plan's Release 2.0 gives 48 spare-cell groups of 18 cells (864
+       cells), 22 over the estimator. Those are a1's figures. The release
+       layout a3 and its rebuild place 50 groups (900 cells, 100 spare
+       flops), 24 over the estimator and 26 elsewhere (the placement
+       stage's log).
+     - low
+     - Open. The plan should give a3's figures.
+     - Review reading of the placement logs and the final netlist.
+   * - R67
+     - The README at this commit describes the releases before 2.0. Its
+       open items still list R48's assertion as missing. It says that
+       ``make ci``'s second part rebuilds release 1.2's layout with early
+       sign-off and the third checks the ECO's equivalence with ``rtl/``,
+       where the Makefile now runs release 2.0's flow through placement
+       with early sign-off in both grades in the second, and release 1.2's
+       floorplan check with release 1.3's ECO on release 1.3's RTL in the
+       third. It says that ``make signoff`` runs one sign-off chosen by
+       ``SIGNOFF_CONFIG``, then ``make spare-paths``, with the LEF and
+       the GDS base layers held to release 1.2's, and that it builds
+       release 1.2's layout for the frozen check. The target now runs both
+       grades, holds the LEF to release 1.3's, and builds release 1.3's
+       layout. ``make release-1.3-layout`` and the 1,100 MHz grade's runs
+       in ``make test`` are not named, and the document list ends at R56.
+     - low
+     - Open. The README should follow the Makefile.
+     - Review reading.
+   * - R68
+     - The run records. The table of runs ends at run 30 and has no rows
+       for runs 31 and 33, and run 33's record is headed "Runs 33 and 34"
+       with no run 34. ``scripts/slack_classes.py`` names a
+       ``--period-ns`` option in its usage, which its parser refuses
+       (unrecognized arguments), and it labels the lane classes "partial
+       products to two rows" and "25-bit adder", where the lane forms three
+       rows per product and a 26-bit row sum at 5 taps, as run 31 says.
+     - low
+     - Open.
+     - Review reading and run.
+
+Not run in the review: sign-off in full in either grade, ``make test``,
+``make ci``, the gate-level bench at 0.909 ns, the LMS unit bench,
+``make lef-check`` (release 1.3's views were not built, and the DEFs'
+outline, pin section and SRAM places were compared instead, equal), IR
+drop, the release 1.3 rebuild and the mutants. Hold was read at FF and
+setup at SS only, and shift mode only for the crossings.
