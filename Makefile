@@ -567,7 +567,9 @@ scan: $(FLOW)/final.odb
 
 # the whole rebuild from synthesis to GDS and views and the project's own scan check; then the own checks and
 # sign-off in each speed grade, the requirements' 1.0 GHz and 1.1 GHz, on the one layout, side by side, each with
-# its log in build/logs (printed when all have ended). The target fails if any of them failed.
+# its log in build/logs (printed when all have ended). The target fails if any of them failed, or if a grade's
+# verdict is not SIGNOFF PASS (OPEN and PARTIAL exit 0). With --record, run one grade at a time (SIGNOFF_GRADES=...),
+# since both runs would write runs/signoff.csv.
 SIGNOFF_GRADES = signoff/viana_tsc.toml signoff/viana_tsc_1100.toml
 SIGNOFF_LOGS = build/logs
 
@@ -580,7 +582,10 @@ signoff: views $(FLOW)/final.png scan $(RELEASE_1_3)/final.def
 	  signoff run $$config $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff_$$name.log 2>&1 & jobs="$$jobs $$name:$$!"; \
 	done; \
 	failed=""; \
-	for job in $$jobs; do wait $${job#*:} || failed="$$failed $${job%%:*}"; done; \
+	for job in $$jobs; do \
+	  wait $${job#*:} || failed="$$failed $${job%%:*}"; \
+	  tail -1 $(SIGNOFF_LOGS)/signoff_$${job%%:*}.log | grep -q '^SIGNOFF PASS' || failed="$$failed $${job%%:*}(verdict)"; \
+	done; \
 	wait $$own || failed="$$failed own-checks"; \
 	for log in $(SIGNOFF_LOGS)/own-checks.log $(SIGNOFF_GRADES:signoff/%.toml=$(SIGNOFF_LOGS)/signoff_%.log); do \
 	  echo "=== $$log"; cat $$log; \

@@ -962,13 +962,18 @@ more. Synthesis also favours area beside the clock (``SYNTH_GOAL``), so
 that the faster adder forms stand only on the paths that need them: at the
 frozen outline the cells, taps and macros fill 53.6% of the core at the
 floorplan, within the planned 53% and one point, where synthesis for the
-clock alone gave 54.5% (run 33). SLVT rises from 9.80% to 12.20% of the
-cells, against the limit of 32%. The lanes form one region each without fences, as before, and no
+clock alone gave 54.5% (run 33). The floorplan check (``make check``)
+compared that fill with 53% to within half a point, which tested the sizing
+only while the outline was computed from the netlist. At the frozen outline
+it now holds the fill to the utilization check's band, 53% within one
+point, and the die to the frozen one; release 2.0's netlist, with every
+register counted as its scan flop, fills 53.9%. SLVT rises from 9.80% to
+12.20% of the cells, against the limit of 32%. The lanes form one region each without fences, as before, and no
 failing path crossed a lane's region, so R24 stays as it was.
 
-The layout places 48 spare-cell groups of 18 cells (864 cells) from its own
-global placement by the rule of release 1.2 (Spare cells): 22 over the
-estimator and 26 elsewhere. The through bus's nets keep twice the spacing
+The layout places 50 spare-cell groups of 18 cells (900 cells) from its own
+global placement by the rule of release 1.2 (Spare cells): 24 over the
+estimator and 26 elsewhere, where release 1.2's placement gave 48 groups. The through bus's nets keep twice the spacing
 (``flow/through_rule.tcl``), and the fill is placed again.
 
 Sign-off's ``[frozen]`` section holds ports, pins, pin order and outline

@@ -1,5 +1,5 @@
-Runs 33 and 34: release 2.0's layout, closed at 909 ps
-======================================================
+Run 33: release 2.0's layout, closed at 909 ps
+==============================================
 
 Run 31 found five classes of setup paths short at 0.909 ns, all with one
 cause: synthesis and repair had closed to 1,000 ps. The first planned fix
@@ -9,8 +9,8 @@ release 1.3: synthesis and every repair stage close to 909 ps
 release 1.3's outline, pins, power grid and SRAM places (layout 2.0, which
 places spare cells and fill as release 1.2 did).
 
-Run 33: the attempt
--------------------
+The attempt
+-----------
 
 Two layouts ran side by side on commit fe1c800, each from its own empty
 folder, 8 threads each, and a third followed:
@@ -177,3 +177,19 @@ setup margin at 1.1 GHz. Its classes at 1.1 GHz (sign-off's SS table)::
 
 Ten endpoints lie below +30 ps, 212 between +30 and +50 and 1,081 between
 +50 and +100.
+
+The floorplan check that CI runs (``make check``) then failed on a3::
+
+   FAIL utilization: the outline was sized for 0.5386, not 0.53
+
+It compared the netlist's fill of the core, with every register counted as
+its scan flop, with 53% to within half a point. That tested the outline's
+sizing while the outline was computed from the netlist; since release 1.0
+the outline is frozen, and the fill is a result of the netlist. From commit
+3fba5e5 the check holds the fill of a frozen outline to ``make
+utilization``'s band, 53% within one point, and the die to the frozen one,
+and keeps the half-point test for a computed outline. Two planted cases
+show both failing (a fill of 54.5%, and an outline sized anew). This is a
+change of the check's tolerance on the fill from half a point to one, made
+because the frozen outline no longer follows the fill; it is listed in the
+README.

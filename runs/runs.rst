@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the flow at ``TAPS = 5`` (run 1 also at 3 and 7). From run 18 to run 21, the layout is release 1.0's with the release 1.1 ECO; from run 22 to run 24, it is release 1.2's new layout, and the trial layouts that judged its changes are recorded in ``23_power_breakdown.rst``; from run 25 on, it is release 1.2's layout with release 1.3's metal-only ECO, whose trials are recorded in ``25_spare_eco.rst``. Timing
+One row per run of the flow at ``TAPS = 5`` (run 1 also at 3 and 7). From run 18 to run 21, the layout is release 1.0's with the release 1.1 ECO; from run 22 to run 24, it is release 1.2's new layout, and the trial layouts that judged its changes are recorded in ``23_power_breakdown.rst``; from run 25 to run 30, it is release 1.2's layout with release 1.3's metal-only ECO, whose trials are recorded in ``25_spare_eco.rst``; from run 31 on, it is release 2.0's new layout, closed at 909 ps, and its timing is given at the 1,100 MHz grade's period where the row says so. Timing
 is in ps at SS for setup and at FF for hold; TNS is setup TNS at SS. The
 commit is the one that holds the scripts and RTL of the run. Records of the
 runs that decided something are beside this table. The bench runs at three
@@ -366,4 +366,33 @@ run 17's layout.
      - 58,147 cells, release 1.1's layout
      - 981bc50
      - ``27_release_1_3.rst``
-
+   * - 31
+     - release 1.3's layout timed by sign-off at 0.909 ns (``--only slack,clocks``), no change
+     - -61.4 at 0.909 ns
+     - -23,845
+     - +9.6
+     - 0
+     - 0
+     - 58,835 cells, release 1.3's layout
+     - 668f75f
+     - ``31_grade_analysis.rst``
+   * - 32
+     - ``make release-1.3``: release 1.3 rebuilt from its commit and signed off (see ``35_release_2_0.rst``)
+     -
+     -
+     -
+     -
+     -
+     - release 1.3's layout
+     - df96700
+     - ``35_release_2_0.rst``
+   * - 33
+     - a1 to a3: synthesis and layout at 909 ps, to GDS; sign-off's slack and electrical checks in both grades
+     - +21.6 at 0.909 ns (a3), +28.1 (a1)
+     - 0
+     - +9.5 (a3)
+     - 32 tracks against the adjusted capacity, all with free tracks (a3)
+     - 0
+     - 52,079 synthesized cells (a3), 54,677 (a1)
+     - fe1c800 (a1, a2); a3 the same with synthesis's goal set to area, as 21e86d7 makes it
+     - ``33_grade_closure.rst``

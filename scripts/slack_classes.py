@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Setup endpoints of one sign-off timing run, by path class, with a slack histogram.
 
-    slack_classes.py SIGNOFF_OUT [--mode func] [--corner SS] [--period-ns 0.909] [--out FILE.rst]
+    slack_classes.py SIGNOFF_OUT [--mode func] [--corner SS] [--out FILE]
 
 Reads MODE/CORNER/sta.tsv under the sign-off run's timing folder (its slack rows: check, endpoint, slack,
 startpoint) and sorts every setup endpoint into the classes of the release 2.0 analysis. An endpoint that no
@@ -33,8 +33,8 @@ CLASSES = [
     ("gate enables and isolation", r"(^[a-z_]+(\[\d+\])?\$|/E$|/ENA$|/SE$|\.(enable|active|operand_enable|gate_enable|lane_enable|output_enable)[\[\.$]|u_\w*gate)", None),
     ("SRAM read paths", None, r"\.u_sram\.u_macro/"),
     ("SRAM inputs", r"\.u_sram\.u_macro/", None),
-    ("lanes: multiplier rows (partial products to two rows)", r"^g_lane\[\d\]\.u_lane\.(low|middle|high)_row", None),
-    ("lanes: row-sum carry-save tree and 25-bit adder", r"^g_lane\[\d\]\.u_lane\.((low|middle|high)_sum|sum)\[", None),
+    ("lanes: multiplier rows (each product as three resolved rows)", r"^g_lane\[\d\]\.u_lane\.(low|middle|high)_row", None),
+    ("lanes: row-sum carry-save tree and 26-bit adder", r"^g_lane\[\d\]\.u_lane\.((low|middle|high)_sum|sum)\[", None),
     ("lanes: rounding, saturation and other lane registers", r"^g_lane\[\d\]\.", None),
     ("history running sums", r"^u_history\.", None),
     ("LMS update", r"^u_lms\.", None),
