@@ -565,26 +565,23 @@ scan: $(FLOW)/final.odb
 	$(PYTHON) scripts/scan_shift.py $(FLOW)/final.v --out build/scan/final
 	$(PYTHON) scripts/scan_shift.py tests/cases/scan/broken_chain.v --out build/scan/broken; test $$? -eq 1
 
-# the whole rebuild from synthesis to GDS and views and the project's own scan check; then the own checks and
-# sign-off in each speed grade, the requirements' 1.0 GHz and 1.1 GHz, on the one layout, side by side, each with
-# its log in build/logs (printed when all have ended). The target fails if any of them failed, or if a grade's
-# verdict is not SIGNOFF PASS (OPEN and PARTIAL exit 0). With --record, run one grade at a time (SIGNOFF_GRADES=...),
-# since both runs would write runs/signoff.csv.
+# the whole rebuild from synthesis to GDS and views and the project's own scan check; then sign-off in each speed
+# grade, the requirements' 1.0 GHz and then 1.1 GHz, on the one layout, with the own checks beside the first, each
+# with its log in build/logs (printed when all have ended). A whole sign-off of this layout takes about 20 GB at its
+# peak, and two side by side were ended by the 48 GB machine's memory limit, so the grades run in turn. The target
+# fails if anything failed, or if a grade's verdict is not SIGNOFF PASS (OPEN and PARTIAL exit 0). With --record,
+# each grade writes its own rows of runs/signoff.csv.
 SIGNOFF_GRADES = signoff/viana_tsc.toml signoff/viana_tsc_1100.toml
 SIGNOFF_LOGS = build/logs
 
 signoff: views $(FLOW)/final.png scan $(RELEASE_1_3)/final.def
 	@mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1 & own=$$!; \
-	jobs=""; \
+	failed=""; \
 	for config in $(SIGNOFF_GRADES); do \
 	  name=$$(basename $$config .toml); \
-	  signoff run $$config $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff_$$name.log 2>&1 & jobs="$$jobs $$name:$$!"; \
-	done; \
-	failed=""; \
-	for job in $$jobs; do \
-	  wait $${job#*:} || failed="$$failed $${job%%:*}"; \
-	  tail -1 $(SIGNOFF_LOGS)/signoff_$${job%%:*}.log | grep -q '^SIGNOFF PASS' || failed="$$failed $${job%%:*}(verdict)"; \
+	  signoff run $$config $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff_$$name.log 2>&1 || failed="$$failed $$name"; \
+	  tail -1 $(SIGNOFF_LOGS)/signoff_$$name.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$name(verdict)"; \
 	done; \
 	wait $$own || failed="$$failed own-checks"; \
 	for log in $(SIGNOFF_LOGS)/own-checks.log $(SIGNOFF_GRADES:signoff/%.toml=$(SIGNOFF_LOGS)/signoff_%.log); do \

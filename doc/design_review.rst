@@ -1053,10 +1053,14 @@ the same commit.
        whole run of the target in this form is recorded yet, so its memory
        use is not known.
      - low
-     - Open. The target should ask for the last line SIGNOFF PASS in each
-       grade's log, and the record run should run the grades in turn and
-       show both names' rows in ``runs/signoff.csv``.
-     - The record and release runs of release 2.0.
+     - Fixed in commit 98f30fc: the target fails unless each grade's log
+       ends in SIGNOFF PASS, and its comment and the README say to record
+       one grade at a time. Run 35 recorded each grade on a clean clone of
+       its own and merged the two sets of rows into ``runs/signoff.csv``.
+       The first record runs, started side by side on one machine with
+       other sign-offs, were ended by the machine's memory limit (exit
+       137) and run again.
+     - Runs 35 and 36.
    * - R66
      - The plan's Release 2.0 gives 48 spare-cell groups of 18 cells (864
        cells), 22 over the estimator. Those are a1's figures. The release
@@ -1064,7 +1068,8 @@ the same commit.
        flops), 24 over the estimator and 26 elsewhere (the placement
        stage's log).
      - low
-     - Open. The plan should give a3's figures.
+     - Fixed in commit 98f30fc (plan, Release 2.0, and the integration
+       notes).
      - Review reading of the placement logs and the final netlist.
    * - R67
      - The README at this commit describes the releases before 2.0. Its
@@ -1082,7 +1087,8 @@ the same commit.
        layout. ``make release-1.3-layout`` and the 1,100 MHz grade's runs
        in ``make test`` are not named, and the document list ends at R56.
      - low
-     - Open. The README should follow the Makefile.
+     - Fixed: the README was rewritten for release 2.0 with the release
+       run's figures.
      - Review reading.
    * - R68
      - The run records. The table of runs ends at run 30 and has no rows
@@ -1093,7 +1099,9 @@ the same commit.
        products to two rows" and "25-bit adder", where the lane forms three
        rows per product and a 26-bit row sum at 5 taps, as run 31 says.
      - low
-     - Open.
+     - Fixed in commit 98f30fc (rows 31 to 33, run 33's heading, the
+       script's usage and labels); runs 34 to 36 are recorded with the
+       release.
      - Review reading and run.
 
 Not run in the review: sign-off in full in either grade, ``make test``,

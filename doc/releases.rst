@@ -1,12 +1,14 @@
 viana_tsc release history
 =========================
 
-viana_tsc has had four releases, all at a core clock of 1.0 GHz. Release 1.0
-was built from synthesis. Each later release changed the one before for a
-finding of the viana_tsc design review: release 1.1 by a functional ECO on
-release 1.0's routed layout, release 1.2 by a new placement and clock tree
-at release 1.1's outline and pins, and release 1.3 by a metal-only ECO on
-release 1.2's spare cells. The repository holds no tag for any release, so
+viana_tsc has had five releases. Releases 1.0 to 1.3 run at a core clock of
+1.0 GHz, and release 2.0 is signed off at 1.0 GHz and at 1,100 MHz on one
+layout. Release 1.0 was built from synthesis. Releases 1.1 to 1.3 changed
+the one before for a finding of the viana_tsc design review: release 1.1 by
+a functional ECO on release 1.0's routed layout, release 1.2 by a new
+placement and clock tree at release 1.1's outline and pins, and release 1.3
+by a metal-only ECO on release 1.2's spare cells. Release 2.0 is a new
+layout at release 1.3's outline and pins, closed at 909 ps. The repository holds no tag for any release, so
 a release is the commit given below. Run numbers are those of the Runs
 table, and each run that decided something has a record beside it in
 ``runs/``.
@@ -46,14 +48,61 @@ table, and each run that decided something has a record beside it in
        release 1.2's spare cells
      - run 28, on a clean clone of 8f91aca
      - run 29
-     - no run recorded
+     - run 32 (``make release-1.3``)
+   * - 2.0
+     - @@release@@
+     - a 1,100 MHz speed grade beside 1.0 GHz on one new layout at release
+       1.3's outline and pins; R48's assertion
+     - run 35, on clean clones of @@record@@, one grade each
+     - run 36
+     - the current release
 
-``make release-1.0`` to ``make release-1.3`` rebuild each release from the
+``make release-1.0`` to ``make release-1.3`` rebuild each earlier release from the
 files of its commit, starting from an empty build folder in
 ``build/release-1.0`` to ``build/release-1.3``, sign it off as its release
 run did, and hold its final DEF to the released one. They run outside CI
 and need the repository's history. Release 1.1's own checks fail there on
 its partial-load ratio, as released (56.1%, R34).
+
+Release 2.0
+-----------
+
+Release 2.0 adds a 1,100 MHz speed grade (core clock 0.909 ns at SS) for
+the chip's receive variant with an 8.8 GS/s ADC, and keeps the
+requirements' 1.0 GHz: one RTL and one layout are signed off in both, each
+in its own sign-off configuration (the viana_tsc plan, Release 2.0). Its
+results are the README's targets table, from the release run, run 36.
+
+Release 1.3's layout timed at 0.909 ns missed setup at SS by 61.4 ps, with
+837 endpoints in the lanes' multiplier rows and row sums, the LMS update,
+the history running sums, the loader and the correlator, all because
+synthesis and repair had closed to 1,000 ps (run 31). Synthesis and every
+repair stage now close to 909 ps, with synthesis favouring area beside the
+clock so that the floorplan stays at the planned utilization. The first
+attempt met both grades (run 33), so the RTL pipeline, the placement's
+fences and the clock tree's structure are release 1.3's, and the latency
+stays at 8 cycles. The only RTL change is R48's assertion (a parameter
+write never reaches the LMS at an update's add or trim edge), with its
+planted fault in ``make assertion-faults``, caught by the locked bench's
+``mode_and_loads`` run at 0.909 ns.
+
+The layout is new at release 1.3's outline, pins, pin order, power grid and
+SRAM places. Sign-off's ``[frozen]`` section holds ports, pins, pin order
+and outline against release 1.3's layout, which ``make
+release-1.3-layout`` rebuilds from this checkout (final DEF MD5 20763679),
+and the LEF is byte for byte release 1.3's (``make lef-check``). The layout
+carries 900 spare cells in 50 groups, placed from its own placement. The
+1,100 MHz grade has its own timing models and SDC files; the GDS, LEF,
+netlist and SPEF serve both grades (the viana_tsc integration notes,
+Changes in release 2.0).
+
+Runs: run 31 is the analysis, run 32 ``make release-1.3`` (release 1.3
+rebuilt from df96700 and signed off again), run 33 the attempts, run 35 the
+``--record`` run of each grade on a clean clone of @@record@@ with an empty
+build folder, and run 36 the release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of @@release@@ with an empty
+build folder, begun after run 35 had ended. The run record of runs 32, 35
+and 36 holds their report lines.
 
 Release 1.3
 -----------
