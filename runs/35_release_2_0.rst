@@ -1,0 +1,66 @@
+Runs 32 and 34 to 36: release 2.0
+==================================
+
+Run 32: release 1.3 rebuilt from its commit
+-------------------------------------------
+
+``make release-1.3`` extracts release 1.3's commit df96700 into
+``build/release-1.3``, builds it from an empty build folder, signs it off
+and holds its final DEF to the released one. Its first start (05:10) was
+killed at about 06:00 (exit 137) while the machine's memory was taken by
+other sign-off runs. The second start, at 06:07 on commit 7906b20's
+Makefile, ended at 07:25 (78 minutes beside other runs)::
+
+   PASS  frozen       7 of 7 items passed, 376 s
+   PASS  power        4 of 4 items passed, 1032 s
+   PASS  gatesim      24 of 24 items passed, 1394 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS viana_tsc: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   OWN CHECKS PASSED
+   build/release-1.3/build/flow/taps5/final.def: OK
+
+Lock is not applicable there, because the extracted tree has no
+specification lock beside it. The own checks gave release 1.3's figures
+(partial load 54.1%, idle 12.5%, SLVT 9.80%), and the scan target's planted
+broken chain failed as it must.
+
+Run 34: the release layout in the main checkout
+-----------------------------------------------
+
+The main checkout's flow (commit 21e86d7, ``make finish gds views scan``)
+rebuilt run 33's a3 exactly: synthesized netlist MD5 51865aec and final DEF
+MD5 93887ade, as did the two clean clones of run 35. Its own checks
+(``make own-checks``, commit 21e86d7) all passed::
+
+   PASS vt mix: 12.20% SLVT, at most 32%
+   PASS clock gating: 98.65% of own flops behind a clock gate, at least 90%
+   PASS utilization: 53.64%, target 53% within 1 points
+   OWN CHECKS PASSED
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload (TT, extracted), mW
+     - Release 1.3 at 1.0 GHz (run 32)
+     - Release 2.0 at 1.0 GHz
+     - Release 2.0 at 1.1 GHz
+   * - full load, standard cells
+     - 27.49
+     - 28.13
+     - 30.90
+   * - partial load
+     - 14.86 (54.1%)
+     - 15.23 (54.1%)
+     - 16.73 (54.1%)
+   * - idle
+     - 3.45 (12.5%)
+     - 3.68 (13.1%)
+     - 4.03 (13.0%)
+
+Operand isolation found no toggle at the disabled lanes' multiplier inputs
+in either grade, and the LEF is byte for byte release 1.3's (``make
+lef-check``). ``make check``, CI's floorplan check, failed there on the
+fill of the frozen core (run 33) until commit 3fba5e5.
+
+A clean clone of commit 3fba5e5 passed ``.ci/run`` with an empty HOME in
+14 min 18 s beside the other runs, exit 0.
