@@ -1053,13 +1053,12 @@ the same commit.
        whole run of the target in this form is recorded yet, so its memory
        use is not known.
      - low
-     - Fixed in commit 98f30fc: the target fails unless each grade's log
-       ends in SIGNOFF PASS, and its comment and the README say to record
-       one grade at a time. Run 35 recorded each grade on a clean clone of
-       its own and merged the two sets of rows into ``runs/signoff.csv``.
-       The first record runs, started side by side on one machine with
-       other sign-offs, were ended by the machine's memory limit (exit
-       137) and run again.
+     - Fixed in commits 98f30fc and f2eb90b: the target fails unless each
+       grade's log ends in SIGNOFF PASS, and the two grades' sign-offs run
+       in turn, because two side by side took the machine past its memory
+       (about 20 GB each at the peak) and were ended with exit 137. Run 35
+       recorded each grade on a clean clone of its own, one after the
+       other, and their rows were merged into ``runs/signoff.csv``.
      - Runs 35 and 36.
    * - R66
      - The plan's Release 2.0 gives 48 spare-cell groups of 18 cells (864
