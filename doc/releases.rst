@@ -50,10 +50,10 @@ table, and each run that decided something has a record beside it in
      - run 29
      - run 32 (``make release-1.3``)
    * - 2.0
-     - @@release@@
+     - caa22c6
      - a 1,100 MHz speed grade beside 1.0 GHz on one new layout at release
        1.3's outline and pins; R48's assertion
-     - run 35, on clean clones of @@record@@, one grade each
+     - run 35, on clean clones of 21e86d7, one grade each
      - run 36
      - the current release
 
@@ -98,9 +98,9 @@ Changes in release 2.0).
 
 Runs: run 31 is the analysis, run 32 ``make release-1.3`` (release 1.3
 rebuilt from df96700 and signed off again), run 33 the attempts, run 35 the
-``--record`` run of each grade on a clean clone of @@record@@ with an empty
+``--record`` run of each grade on a clean clone of 21e86d7 with an empty
 build folder, and run 36 the release run, ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean clone of @@release@@ with an empty
+SIGNOFF_FLAGS=--release`` on a clean clone of caa22c6 with an empty
 build folder, begun after run 35 had ended. The run record of runs 32, 35
 and 36 holds their report lines.
 

@@ -64,3 +64,57 @@ fill of the frozen core (run 33) until commit 3fba5e5.
 
 A clean clone of commit 3fba5e5 passed ``.ci/run`` with an empty HOME in
 14 min 18 s beside the other runs, exit 0.
+
+Run 35: the record of each grade
+--------------------------------
+
+Two clean clones of commit 21e86d7, each with an empty build folder, built
+release 2.0's layout (final DEF MD5 93887ade in both, as run 34), its
+views and scan check, and release 1.3's rebuilt layout for the frozen
+check. The first pair of ``signoff run ... --record`` runs, started side by
+side at 06:38 beside other sign-off runs, and a second pair at 07:22 were
+ended by the machine's memory limit (exit 137, the kernel's out-of-memory
+report naming the sign-off processes at 8 to 9 GB each, with their timing
+sessions at 1.5 GB each). The third start ran the grades one after the
+other: ``signoff/viana_tsc.toml --record`` from 08:05 to 08:31 and
+``signoff/viana_tsc_1100.toml --record`` from 08:31 to 08:52::
+
+   SIGNOFF PASS viana_tsc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS viana_tsc_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Each wrote its grade's 19 rows of ``runs/signoff.csv`` in its own clone.
+The 1.0 GHz rows of the first and the 1,100 MHz rows of the second were
+joined into the file of commit caa22c6, which is release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - setup at SS / TT / FF (ps)
+     - +112.6 / +255.5 / +303.3
+     - +21.6 / +164.5 / +212.3
+   * - hold at FF / SS / TT (ps)
+     - +9.5 / +27.5 / +15.8
+     - +9.5 / +27.5 / +15.8
+   * - IR drop at full load, VDD / VSS
+     - 0.84% / 0.69%
+     - 0.93% / 0.76%
+   * - sign-off power at TT (SRAMs an estimate)
+     - 35.82 mW (8.17 SRAMs)
+     - 38.55 mW (8.18 SRAMs)
+   * - mutants, all / control
+     - 30 of 30 (survivor 11 set aside by rule) / 19 of 20
+     - 29 of 30 (survivor 11) / 19 of 20 (survivor 102)
+   * - coverage, lines / branches
+     - 99.64% / 98.24%
+     - 99.64% / 98.24%
+   * - frozen, DRC, LVS
+     - 4 of 4, 0, pass
+     - 4 of 4, 0, pass
+
+Mutant 11 (the lane array's gate held open, power only) was set aside at
+1.0 GHz by one of sign-off's rules, without proof and redrawn (its note),
+and stays a survivor at 1.1 GHz, within the bars of both; ``make
+lanes-clock-idle`` in ``make test`` answers it, as since release 1.3.

@@ -396,3 +396,23 @@ run 17's layout.
      - 52,079 synthesized cells (a3), 54,677 (a1)
      - fe1c800 (a1, a2); a3 the same with synthesis's goal set to area, as 21e86d7 makes it
      - ``33_grade_closure.rst``
+   * - 34
+     - release 2.0's layout in the main checkout (a3 rebuilt by the committed flow), views, own checks in both grades: OWN CHECKS PASSED
+     - +21.6 at 0.909 ns, +112.6 at 1.0 ns (sign-off's, run 33)
+     - 0
+     - +9.5
+     - 32 tracks against the adjusted capacity, all with free tracks
+     - 0
+     - 61,101 cells, release 2.0's layout
+     - 21e86d7
+     - ``35_release_2_0.rst``
+   * - 35
+     - ``signoff run --record`` for each grade on its own clean clone, one after the other: SIGNOFF PASS, 29 checks each
+     - +21.6 at 0.909 ns, +112.6 at 1.0 ns
+     - 0
+     - +9.5
+     - as run 34
+     - 0
+     - 61,101 cells, release 2.0's layout
+     - 21e86d7
+     - ``35_release_2_0.rst``
