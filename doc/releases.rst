@@ -101,8 +101,10 @@ rebuilt from df96700 and signed off again), run 33 the attempts, run 35 the
 ``--record`` run of each grade on a clean clone of 21e86d7 with an empty
 build folder, and run 36 the release run, ``make signoff
 SIGNOFF_FLAGS=--release`` on a clean clone of caa22c6 with an empty
-build folder, begun after run 35 had ended. The run record of runs 32, 35
-and 36 holds their report lines.
+build folder, begun after run 35 had ended. The run record of runs 32 and
+34 to 36 holds their report lines. A clean clone of commit ac24a77, which
+adds the README and records to release 2.0, passed ``.ci/run`` with an
+empty HOME in 10 min 6 s.
 
 Release 1.3
 -----------

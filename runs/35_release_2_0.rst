@@ -118,3 +118,46 @@ Mutant 11 (the lane array's gate held open, power only) was set aside at
 1.0 GHz by one of sign-off's rules, without proof and redrawn (its note),
 and stays a survivor at 1.1 GHz, within the bars of both; ``make
 lanes-clock-idle`` in ``make test`` answers it, as since release 1.3.
+
+Run 36: the release run
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit caa22c6,
+release 2.0, whose ``build/`` started empty. A first start at 08:52 stopped
+when the machine's disk filled (build folders of earlier trials, since
+removed); the clone was made anew and the run started again at 08:58, after
+run 35 had ended. It rebuilt release 2.0's layout (final DEF MD5 93887ade)
+and release 1.3's (MD5 20763679 checked), then ran the own checks beside
+the 1.0 GHz sign-off and then the 1.1 GHz sign-off, ending at 10:14 with
+exit 0 (OWN CHECKS PASSED)::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 352 s
+   PASS  frozen       4 of 4 items passed, 372 s
+   PASS  mutants      2 of 2 items passed, 491 s
+   PASS  lvs          7 of 7 items passed, 546 s
+   PASS  drc          3 of 3 items passed, 1168 s
+   PASS  power        4 of 4 items passed, 1323 s
+   PASS  ir           2 of 2 items passed, 1481 s
+   PASS  gatesim      24 of 24 items passed, 1598 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS viana_tsc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 313 s
+   PASS  frozen       4 of 4 items passed, 347 s
+   PASS  lvs          7 of 7 items passed, 502 s
+   PASS  mutants      2 of 2 items passed, 519 s
+   PASS  power        4 of 4 items passed, 1200 s
+   PASS  drc          3 of 3 items passed, 1218 s
+   PASS  ir           2 of 2 items passed, 1347 s
+   PASS  gatesim      24 of 24 items passed, 1531 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS viana_tsc_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks gave run 34's figures in both grades (partial load 54.1%
+and idle 13.1% at 1.0 GHz, 54.1% and 13.0% at 1.1 GHz, operand isolation 0
+toggles, SLVT 12.20%, clock gating 98.65%, utilization 53.64%, LEF the
+same as release 1.3's), and every sign-off figure equals run 35's, except
+that mutant 11 stays a survivor at 1.0 GHz too (29 of 30, within the bar of
+26). A clean clone of commit ac24a77 (README and records after caa22c6)
+passed ``.ci/run`` with an empty HOME in 10 min 6 s, exit 0.

@@ -416,3 +416,13 @@ run 17's layout.
      - 61,101 cells, release 2.0's layout
      - 21e86d7
      - ``35_release_2_0.rst``
+   * - 36
+     - release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of caa22c6: SIGNOFF PASS in both grades, 30 checks each, record 21 of 21; OWN CHECKS PASSED
+     - +21.6 at 0.909 ns, +112.6 at 1.0 ns
+     - 0
+     - +9.5
+     - as run 34
+     - 0
+     - 61,101 cells, release 2.0's layout
+     - caa22c6
+     - ``35_release_2_0.rst``
