@@ -1,5 +1,5 @@
 Run 31: release 1.3's layout timed at 0.909 ns
-=============================================
+==============================================
 
 Before any change for the 1,100 MHz grade, release 1.3's final layout was
 rebuilt in the main checkout (``make finish gds``: release 1.2's layout,
