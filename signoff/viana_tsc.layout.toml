@@ -1,8 +1,4 @@
-# implementation part of the sign-off configuration, included by signoff/viana_tsc.toml
-
-# the flow's folder; -D flow=FOLDER times another layout of the same netlist kind
-[vars]
-flow = "build/flow/taps5"
+# implementation part of the sign-off configuration, included by each configuration; the flow folder is its own
 
 [files]
 synth = "$flow/synth.v"

@@ -2,6 +2,10 @@ include = ["signoff/viana_tsc.limits.toml", "signoff/viana_tsc.layout.toml", "si
 design = "design.json"
 patience = 2
 
+# the flow's folder; -D flow=FOLDER times another layout of the same netlist kind
+[vars]
+flow = "build/flow/taps5"
+
 # the modes, with the core clock's period in ps for the constraints (the 1,100 MHz grade's configuration gives 909)
 [[mode]]
 name = "func"

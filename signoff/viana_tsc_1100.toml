@@ -2,6 +2,10 @@ include = ["signoff/viana_tsc_1100.limits.toml", "signoff/viana_tsc.layout.toml"
 design = "designs/viana_tsc_1100.json"
 patience = 2
 
+# the flow's folder; -D flow=FOLDER times another layout of the same netlist kind
+[vars]
+flow = "build/flow/taps5"
+
 # the 1,100 MHz speed grade (release 2.0): the same layout and bench, with the core clock at 0.909 ns; its design
 # description differs from design.json only in the core clock's period (scripts/grade_design.py writes it), which
 # sign-off gives the bench as +period_ns
