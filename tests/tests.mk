@@ -40,7 +40,7 @@ define assertion_fault
 endef
 
 .PHONY: assertion-faults
-assertion-faults:
+assertion-faults: param-write-edges
 	mkdir -p $(TEST_BUILD)
 	$(BENCH_RUN) +test=idle > $(TEST_BUILD)/bench_idle.log 2>&1 || (tail -20 $(TEST_BUILD)/bench_idle.log; exit 1)
 	$(BENCH_RUN) +test=config > $(TEST_BUILD)/bench_config.log 2>&1 || (tail -20 $(TEST_BUILD)/bench_config.log; exit 1)
@@ -52,6 +52,32 @@ assertion-faults:
 	$(call assertion_fault,estimator_hold_between_visits,partial_load,estimator gate hold not running down between visits)
 	$(GRADE_1100_BENCH_RUN) +test=mode_and_loads > $(TEST_BUILD)/bench_mode_and_loads_1100.log 2>&1 || (tail -20 $(TEST_BUILD)/bench_mode_and_loads_1100.log; exit 1)
 	$(call assertion_fault,param_write_hold_lost,mode_and_loads,parameter write to channel .* at the add or trim edge,$(GRADE_1100_BENCH_RUN))
+
+# parameter writes on an update's add and trim edges: the directed case aims one write at each edge and passes on
+# rtl/ at 1.0 ns and at the 1,100 MHz grade's period. At both periods the copy with the hold taken away must fail on
+# the assertion once for each edge, and a run aimed five cycles late must fail on its missed edges.
+PARAM_EDGES_RUN = $(BENCH_SIM) $(SIM_TOP) param_write_edges_tb $(SIM_SOURCES) $(SIM_MODELS) tests/param_write_edges_tb.sv
+PARAM_EDGES_BUILD = $(TEST_BUILD)/param_write_edges
+
+define param_edges
+	$(PARAM_EDGES_RUN) +period_ns=$(1) > $(PARAM_EDGES_BUILD)/rtl_$(1).log 2>&1 || (tail -20 $(PARAM_EDGES_BUILD)/rtl_$(1).log; exit 1)
+	grep -qx "PARAM-WRITE-EDGES PASS" $(PARAM_EDGES_BUILD)/rtl_$(1).log
+	grep "^edges hit" $(PARAM_EDGES_BUILD)/rtl_$(1).log
+	cd $(PARAM_EDGES_BUILD)/param_write_hold_lost && ! $(PARAM_EDGES_RUN) +period_ns=$(1) > fault_$(1).log 2>&1
+	grep "^edges hit at .*: add edge in cycle .*, trim edge in cycle" $(PARAM_EDGES_BUILD)/param_write_hold_lost/fault_$(1).log
+	test $$(grep -c "parameter write to channel 7 at the add or trim edge" $(PARAM_EDGES_BUILD)/param_write_hold_lost/fault_$(1).log) -eq 2
+	! $(PARAM_EDGES_RUN) +period_ns=$(1) +aim_late=5 > $(PARAM_EDGES_BUILD)/late_$(1).log 2>&1
+	grep -qx "edges hit at .*: add edge missed, trim edge missed" $(PARAM_EDGES_BUILD)/late_$(1).log
+endef
+
+.PHONY: param-write-edges
+param-write-edges:
+	rm -rf $(PARAM_EDGES_BUILD)
+	mkdir -p $(PARAM_EDGES_BUILD)/param_write_hold_lost
+	cp -r rtl sim tests $(PARAM_EDGES_BUILD)/param_write_hold_lost/
+	patch -s -p1 -d $(PARAM_EDGES_BUILD)/param_write_hold_lost < tests/faults/param_write_hold_lost.patch
+	$(call param_edges,1.0)
+	$(call param_edges,$(GRADE_1100_NS))
 
 # the bench at three and seven taps, on cases that the model writes for each into the build folder;
 # outside make test, and failing when any run fails. Each run's plusargs come from design.json with their spaces
