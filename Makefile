@@ -38,13 +38,26 @@ ECO_START ?=
 # changes, release 1.3 patches on spare cells, release 2.0 places fill again
 LAYOUT_VERSION ?= 2.0
 # the core clock's period in ps that synthesis and the layout stages close to: release 2.0's layout serves both
-# speed grades, so it closes to the 1,100 MHz grade's 909 ps; earlier releases to 1,000
-FLOW_PERIOD_PS ?= $(if $(filter 1.%,$(LAYOUT_VERSION)),1000,909)
+# speed grades, so it closes to the 1,100 MHz grade's 909 ps; earlier releases, and release 3.0's compact layout,
+# which is signed off at 1.0 GHz only, to 1,000
+FLOW_PERIOD_PS ?= $(if $(filter 2.%,$(LAYOUT_VERSION)),909,1000)
 SYNTH_PERIOD_PS ?= $(FLOW_PERIOD_PS)
-# release 2.0's synthesis favours area beside the clock, which kept the floorplan at the planned utilization
+# synthesis from release 2.0 favours area beside the clock, which kept release 2.0's floorplan at the planned
+# utilization; at 1,000 ps it gave the compact layout 2% less cell area after routing than 909 ps did (run 37)
 SYNTH_GOAL ?= $(if $(filter 1.%,$(LAYOUT_VERSION)),,area)
 
+# release 3.0's compact layout of release 2.0's RTL, at 1.0 GHz only, in a folder of its own: its die is a share of
+# the frozen outline's area (DIE_PERCENT), and its global placement packs the cells closer (PLACE_DENSITY)
+COMPACT = build/flow/compact
+COMPACT_DIE_PERCENT = 85
+COMPACT_PLACE_DENSITY = 0.70
+COMPACT_MAKE = $(MAKE) FLOW=$(COMPACT) ECO_START= LAYOUT_VERSION=3.0
+DIE_PERCENT ?= $(if $(filter 3.%,$(LAYOUT_VERSION)),$(COMPACT_DIE_PERCENT))
+PLACE_DENSITY ?= $(if $(filter 3.%,$(LAYOUT_VERSION)),$(COMPACT_PLACE_DENSITY))
+
 PERIOD_STAMP = $(if $(filter-out 1000,$(FLOW_PERIOD_PS)),FLOW_PERIOD_PS=$(FLOW_PERIOD_PS))
+OUTLINE_STAMP = $(if $(DIE_PERCENT),DIE_PERCENT=$(DIE_PERCENT))
+DENSITY_STAMP = $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY))
 
 # the floorplan of the layout that the flow ends in: the start layout's under an ECO
 FLOORPLAN_FLOW = $(if $(ECO_START),$(patsubst %/,%,$(dir $(ECO_START))),$(FLOW))
@@ -53,7 +66,7 @@ include tools/tools.mk
 include tests/tests.mk
 include scripts/scripts.mk
 
-LAYOUT = FLOW_BUILD=$(FLOW) FLOW_THREADS=$(PNR_THREADS) LAYOUT_VERSION=$(LAYOUT_VERSION) TSC_CORE_PERIOD_PS=$(FLOW_PERIOD_PS) $(PNR)
+LAYOUT = FLOW_BUILD=$(FLOW) FLOW_THREADS=$(PNR_THREADS) LAYOUT_VERSION=$(LAYOUT_VERSION) TSC_CORE_PERIOD_PS=$(FLOW_PERIOD_PS) $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY)) $(PNR)
 
 # one layout stage: its script, its log, and the log held to no error and no constraint that matches nothing
 define layout
@@ -62,6 +75,7 @@ define layout
 endef
 
 STAMP = $(PYTHON) flow/stamp.py
+comma = ,
 COMMON = flow/common.tcl flow/log_check.py constraints/viana_tsc.sdc $(PNR_SCRIPTS)
 LEF = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -86,14 +100,14 @@ $(FLOW)/synth.v: $(FLOW)/synth.inputs
 	TSC_CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) SYNTH_GOAL=$(SYNTH_GOAL) $(SYNTH) $(TAPS) $(FLOW) $(RTL) > $(FLOW)/synth.log 2>&1 || (tail -20 $(FLOW)/synth.log; exit 1)
 
 $(FLOW)/floorplan.inputs: $(FLOW)/synth.v FORCE
-	@$(STAMP) $@ $(FLOW)/synth.v flow/floorplan.py flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl flow/fences.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP)
+	@$(STAMP) $@ $(FLOW)/synth.v flow/floorplan.py flow/floorplan.tcl flow/power.tcl flow/scan_swap.tcl flow/fences.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP) $(OUTLINE_STAMP)
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs
-	$(PYTHON) flow/floorplan.py $(FLOW)/synth.v $(FLOW)/plan.tcl $(FLOW)/floorplan.json $(CELL_LEFS)
+	$(PYTHON) flow/floorplan.py $(if $(DIE_PERCENT),--die-percent $(DIE_PERCENT)) $(FLOW)/synth.v $(FLOW)/plan.tcl $(FLOW)/floorplan.json $(CELL_LEFS)
 	$(call layout,floorplan)
 
 $(FLOW)/global.inputs: $(FLOW)/floorplan.odb FORCE
-	@$(STAMP) $@ $(FLOW)/floorplan.odb flow/global_place.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP)
+	@$(STAMP) $@ $(FLOW)/floorplan.odb flow/global_place.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP) $(DENSITY_STAMP)
 
 $(FLOW)/global.odb: $(FLOW)/global.inputs
 	$(call layout,global_place)
@@ -174,16 +188,17 @@ release-patch:
 	  "make takes them back (patch -R) to rebuild releases 1.3, 1.2, 1.1 and 1.0 from this checkout"; \
 	  git diff $(RELEASE_1_3_COMMIT) -- rtl/; } > releases/rtl-2.0.patch
 
-# continuous integration, three parts side by side: releases 1.0 and 1.1 rebuilt (each final DEF byte for byte)
-# with release 1.0's floorplan check and release 1.1's ECO target and exception checks; release 2.0's flow through
-# placement with its floorplan check, early sign-off in both grades, the placed netlist's equivalence with the RTL
-# and the reset pins' fanout in the synthesized netlist; and release 1.2's layout with its floorplan check, and on
-# it release 1.3's ECO on the spares (final DEF byte for byte) with the ECO's failing cases, its equivalence with
-# release 1.3's RTL and the GDS comparison
-CI_PARTS = ci-releases ci-early ci-eco
+# continuous integration, four parts side by side: releases 1.0 and 1.1 rebuilt (each final DEF byte for byte)
+# with release 1.0's floorplan check and release 1.1's ECO target and exception checks; release 2.0's flow with its
+# floorplan check, early sign-off in both grades, the placed netlist's equivalence with the RTL, the reset pins'
+# fanout in the synthesized netlist and the final DEF byte for byte; release 1.2's layout with its floorplan check,
+# and on it release 1.3's ECO on the spares (final DEF byte for byte) with the ECO's failing cases, its equivalence
+# with release 1.3's RTL and the GDS comparison; and the compact layout through placement with its floorplan check,
+# early sign-off and the placed netlist's equivalence with the RTL
+CI_PARTS = ci-releases ci-early ci-eco ci-compact
 .PHONY: $(CI_PARTS)
 ci:
-	$(MAKE) -j3 --output-sync=recurse $(CI_PARTS)
+	$(MAKE) -j4 --output-sync=recurse $(CI_PARTS)
 
 ci-releases: release-1.1-layout
 	$(RELEASE_1_0_MAKE) check
@@ -193,6 +208,10 @@ ci-early:
 	$(MAKE) check early equiv
 	$(MAKE) early SIGNOFF_CONFIG=signoff/viana_tsc_1100.toml
 	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/synth.v
+	$(MAKE) release-2.0-layout
+
+ci-compact:
+	$(COMPACT_MAKE) check early equiv SIGNOFF_CONFIG=signoff/viana_tsc_compact.toml
 
 ci-eco: release-1.3-layout
 	$(RELEASE_1_2_MAKE) check
@@ -211,7 +230,7 @@ model-checks:
 # release 1.2's unit on it, the bench's trim case with back above hi and release 1.2's RTL on it, then the layouts
 .PHONY: test-function
 test:
-	$(MAKE) -j4 --output-sync=recurse test-function $(CI_PARTS)
+	$(MAKE) -j5 --output-sync=recurse test-function $(CI_PARTS)
 
 test-function:
 	$(PYTHON) model/gen_cases.py --check
@@ -378,6 +397,19 @@ release-1.3-layout: $(RELEASE_1_3)/final.odb
 release-1.3-check:
 	echo "$(RELEASE_1_3_DEF_MD5)  $(RELEASE_1_3)/final.def" | md5sum --check --strict
 
+# release 2.0's layout is $(FLOW) at head, and later changes to the scripts must leave it byte for byte
+RELEASE_2_0 = build/flow/taps5
+RELEASE_2_0_DEF_MD5 = 93887ade027b449ea1fc5b26d85b19de
+RELEASE_2_0_MAKE = $(MAKE) FLOW=$(RELEASE_2_0) RTL="$(SOURCE_RTL)" ECO_START= LAYOUT_VERSION=2.0
+
+.PHONY: release-2.0-layout release-2.0-check
+release-2.0-layout:
+	$(RELEASE_2_0_MAKE) finish
+	$(MAKE) release-2.0-check
+
+release-2.0-check:
+	echo "$(RELEASE_2_0_DEF_MD5)  $(RELEASE_2_0)/final.def" | md5sum --check --strict
+
 # slack that the stage holds on its extracted wires, in ps; a larger margin forces a round. Register paths read at
 # most 0.5 ps better here than at sign-off on run 13, so hold keeps 6 ps for sign-off's 5 (inputs: flow/eco.tcl);
 # release 1.2 holds 10 ps, so that sign-off's hold at FF stays above release 1.1's 7.7 ps
@@ -496,9 +528,11 @@ $(FLOW)/final.png: $(FLOW)/final.odb flow/picture.tcl
 VIEWS_DIR = $(FLOW)/views
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-VIEW_LIBERTY = $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_%.lib) $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_1100_%.lib)
+# release 2.0's layout serves the 1,100 MHz grade too; the compact layout is signed off at 1.0 GHz only
+WITH_1100 = $(filter 2.%,$(LAYOUT_VERSION))
+VIEW_LIBERTY = $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_%.lib) $(if $(WITH_1100),$(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_1100_%.lib))
 VIEW_SPEF = $(VIEW_CORNERS:%=$(VIEWS_DIR)/viana_tsc_%.spef)
-VIEW_SDC = $(VIEW_MODES:%=$(VIEWS_DIR)/viana_tsc_%.sdc) $(VIEW_MODES:%=$(VIEWS_DIR)/viana_tsc_1100_%.sdc)
+VIEW_SDC = $(VIEW_MODES:%=$(VIEWS_DIR)/viana_tsc_%.sdc) $(if $(WITH_1100),$(VIEW_MODES:%=$(VIEWS_DIR)/viana_tsc_1100_%.sdc))
 # each grade's core period in ps, which the views' sessions give the constraints, and its name in the documents
 GRADE_PERIOD_PS = 1000
 GRADE_1100_PERIOD_PS = 909
@@ -550,7 +584,7 @@ $(VIEWS_DIR)/viana_tsc_1100_%.sdc: $(VIEWS_DIR)/viana_tsc.v $(VIEWS_DIR)/viana_t
 # each mode's SDC read back on the hand-off netlist must time exactly as the project's constraints do, in each grade
 views-sdc-check: $(VIEW_SDC) $(VIEWS_DIR)/viana_tsc.v $(VIEWS_DIR)/viana_tsc_SS.spef
 	TSC_CORE_PERIOD_PS=$(GRADE_PERIOD_PS) $(PYTHON) flow/views_sdc_check.py $(FLOW) $(FLOW)/views_sdc_check --sta "$(STA)" --threads $(PNR_THREADS)
-	TSC_CORE_PERIOD_PS=$(GRADE_1100_PERIOD_PS) $(PYTHON) flow/views_sdc_check.py $(FLOW) $(FLOW)/views_sdc_check_1100 --grade _1100 --sta "$(STA)" --threads $(PNR_THREADS)
+	$(if $(WITH_1100),TSC_CORE_PERIOD_PS=$(GRADE_1100_PERIOD_PS) $(PYTHON) flow/views_sdc_check.py $(FLOW) $(FLOW)/views_sdc_check_1100 --grade _1100 --sta "$(STA)" --threads $(PNR_THREADS))
 
 $(VIEWS_DIR)/viana_tsc.gds: $(FLOW)/final.gds
 	mkdir -p $(VIEWS_DIR)
@@ -562,50 +596,64 @@ view-timing: $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEWS_DIR)/viana_tsc.v
 
 # scan chains of the final netlist: structure, and a shift through every chain; then the broken case must fail
 scan: $(FLOW)/final.odb
-	$(PYTHON) scripts/scan_shift.py $(FLOW)/final.v --out build/scan/final
+	$(PYTHON) scripts/scan_shift.py $(FLOW)/final.v --out build/scan/$(notdir $(FLOW))
 	$(PYTHON) scripts/scan_shift.py tests/cases/scan/broken_chain.v --out build/scan/broken; test $$? -eq 1
 
-# the whole rebuild from synthesis to GDS and views and the project's own scan check; then sign-off in each speed
-# grade, the requirements' 1.0 GHz and then 1.1 GHz, on the one layout, with the own checks beside the first, each
-# with its log in build/logs (printed when all have ended). A whole sign-off of this layout takes about 20 GB at its
-# peak, and two side by side were ended by the 48 GB machine's memory limit, so the grades run in turn. The target
-# fails if anything failed, or if a grade's verdict is not SIGNOFF PASS (OPEN and PARTIAL exit 0). With --record,
-# each grade writes its own rows of runs/signoff.csv.
-SIGNOFF_GRADES = signoff/viana_tsc.toml signoff/viana_tsc_1100.toml
+# the whole rebuild from synthesis to GDS and views and the project's own scan check, of release 2.0's layout and of
+# release 3.0's compact one; then sign-off of each configuration in turn: release 2.0's layout at 1.0 GHz and at
+# 1,100 MHz, and the compact layout at 1.0 GHz. The own checks of both layouts run one after the other beside the
+# sign-offs, each configuration's and layout's log in build/logs (printed when all have ended). A whole sign-off of
+# either layout takes about 20 GB at its peak, and two side by side were ended by the 48 GB machine's memory limit,
+# so the sign-offs run in turn. The target fails if anything failed, or if a verdict is not SIGNOFF PASS (OPEN and
+# PARTIAL exit 0). With --record, each configuration writes its own rows of runs/signoff.csv.
+SIGNOFF_CONFIGS = signoff/viana_tsc.toml signoff/viana_tsc_1100.toml signoff/viana_tsc_compact.toml
 SIGNOFF_LOGS = build/logs
 
-signoff: views $(FLOW)/final.png scan $(RELEASE_1_3)/final.def
+signoff: views $(FLOW)/final.png scan $(RELEASE_1_3)/final.def compact
 	@mkdir -p $(SIGNOFF_LOGS); \
-	$(MAKE) own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1 & own=$$!; \
+	{ $(MAKE) own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1; first=$$?; \
+	  $(COMPACT_MAKE) own-checks > $(SIGNOFF_LOGS)/own-checks_compact.log 2>&1; second=$$?; \
+	  test $$first -eq 0 -a $$second -eq 0; } & own=$$!; \
 	failed=""; \
-	for config in $(SIGNOFF_GRADES); do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  signoff run $$config $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff_$$name.log 2>&1 || failed="$$failed $$name"; \
 	  tail -1 $(SIGNOFF_LOGS)/signoff_$$name.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$name(verdict)"; \
 	done; \
 	wait $$own || failed="$$failed own-checks"; \
-	for log in $(SIGNOFF_LOGS)/own-checks.log $(SIGNOFF_GRADES:signoff/%.toml=$(SIGNOFF_LOGS)/signoff_%.log); do \
+	for log in $(SIGNOFF_LOGS)/own-checks.log $(SIGNOFF_LOGS)/own-checks_compact.log $(SIGNOFF_CONFIGS:signoff/%.toml=$(SIGNOFF_LOGS)/signoff_%.log); do \
 	  echo "=== $$log"; cat $$log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "did not pass:$$failed"; exit 1; fi
+
+# release 3.0's compact layout with its views, picture and scan check, in its own folder
+.PHONY: compact compact-layout
+compact:
+	$(COMPACT_MAKE) views scan $(COMPACT)/final.png
+
+compact-layout:
+	$(COMPACT_MAKE) finish
 
 # the integration notes' figures from the final layout, one document for each speed grade: timing in each mode and
 # corner in a session of its own at the grade's period, then the tables, with the grade's workload power and sign-off
 # report where they exist and are newer than the layout
 INTEGRATION_SESSIONS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),timing_$(mode)_$(corner).txt))
-INTEGRATION_TIMING = $(INTEGRATION_SESSIONS:%=$(FLOW)/integration/%) $(INTEGRATION_SESSIONS:%=$(FLOW)/integration_1100/%)
-SIGNOFF_REPORT ?= build/signoff/viana_tsc/report.json
+INTEGRATION_TIMING = $(INTEGRATION_SESSIONS:%=$(FLOW)/integration/%) $(if $(WITH_1100),$(INTEGRATION_SESSIONS:%=$(FLOW)/integration_1100/%))
+# the compact layout's document is doc/integration_figures_compact.rst, at 1.0 GHz only
+COMPACT_LAYOUT = $(filter 3.%,$(LAYOUT_VERSION))
+INTEGRATION_DOC = $(if $(COMPACT_LAYOUT),_compact)
+SIGNOFF_REPORT ?= build/signoff/viana_tsc$(INTEGRATION_DOC)/report.json
 SIGNOFF_REPORT_1100 ?= build/signoff/viana_tsc_1100/report.json
 INTEGRATION_RUN ?=
 
 define integration_figures
 	$(PYTHON) scripts/integration_figures.py $(FLOW) --timing $(FLOW)/integration$(1) --period-ps $(2) --grade "$(3)" \
-	  --limits $(4) --power $(5) --signoff-report $(6) --out doc/integration_figures$(1).rst $(if $(INTEGRATION_RUN),--run "$(INTEGRATION_RUN)")
+	  --limits $(4) --power $(5) --signoff-report $(6) --out doc/integration_figures$(1)$(INTEGRATION_DOC).rst $(if $(INTEGRATION_RUN),--run "$(INTEGRATION_RUN)")
 endef
 
 integration: $(INTEGRATION_TIMING) $(FLOW)/views/viana_tsc_SS.lib
-	$(call integration_figures,,$(GRADE_PERIOD_PS),$(GRADE_NAME),signoff/viana_tsc.limits.toml,$(POWER_OUT),$(SIGNOFF_REPORT))
-	$(call integration_figures,_1100,$(GRADE_1100_PERIOD_PS),$(GRADE_1100_NAME),signoff/viana_tsc_1100.limits.toml,$(POWER_1100_OUT),$(SIGNOFF_REPORT_1100))
+	$(call integration_figures,,$(GRADE_PERIOD_PS),$(GRADE_NAME)$(if $(COMPACT_LAYOUT),$(comma) compact layout),signoff/viana_tsc$(INTEGRATION_DOC).limits.toml,$(POWER_OUT),$(SIGNOFF_REPORT))
+	$(if $(WITH_1100),$(call integration_figures,_1100,$(GRADE_1100_PERIOD_PS),$(GRADE_1100_NAME),signoff/viana_tsc_1100.limits.toml,$(POWER_1100_OUT),$(SIGNOFF_REPORT_1100)))
 
 define integration_session
 	@mkdir -p $(FLOW)/integration$(2)
@@ -655,11 +703,20 @@ correlation: $(FLOW)/final.odb
 	done; done
 	$(PYTHON) scripts/timing_correlation.py table --signoff $(CORRELATE_SIGNOFF) --out $(CORRELATION)
 
-# the parent's floorplan keeps the LEF of releases 1.1 to 1.3, so release 2.0's must equal release 1.3's byte for byte
+# the parent's floorplan keeps the LEF of releases 1.1 to 1.3, so release 2.0's must equal release 1.3's byte for
+# byte. The compact layout's LEF is new: its pins keep release 2.0's names, directions, layers, edges and order, and
+# the report states the footprint and the pins' moves.
 .PHONY: lef-check
+ifeq ($(filter 3.%,$(LAYOUT_VERSION)),)
 lef-check: $(VIEWS_DIR)/viana_tsc.lef $(RELEASE_1_3)/final.def
 	$(RELEASE_1_3_MAKE) views-lef
 	cmp $(RELEASE_1_3)/views/viana_tsc.lef $(VIEWS_DIR)/viana_tsc.lef
+else
+lef-check: $(VIEWS_DIR)/viana_tsc.lef
+	$(RELEASE_2_0_MAKE) views-lef
+	$(PYTHON) scripts/lef_compare.py $(RELEASE_2_0)/views/viana_tsc.lef $(VIEWS_DIR)/viana_tsc.lef --out $(FLOW)/lef_compare.txt
+	@cat $(FLOW)/lef_compare.txt
+endif
 
 # the targets that sign-off does not measure, on the final layout (power on its extracted TT parasitics)
 # Every check runs even after another fails, and the target fails at the end if any did, naming them.
@@ -673,9 +730,9 @@ own-checks: $(FLOW)/final.odb $(FLOW)/views/viana_tsc_TT.lib
 	$(MAKE) power POWER_DEF=$(FLOW)/final.def POWER_SPEF=$(FLOW)/views/viana_tsc_TT.spef POWER_FLAGS=--breakdown || failed="$$failed power"; \
 	$(MAKE) power-breakdown POWER_DEF=$(FLOW)/final.def || failed="$$failed power-breakdown"; \
 	$(MAKE) isolation POWER_DEF=$(FLOW)/final.def || failed="$$failed isolation"; \
-	$(MAKE) power $(POWER_1100) POWER_DEF=$(FLOW)/final.def POWER_SPEF=$(FLOW)/views/viana_tsc_TT.spef POWER_FLAGS=--breakdown || failed="$$failed power-1100"; \
+	$(if $(WITH_1100),$(MAKE) power $(POWER_1100) POWER_DEF=$(FLOW)/final.def POWER_SPEF=$(FLOW)/views/viana_tsc_TT.spef POWER_FLAGS=--breakdown || failed="$$failed power-1100"; \
 	$(MAKE) power-breakdown $(POWER_1100) POWER_DEF=$(FLOW)/final.def || failed="$$failed power-breakdown-1100"; \
-	$(MAKE) isolation $(POWER_1100) POWER_DEF=$(FLOW)/final.def || failed="$$failed isolation-1100"; \
+	$(MAKE) isolation $(POWER_1100) POWER_DEF=$(FLOW)/final.def || failed="$$failed isolation-1100";) \
 	$(MAKE) lef-check || failed="$$failed lef-check"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASSED"

@@ -20,6 +20,11 @@ LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "a
 ASPECT = 1.2
 UTILIZATION = (0.50, 0.60)
 FROZEN_DIE = (144.882, 173.88)
+# release 3.0's compact outline: the specification's die-area goal, and the band that its placed design and its
+# floorplan's fill are held to
+COMPACT_DIE_AREA = 21413.3
+COMPACT_UTILIZATION = (0.60, 0.72)
+COMPACT_FILL = 0.625
 KEEPOUT_DENSITY = 0.40
 CHAINS = 16
 SCAN_ENABLE_FANOUT = 128
@@ -128,8 +133,17 @@ class Checker:
         area = sum(self.masters[component["master"]]["size"][0] * self.masters[component["master"]]["size"][1]
                    for component in self.design["components"].values())
         utilization = area / core_area
-        self.expect(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                    f"utilization: {utilization:.3f} of the core, outside {UTILIZATION[0]} to {UTILIZATION[1]}")
+        band = COMPACT_UTILIZATION if self.plan.get("outline") == "compact" else UTILIZATION
+        self.expect(band[0] <= utilization <= band[1],
+                    f"utilization: {utilization:.3f} of the core, outside {band[0]} to {band[1]}")
+        if self.plan.get("outline") == "compact":
+            die_area = (x1 - x0) * (y1 - y0)
+            self.expect(die_area <= COMPACT_DIE_AREA, f"outline: the compact die is {die_area:.1f} um2, over {COMPACT_DIE_AREA}")
+            self.expect([round(x1 - x0, 3), round(y1 - y0, 3)] == [round(value, 3) for value in self.plan["die_um"]],
+                        f"outline: the die is {x1 - x0:.3f} x {y1 - y0:.3f} um, not the plan's {self.plan['die_um']}")
+            self.expect(abs(self.plan["utilization"] - COMPACT_FILL) <= 0.01,
+                        f"utilization: the netlist fills {self.plan['utilization']} of the compact core, not {COMPACT_FILL} within 0.01")
+            return utilization
         # a computed outline is sized for 53% to within the sites' and rows' rounding. The outline has been frozen
         # since release 1.0 (flow/floorplan.py), so a later netlist's fill of that core is held to the band of
         # make utilization, 53% within one point, and the die to the frozen one.
@@ -212,6 +226,13 @@ class Checker:
                 self.expect(band[0] <= pin["x"] <= band[1], f"pins: {unescape(name)} lies outside the through band")
             if edge == "east":
                 self.expect(pin["y"] < coef_bottom, f"pins: {unescape(name)} lies beside the coefficient SRAM")
+        # each through-bus input stands straight across from its output
+        for name, pin in self.design["pins"].items():
+            found = name.startswith("dac_in_")
+            if found:
+                partner = self.design["pins"].get(name.replace("dac_in_", "dac_out_").replace("_i", "_o", 1))
+                self.expect(partner is not None and abs(partner["x"] - pin["x"]) < 0.001,
+                            f"pins: {unescape(name)} does not stand across from its output")
 
     # through-bus stages inside their fences
     def fences(self):
@@ -413,6 +434,10 @@ def plant(design, plan, fault):
         design["supply_layers"] = [layer for layer in design["supply_layers"] if layer not in fault["layers"]]
     if "plan" in fault:
         plan.update(fault["plan"])
+    if "die" in fault:
+        design["die"] = fault["die"]
+    if "move" in fault:
+        design["pins"][fault["move"]]["x"] += fault["by"]
 
 
 def judge(design, plan, masters):

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan arithmetic: outline from the synthesized area, macro places, pin places and fences.
 
-Usage: floorplan.py NETLIST PLAN.tcl SUMMARY.json LEF..
+Usage: floorplan.py [--die-percent P] NETLIST PLAN.tcl SUMMARY.json LEF..
 
 Writes Tcl variables that flow/floorplan.tcl reads. Lengths are in um, from the die's lower left corner.
 """
@@ -85,9 +85,24 @@ def track(value, offset, pitch):
     return round(offset + round((value - offset) / pitch) * pitch, 4)
 
 
+def compact_outline(percent):
+    """The widest die on the site grid, height 1.2 times width rounded up to whole rows, within the share of the
+    frozen outline's area."""
+    area = percent / 100 * FROZEN_DIE[0] * FROZEN_DIE[1]
+    width = down(math.sqrt(area / ASPECT), SITE)
+    while width * up(ASPECT * width, ROW) > area:
+        width = round(width - SITE, 4)
+    return width, up(ASPECT * width, ROW)
+
+
 def main():
-    netlist_path, plan_path, summary_path = sys.argv[1:4]
-    sizes = lef_sizes(sys.argv[4:])
+    arguments = sys.argv[1:]
+    percent = None
+    if arguments[:1] == ["--die-percent"]:
+        percent = float(arguments[1])
+        arguments = arguments[2:]
+    netlist_path, plan_path, summary_path = arguments[:3]
+    sizes = lef_sizes(arguments[3:])
     ports, masters = netlist(netlist_path)
 
     # cell area with each flop as its scan twin
@@ -114,7 +129,13 @@ def main():
         die_height = up(ASPECT * die_width, ROW)
         rows = round((die_height - 2 * MARGIN) / ROW)
         tap_area = rows * (math.ceil((die_width - 2 * MARGIN) / TAP_PITCH) + 2) * TAP_AREA
-    if (die_width, die_height) != FROZEN_DIE:
+    if percent is not None:
+        die_width, die_height = compact_outline(percent)
+        rows = round((die_height - 2 * MARGIN) / ROW)
+        tap_area = rows * (math.ceil((die_width - 2 * MARGIN) / TAP_PITCH) + 2) * TAP_AREA
+        print(f"floorplan.py: compact outline {die_width} x {die_height} um, {die_width * die_height:.1f} um2, "
+              f"{percent}% of the frozen die or less")
+    elif (die_width, die_height) != FROZEN_DIE:
         print(f"floorplan.py: the netlist gives a die of {die_width} x {die_height} um at {UTILIZATION:.0%}; "
               f"the frozen outline {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um stands")
         die_width, die_height = FROZEN_DIE
@@ -247,6 +268,8 @@ def main():
 
     summary = {
         "die_um": [die_width, die_height],
+        "outline": "frozen" if percent is None else "compact",
+        "die_percent": percent,
         "core_um": list(core),
         "cell_area_um2": round(cell_area, 1),
         "tap_area_um2": round(tap_area, 1),

@@ -16,7 +16,8 @@ POWER_SIMULATED = $(if $(POWER_DEF),$(POWER_OUT)/placed.v,$(POWER_NETLIST))
 VT_DESIGN ?= $(FLOW)/placed.def
 GATING_DESIGN ?= $(FLOW)/synth.v
 UTILIZATION_DEF ?= $(FLOW)/floorplan.def
-UTILIZATION_TARGET ?= 53
+# the floorplan's fill that the plan states: 53% of the frozen core, 62.5% of the compact one
+UTILIZATION_TARGET ?= $(if $(filter 3.%,$(LAYOUT_VERSION)),62.5,53)
 UTILIZATION_TOLERANCE ?= 1
 RESET_NETLIST ?= $(FLOW)/synth.v
 SCRIPT_CASES = tests/cases/scripts
