@@ -599,17 +599,21 @@ scan: $(FLOW)/final.odb
 	$(PYTHON) scripts/scan_shift.py $(FLOW)/final.v --out build/scan/$(notdir $(FLOW))
 	$(PYTHON) scripts/scan_shift.py tests/cases/scan/broken_chain.v --out build/scan/broken; test $$? -eq 1
 
-# the whole rebuild from synthesis to GDS and views and the project's own scan check, of release 2.0's layout and of
-# release 3.0's compact one; then sign-off of each configuration in turn: release 2.0's layout at 1.0 GHz and at
-# 1,100 MHz, and the compact layout at 1.0 GHz. The own checks of both layouts run one after the other beside the
-# sign-offs, each configuration's and layout's log in build/logs (printed when all have ended). A whole sign-off of
-# either layout takes about 20 GB at its peak, and two side by side were ended by the 48 GB machine's memory limit,
-# so the sign-offs run in turn. The target fails if anything failed, or if a verdict is not SIGNOFF PASS (OPEN and
-# PARTIAL exit 0). With --record, each configuration writes its own rows of runs/signoff.csv.
-SIGNOFF_CONFIGS = signoff/viana_tsc.toml signoff/viana_tsc_1100.toml signoff/viana_tsc_compact.toml
+# the whole rebuild from synthesis to GDS and views and the project's own scan check, of release 2.0's layout and
+# of release 3.0's compact one, side by side; then sign-off of each configuration in turn: the compact layout at
+# 1.0 GHz, and release 2.0's layout at 1.0 GHz and at 1,100 MHz. The own checks of both layouts run one after the
+# other beside the sign-offs, each configuration's and layout's log in build/logs (printed when all have ended). A
+# whole sign-off of either layout takes about 20 GB at its peak, and two side by side were ended by the 48 GB
+# machine's memory limit, so the sign-offs run in turn. The target fails if anything failed, or if a verdict is not
+# SIGNOFF PASS (OPEN and PARTIAL exit 0). With --record, each configuration writes its own rows of runs/signoff.csv.
+SIGNOFF_CONFIGS = signoff/viana_tsc_compact.toml signoff/viana_tsc.toml signoff/viana_tsc_1100.toml
 SIGNOFF_LOGS = build/logs
 
-signoff: views $(FLOW)/final.png scan $(RELEASE_1_3)/final.def compact
+.PHONY: signoff-layouts
+signoff-layouts: views $(FLOW)/final.png scan $(RELEASE_1_3)/final.def compact
+
+signoff:
+	$(MAKE) -j3 signoff-layouts
 	@mkdir -p $(SIGNOFF_LOGS); \
 	{ $(MAKE) own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1; first=$$?; \
 	  $(COMPACT_MAKE) own-checks > $(SIGNOFF_LOGS)/own-checks_compact.log 2>&1; second=$$?; \
