@@ -55,6 +55,18 @@ utilization:
 reset-assertion:
 	$(PYTHON) scripts/reset_assertion.py $(RESET_NETLIST)
 
+# a copy of the small LEF against it: the copy's name, the exit code, and two parts of the output, the first
+# from its first line
+LEF_CASE = $(SCRIPT_CASES)/lef_compare/viana_tsc.lef
+LEF_CASES = build/lef_compare
+comma = ,
+define lef_case
+	$(PYTHON) scripts/lef_compare.py $(LEF_CASE) $(LEF_CASES)/$(1).lef --out $(LEF_CASES)/$(1).txt > $(LEF_CASES)/$(1).log 2>&1; \
+	  status=$$?; sed -n '1s/^/$(1): /p' $(LEF_CASES)/$(1).log; test $$status -eq $(2)
+	head -1 $(LEF_CASES)/$(1).log | grep -qF '$(3)'
+	grep -qF '$(4)' $(LEF_CASES)/$(1).log
+endef
+
 # each check must fail on its own bad case with exit code 1; 2 would mean that it could not run
 script-cases:
 	$(PYTHON) scripts/slack_classes.py $(SCRIPT_CASES)/slack_classes; test $$? -eq 2
@@ -71,6 +83,32 @@ script-cases:
 	$(PYTHON) scripts/power_ratio.py --netlist $(SCRIPT_CASES)/power_ratio/netlist.v --top power_case \
 	  --sdc $(SCRIPT_CASES)/power_ratio/power_case.sdc --traces $(SCRIPT_CASES)/power_ratio \
 	  --window-from 0 --window-to end --out build/power/cases --openroad $(POWER_TIMER); test $$? -eq 1
+	rm -rf $(LEF_CASES)
+	mkdir -p $(LEF_CASES)
+	cp $(LEF_CASE) $(LEF_CASES)/same.lef
+	$(PYTHON) tests/faults/edit_lef.py $(LEF_CASE) $(LEF_CASES)/compact.lef --scale 0.9
+	$(PYTHON) tests/faults/edit_lef.py $(LEF_CASE) $(LEF_CASES)/moved_edge.lef --move-pin 'scan_out[0]' west
+	$(PYTHON) tests/faults/edit_lef.py $(LEF_CASE) $(LEF_CASES)/swapped.lef --scale 0.9 --swap 'dsp_sample_o[0]' 'dsp_sample_o[1]'
+	$(PYTHON) tests/faults/edit_lef.py $(LEF_CASE) $(LEF_CASES)/direction.lef --direction adc_valid_i OUTPUT
+	sed '/PIN clk$$/,/END clk$$/s/USE SIGNAL/USE CLOCK/' $(LEF_CASE) > $(LEF_CASES)/use.lef
+	sed '/PIN test_mode$$/,/END test_mode$$/s/LAYER M5/LAYER M6/' $(LEF_CASE) > $(LEF_CASES)/layer.lef
+	sed 's/test_mode$$/test_mode_i/' $(LEF_CASE) > $(LEF_CASES)/renamed.lef
+	head -n 57 $(LEF_CASE) > $(LEF_CASES)/truncated.lef
+	sed '/SIZE/d' $(LEF_CASE) > $(LEF_CASES)/no_size.lef
+	sed '/PIN clk$$/,/END clk$$/{/RECT/d}' $(LEF_CASE) > $(LEF_CASES)/no_shape.lef
+	sed '/PIN clk$$/a\    ANTENNAGATEAREA 0.02 ;' $(LEF_CASE) > $(LEF_CASES)/antenna.lef
+	$(call lef_case,same,0,PASS lef compare: 16 pins,; footprint the same$(comma) no pin moved)
+	$(call lef_case,compact,0,PASS lef compare: 16 pins,; footprint differs$(comma) 14 pins moved along their edge)
+	$(call lef_case,moved_edge,1,FAIL lef compare: 1 difference,edge of scan_out[0]: south -> west)
+	$(call lef_case,swapped,1,FAIL lef compare: 1 difference,order on east: dsp_sample_o[1] before dsp_sample_o[0])
+	$(call lef_case,direction,1,FAIL lef compare: 1 difference,direction of adc_valid_i: INPUT -> OUTPUT)
+	$(call lef_case,use,1,FAIL lef compare: 1 difference,use of clk: SIGNAL -> CLOCK)
+	$(call lef_case,layer,1,FAIL lef compare: 1 difference,layers of test_mode: M5 -> M6)
+	$(call lef_case,renamed,1,FAIL lef compare: 2 differences,pin only in new: test_mode_i)
+	$(call lef_case,truncated,2,ERROR lef compare,ends inside PORT of PIN dsp_sample_o[0])
+	$(call lef_case,no_size,2,ERROR lef compare,MACRO viana_tsc has no SIZE)
+	$(call lef_case,no_shape,2,ERROR lef compare,PIN clk has no PORT shape)
+	$(call lef_case,antenna,2,ERROR lef compare,the statement ANTENNAGATEAREA is not read in PIN clk)
 
 # release 1.2's GDS against this layout's, layer by layer: no base layer may differ
 GDS_BEFORE ?= $(RELEASE_1_2)/final.gds
