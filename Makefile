@@ -51,13 +51,17 @@ SYNTH_GOAL ?= $(if $(filter 1.%,$(LAYOUT_VERSION)),,area)
 COMPACT = build/flow/compact
 COMPACT_DIE_PERCENT = 85
 COMPACT_PLACE_DENSITY = 0.70
+# spare-cell tiles of 21 um give the compact core 53 groups; 24 um gave it 39, under release 1.2's plan of 48
+COMPACT_SPARE_TILE = 21
 COMPACT_MAKE = $(MAKE) FLOW=$(COMPACT) ECO_START= LAYOUT_VERSION=3.0
 DIE_PERCENT ?= $(if $(filter 3.%,$(LAYOUT_VERSION)),$(COMPACT_DIE_PERCENT))
 PLACE_DENSITY ?= $(if $(filter 3.%,$(LAYOUT_VERSION)),$(COMPACT_PLACE_DENSITY))
+SPARE_TILE ?= $(if $(filter 3.%,$(LAYOUT_VERSION)),$(COMPACT_SPARE_TILE))
 
 PERIOD_STAMP = $(if $(filter-out 1000,$(FLOW_PERIOD_PS)),FLOW_PERIOD_PS=$(FLOW_PERIOD_PS))
 OUTLINE_STAMP = $(if $(DIE_PERCENT),DIE_PERCENT=$(DIE_PERCENT))
 DENSITY_STAMP = $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY))
+SPARE_STAMP = $(if $(SPARE_TILE),SPARE_TILE=$(SPARE_TILE))
 
 # the floorplan of the layout that the flow ends in: the start layout's under an ECO
 FLOORPLAN_FLOW = $(if $(ECO_START),$(patsubst %/,%,$(dir $(ECO_START))),$(FLOW))
@@ -66,7 +70,7 @@ include tools/tools.mk
 include tests/tests.mk
 include scripts/scripts.mk
 
-LAYOUT = FLOW_BUILD=$(FLOW) FLOW_THREADS=$(PNR_THREADS) LAYOUT_VERSION=$(LAYOUT_VERSION) TSC_CORE_PERIOD_PS=$(FLOW_PERIOD_PS) $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY)) $(PNR)
+LAYOUT = FLOW_BUILD=$(FLOW) FLOW_THREADS=$(PNR_THREADS) LAYOUT_VERSION=$(LAYOUT_VERSION) TSC_CORE_PERIOD_PS=$(FLOW_PERIOD_PS) $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY)) $(if $(SPARE_TILE),SPARE_TILE=$(SPARE_TILE)) $(PNR)
 
 # one layout stage: its script, its log, and the log held to no error and no constraint that matches nothing
 define layout
@@ -119,7 +123,7 @@ $(FLOW)/scan.odb: $(FLOW)/scan.inputs
 	$(call layout,scan)
 
 $(FLOW)/placed.inputs: $(FLOW)/scan.odb FORCE
-	@$(STAMP) $@ $(FLOW)/scan.odb $(FLOW)/plan.tcl flow/place.tcl flow/fences.tcl flow/spares.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP)
+	@$(STAMP) $@ $(FLOW)/scan.odb $(FLOW)/plan.tcl flow/place.tcl flow/fences.tcl flow/spares.tcl $(COMMON) -- LAYOUT_VERSION=$(LAYOUT_VERSION) $(PERIOD_STAMP) $(SPARE_STAMP)
 
 $(FLOW)/placed.odb: $(FLOW)/placed.inputs
 	$(call layout,place)
@@ -136,9 +140,12 @@ $(FLOW)/placed.png: $(FLOW)/placed.odb
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW) openroad -no_splash -gui -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1 || (tail -20 $(FLOW)/picture.log; exit 1)
 
 # the floorplan and scan targets, and the check's own failing case
+# spare cells from release 1.2 on, at least its plan's 48 groups of 18 cells
+SPARE_PLAN = $(if $(filter 1.0 1.1,$(LAYOUT_VERSION)),,--spares 48 864)
+
 check: $(FLOW)/placed.odb
-	$(PYTHON) flow/check_floorplan.py $(FLOW)
-	$(PYTHON) flow/check_floorplan.py --expect-failure tests/cases/floorplan_faults.json $(FLOW)
+	$(PYTHON) flow/check_floorplan.py $(SPARE_PLAN) $(FLOW)
+	$(PYTHON) flow/check_floorplan.py $(SPARE_PLAN) --expect-failure tests/cases/floorplan_faults.json $(FLOW)
 
 equiv: $(FLOW)/placed.odb
 	$(EQUIV) $(FLOW) $(RTL)
@@ -672,9 +679,17 @@ $(FLOW)/integration/timing_%.txt: $(FLOW)/final.odb flow/integration.tcl constra
 $(FLOW)/integration_1100/timing_%.txt: $(FLOW)/final.odb flow/integration.tcl constraints/viana_tsc.sdc
 	$(call integration_session,$*,_1100,$(GRADE_1100_PERIOD_PS))
 
-# the README's small copy of the final picture
+# the README's small copy of the final picture (the compact layout's with a suffix, as for every picture below)
 layout-picture: $(FLOW)/final.png
-	convert $(FLOW)/final.png -resize 400x -colors 64 PNG8:doc/images/layout.png
+	convert $(FLOW)/final.png -resize 400x -colors 64 PNG8:doc/images/layout$(INTEGRATION_DOC).png
+
+# the global router's congestion over the routed layout, for the run records
+.PHONY: congestion-picture
+$(FLOW)/congestion.png: $(FLOW)/route.odb flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW) openroad -no_splash -gui -exit flow/congestion_picture.tcl > $(FLOW)/congestion_picture.log 2>&1 || (tail -20 $(FLOW)/congestion_picture.log; exit 1)
+
+congestion-picture: $(FLOW)/congestion.png
+	convert $(FLOW)/congestion.png -resize 400x -colors 64 PNG8:doc/images/congestion$(INTEGRATION_DOC).png
 
 # the plan's picture of release 1.3's ECO: the rerouted nets over the cells around the spares that it took
 .PHONY: eco-picture
@@ -684,7 +699,7 @@ eco-picture: $(FLOW)/final.odb flow/eco_picture.tcl
 
 # the plan's picture of the final placement, each cell coloured by its unit
 placement-picture: $(FLOW)/final.odb flow/unit_picture.py
-	$(PYTHON) flow/unit_picture.py $(FLOW)/final.def doc/images/placement.png
+	$(PYTHON) flow/unit_picture.py $(FLOW)/final.def doc/images/placement$(INTEGRATION_DOC).png
 
 # the endpoints of each timing exception on the final layout, in both modes, grouped by unit and pin
 exception-endpoints: $(FLOW)/final.odb flow/exception_endpoints.tcl

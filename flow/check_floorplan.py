@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Hold the placed design and the flow's settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py FLOW_FOLDER
-       check_floorplan.py --expect-failure FAULTS.json FLOW_FOLDER
+Usage: check_floorplan.py [--spares GROUPS CELLS] FLOW_FOLDER
+       check_floorplan.py [--spares GROUPS CELLS] --expect-failure FAULTS.json FLOW_FOLDER
 
 The second form plants each fault of the file in the parsed design and passes only if every one is caught.
 """
@@ -103,10 +103,11 @@ def unescape(name):
 
 
 class Checker:
-    def __init__(self, design, plan, masters):
+    def __init__(self, design, plan, masters, spares=None):
         self.design = design
         self.plan = plan
         self.masters = masters
+        self.spares_wanted = spares
         self.failures = []
         self.passed = 0
 
@@ -408,6 +409,15 @@ class Checker:
             self.expect(layer in self.design["supply_layers"], f"grid: no supply shapes on {layer}")
         self.expect(self.design["supply_pin_layers"] == ["M9"], f"grid: supply pins on {self.design['supply_pin_layers']}, not M9")
 
+    # spare-cell groups from release 1.2 on: at least the plan's groups and cells
+    def spares(self):
+        if self.spares_wanted is None:
+            return
+        cells = [name for name in self.design["components"] if re.match(r"spare_g\d+_", unescape(name))]
+        groups = {re.match(r"(spare_g\d+)_", unescape(name)).group(1) for name in cells}
+        self.expect(len(groups) >= self.spares_wanted[0] and len(cells) >= self.spares_wanted[1],
+                    f"spares: {len(groups)} groups of {len(cells)} cells, under {self.spares_wanted[0]} groups of {self.spares_wanted[1]}")
+
     # every switching port has a buffer at its pin
     def buffers(self):
         for name, pin in self.design["pins"].items():
@@ -438,10 +448,16 @@ def plant(design, plan, fault):
         design["die"] = fault["die"]
     if "move" in fault:
         design["pins"][fault["move"]]["x"] += fault["by"]
+    if "drop_spare_groups" in fault:
+        groups = sorted({re.match(r"(spare_g\d+)_", unescape(name)).group(1) for name in design["components"]
+                         if re.match(r"spare_g\d+_", unescape(name))})
+        for group in groups[-fault["drop_spare_groups"]:]:
+            for name in [name for name in design["components"] if unescape(name).startswith(group + "_")]:
+                del design["components"][name]
 
 
-def judge(design, plan, masters):
-    checker = Checker(design, plan, masters)
+def judge(design, plan, masters, spares=None):
+    checker = Checker(design, plan, masters, spares)
     utilization = checker.outline()
     checker.macros()
     checker.keepouts()
@@ -450,12 +466,17 @@ def judge(design, plan, masters):
     lengths = checker.chains()
     checker.settings()
     checker.buffers()
+    checker.spares()
     return checker, utilization, lengths
 
 
 def main():
     arguments = sys.argv[1:]
     faults = None
+    spares = None
+    if arguments[0] == "--spares":
+        spares = (int(arguments[1]), int(arguments[2]))
+        arguments = arguments[3:]
     if arguments[0] == "--expect-failure":
         faults = json.loads(pathlib.Path(arguments[1]).read_text())
         arguments = arguments[2:]
@@ -464,7 +485,7 @@ def main():
     masters = lef_masters()
     if faults is None:
         design = parse_def(flow / "placed.def")
-        checker, utilization, lengths = judge(design, plan, masters)
+        checker, utilization, lengths = judge(design, plan, masters, spares)
         shown = {}
         for failure in checker.failures:
             kind = failure.split(":")[0]
@@ -481,7 +502,10 @@ def main():
         design = parse_def(flow / "placed.def")
         planted = json.loads(json.dumps(plan))
         plant(design, planted, fault)
-        checker, _, _ = judge(design, planted, masters)
+        if "drop_spare_groups" in fault and spares is None:
+            print(f"skipped {fault['name']}: this layout has no spare cells")
+            continue
+        checker, _, _ = judge(design, planted, masters, spares)
         caught = bool(checker.failures)
         missed += not caught
         print(f"{'caught' if caught else 'MISSED'} {fault['name']}: {checker.failures[0] if caught else 'no failure'}")

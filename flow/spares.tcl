@@ -5,7 +5,9 @@
 # Every input is tied low through the group's own tie cells; outputs stay open. Names start with spare_g<NNN>_, so
 # that an ECO script finds a group by name and place. RVT throughout, the lowest leakage of the three flavours.
 
-set spare_tile 24.0
+# release 3.0's compact core has fewer tiles of 24 um, so it takes a smaller tile (SPARE_TILE) to keep the plan's
+# count of groups
+set spare_tile [expr {[info exists ::env(SPARE_TILE)] ? $::env(SPARE_TILE) : 24.0}]
 set spare_min_cells 150
 set spare_cells {
   nand2 NAND2x1 2
