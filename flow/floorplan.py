@@ -157,10 +157,27 @@ def main():
         x = up(x + HISTORY[0] + MACRO_SPACING, SITE)
     history_east = x
     coef = (snap(core[2] - COEF[0], SITE), down(top - COEF[1], M4_PITCH), "R0")
-    spare = coef[0] - history_east - THROUGH_BAND
-    if spare < NORTH_SPARE:
-        sys.exit(f"floorplan.py: the north row does not fit in {die_width} um: {spare:.1f} um left beside the through band")
-    band = (snap(history_east + spare / 3, SITE), snap(history_east + spare / 3 + THROUGH_BAND, SITE))
+
+    def through_band(core_east):
+        spare = snap(core_east - COEF[0], SITE) - history_east - THROUGH_BAND
+        if spare < NORTH_SPARE:
+            sys.exit(f"floorplan.py: the north row does not fit in {die_width} um: {spare:.1f} um left beside the through band")
+        return snap(history_east + spare / 3, SITE), snap(history_east + spare / 3 + THROUGH_BAND, SITE)
+
+    band = through_band(core[2])
+
+    # the south pins keep the frozen outline's order against the through band: their places on that outline are
+    # mapped piece by piece onto this one's, core edges to core edges and band edges to band edges
+    frozen_east = round(FROZEN_DIE[0] - MARGIN, 4)
+    frozen_band = through_band(frozen_east)
+    anchors = [(core[0], core[0]), (frozen_band[0], band[0]), (frozen_band[1], band[1]), (frozen_east, core[2])]
+
+    def south(x):
+        if (die_width, die_height) == FROZEN_DIE:
+            return x
+        for (x0, y0), (x1, y1) in zip(anchors, anchors[1:]):
+            if x <= x1 or (x1, y1) == anchors[-1]:
+                return y0 + (x - x0) * (y1 - y0) / (x1 - x0)
 
     # keep-outs at the SRAM pins, for hold buffers
     keepouts = []
@@ -234,15 +251,15 @@ def main():
 
     # south: a pair of scan pins for each chain, chains 0 to 14 west to east, 15 by the config logic
     for chain in range(CHAINS - 1):
-        x = core[0] + (chain + 0.5) * (core[2] - core[0]) / (CHAINS - 1)
-        if band[0] - 1 < x < band[1] + 1:
-            x = band[0] - 1.5 if x < (band[0] + band[1]) / 2 else band[1] + 1.5
-        put("south", bits["scan_in"][chain], x - 0.3)
-        put("south", bits["scan_out"][chain], x + 0.3)
-    put("south", bits["scan_in"][CHAINS - 1], core[2] - 3)
-    put("south", bits["scan_out"][CHAINS - 1], core[2] - 2.4)
-    put("south", "scan_en", (core[0] + band[0]) / 2)
-    put("south", "test_mode", (core[0] + band[0]) / 2 + 0.6)
+        x = core[0] + (chain + 0.5) * (frozen_east - core[0]) / (CHAINS - 1)
+        if frozen_band[0] - 1 < x < frozen_band[1] + 1:
+            x = frozen_band[0] - 1.5 if x < (frozen_band[0] + frozen_band[1]) / 2 else frozen_band[1] + 1.5
+        put("south", bits["scan_in"][chain], south(x - 0.3))
+        put("south", bits["scan_out"][chain], south(x + 0.3))
+    put("south", bits["scan_in"][CHAINS - 1], south(frozen_east - 3))
+    put("south", bits["scan_out"][CHAINS - 1], south(frozen_east - 2.4))
+    put("south", "scan_en", south((core[0] + frozen_band[0]) / 2))
+    put("south", "test_mode", south((core[0] + frozen_band[0]) / 2 + 0.6))
 
     placed = {place[0] for place in places}
     missing = [bit for names in bits.values() for bit in names if bit not in placed]
