@@ -558,6 +558,7 @@ views-sdc: $(VIEW_SDC)
 # the timing models' constraints drop the ports' driving cells, which name the slow library and would be
 # counted into every arc
 $(FLOW)/views.sdc: constraints/viana_tsc.sdc
+	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
 define view_corner
