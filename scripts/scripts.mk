@@ -21,6 +21,7 @@ UTILIZATION_TARGET ?= $(if $(filter 3.%,$(LAYOUT_VERSION)),62.5,53)
 UTILIZATION_TOLERANCE ?= 1
 RESET_NETLIST ?= $(FLOW)/synth.v
 SCRIPT_CASES = tests/cases/scripts
+AREA_CASE = $(SCRIPT_CASES)/area_breakdown
 
 .PHONY: power power-breakdown isolation vtmix clockgating utilization reset-assertion script-cases grade-design
 
@@ -80,6 +81,19 @@ script-cases:
 	$(PYTHON) scripts/through_spacing.py $(SCRIPT_CASES)/through_spacing_neighbours.def --min-nets 2 > build/through_spacing_case.log; \
 	  status=$$?; cat build/through_spacing_case.log; test $$status -eq 1
 	grep -q "^FAIL through spacing: 5 pairs" build/through_spacing_case.log
+	$(PYTHON) scripts/area_breakdown.py $(AREA_CASE)/layout.def --plan $(AREA_CASE)/floorplan.json > build/area_case.log
+	sed 's/ INVx2_ASAP7_75t_R / INVx2_ASAP7_75t_UNKNOWN /' $(AREA_CASE)/layout.def > build/area_case_master.def
+	$(PYTHON) scripts/area_breakdown.py build/area_case_master.def --plan $(AREA_CASE)/floorplan.json > build/area_case.log; \
+	  status=$$?; cat build/area_case.log; test $$status -eq 2
+	grep -q "INVx2_ASAP7_75t_UNKNOWN, which is in no LEF given" build/area_case.log
+	sed '/^END DESIGN/d' $(AREA_CASE)/layout.def > build/area_case_cut.def
+	$(PYTHON) scripts/area_breakdown.py build/area_case_cut.def --plan $(AREA_CASE)/floorplan.json > build/area_case.log; \
+	  status=$$?; cat build/area_case.log; test $$status -eq 2
+	grep -q "no END DESIGN" build/area_case.log
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(AREA_CASE)/layout.def > build/area_case_section.def
+	$(PYTHON) scripts/area_breakdown.py build/area_case_section.def --plan $(AREA_CASE)/floorplan.json > build/area_case.log; \
+	  status=$$?; cat build/area_case.log; test $$status -eq 2
+	grep -q "no SPECIALNETS section" build/area_case.log
 	$(PYTHON) scripts/power_ratio.py --netlist $(SCRIPT_CASES)/power_ratio/netlist.v --top power_case \
 	  --sdc $(SCRIPT_CASES)/power_ratio/power_case.sdc --traces $(SCRIPT_CASES)/power_ratio \
 	  --window-from 0 --window-to end --out build/power/cases --openroad $(POWER_TIMER); test $$? -eq 1
@@ -160,3 +174,36 @@ through-spacing-fault: $(THROUGH_FAULT_DEF)
 	$(PYTHON) scripts/through_spacing.py $(THROUGH_CASES)/moved.def --skip-power --skip-taper > $(THROUGH_CASES)/moved.log; \
 	  status=$$?; cat $(THROUGH_CASES)/moved.log; test $$status -eq 1
 	grep -q "^FAIL through spacing: [1-9]" $(THROUGH_CASES)/moved.log
+
+# a layout's die by part, cell kind and unit, the supply grid's share of the tracks, global route's demand per
+# layer with its hot spots, and the smallest outline that these support; the router's grid is read from a copy of
+# the global-route database in AREA_OUT, so the layout's folder is only read
+AREA_FLOW ?= $(FLOW)
+AREA_OUT ?= build/area/$(notdir $(AREA_FLOW))
+AREA_THREADS ?= 4
+AREA_FLAGS ?= --target-area 21413.3
+AREA_INPUTS = $(AREA_FLOW)/final.def --plan $(AREA_FLOW)/floorplan.json --lef $(LEF)/asap7_tech_1x_201209.lef \
+  $(addprefix --lef ,$(CELL_LEFS))
+
+.PHONY: area-breakdown area-breakdown-fault
+area-breakdown:
+	mkdir -p $(AREA_OUT)
+	cp $(AREA_FLOW)/global_route.odb $(AREA_OUT)/global_route.odb
+	FLOW_BUILD=$(AREA_OUT) FLOW_THREADS=$(AREA_THREADS) $(PNR) flow/congestion.tcl > $(AREA_OUT)/congestion.log 2>&1 \
+	  || (tail -20 $(AREA_OUT)/congestion.log; exit 1)
+	$(PYTHON) flow/log_check.py $(AREA_OUT)/congestion.log
+	$(PYTHON) scripts/area_breakdown.py $(AREA_INPUTS) --route-log $(AREA_FLOW)/route.log \
+	  --gcells $(AREA_OUT)/congestion.tsv --congestion-report $(AREA_FLOW)/route_congestion.rpt \
+	  --out $(AREA_OUT)/breakdown.rst $(AREA_FLAGS)
+
+# the layout's final DEF cut short inside its components, and a copy with one master renamed, must not be read
+area-breakdown-fault:
+	mkdir -p $(AREA_OUT)
+	head -c $$(( $$(stat -c %s $(AREA_FLOW)/final.def) / 3 )) $(AREA_FLOW)/final.def > $(AREA_OUT)/truncated.def
+	$(PYTHON) scripts/area_breakdown.py $(subst $(AREA_FLOW)/final.def,$(AREA_OUT)/truncated.def,$(AREA_INPUTS)) \
+	  > $(AREA_OUT)/truncated.log; status=$$?; cat $(AREA_OUT)/truncated.log; test $$status -eq 2
+	grep -q "^area_breakdown: .*no END DESIGN" $(AREA_OUT)/truncated.log
+	sed '0,/ INVx1_ASAP7_75t_R /s// INVx1_ASAP7_75t_UNKNOWN /' $(AREA_FLOW)/final.def > $(AREA_OUT)/unknown_master.def
+	$(PYTHON) scripts/area_breakdown.py $(subst $(AREA_FLOW)/final.def,$(AREA_OUT)/unknown_master.def,$(AREA_INPUTS)) \
+	  > $(AREA_OUT)/unknown_master.log; status=$$?; cat $(AREA_OUT)/unknown_master.log; test $$status -eq 2
+	grep -q "^area_breakdown: .*INVx1_ASAP7_75t_UNKNOWN, which is in no LEF given" $(AREA_OUT)/unknown_master.log
