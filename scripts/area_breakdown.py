@@ -734,12 +734,12 @@ def main():
         height = math.ceil(args.aspect * width / layout.row_height - 1e-9) * layout.row_height
         return width, height
 
-    def density_fits(width, limit):
+    def density_fits(width, limit, in_band=band_density):
         width, height = outline(width)
         core_height = height - 2 * margin
         sites = (width - 2 * margin) * core_height - fixed
         band_sites = band_width * core_height
-        return band_density * band_sites + limit * (sites - band_sites) >= cells_all
+        return in_band * band_sites + limit * (sites - band_sites) >= cells_all
 
     def smallest(test):
         width = 2 * margin + layout.site
@@ -750,14 +750,17 @@ def main():
     limits = [
         ("north row: macros, pin channels and the through band side by side",
          outline(row_width + 2 * margin), f"core width {row_width:.3f} um = {west_span:.3f} (history SRAMs, channels) "
-         f"+ {band_width:.3f} (band) + {east_span:.3f} (coefficient SRAM, channel)"),
+         f"+ {band_width:.3f} (band) + {east_span:.3f} (coefficient SRAM, channel)", True),
         ("cell density", smallest(lambda width: density_fits(width, density)),
          f"{um2(cells_all)} um2 of cells; band held at its {100 * band_density:.1f}%, the rest at most "
-         f"{100 * density:.1f}% (now {100 * outside_density:.1f}%); {um2(fixed)} um2 of macros, halos and channels"),
+         f"{100 * density:.1f}% (now {100 * outside_density:.1f}%); {um2(fixed)} um2 of macros, halos and channels",
+         True),
+        ("cell density, the band as dense as the rest", smallest(lambda width: density_fits(width, density, density)),
+         f"band and the rest at {100 * density:.1f}%", False),
         ("pin pitch, north and south", outline(max(pin_need["north"], pin_need["south"]) + 2 * margin),
-         f"{max(pin_need['north'], pin_need['south']):.2f} um of M5 tracks"),
+         f"{max(pin_need['north'], pin_need['south']):.2f} um of M5 tracks", True),
         ("pin pitch, west and east", outline((max(pin_need["west"], pin_need["east"]) + 2 * margin) / args.aspect),
-         f"{max(pin_need['west'], pin_need['east']):.2f} um of M4 tracks"),
+         f"{max(pin_need['west'], pin_need['east']):.2f} um of M4 tracks", True),
     ]
     if hot:
         growth = density / outside_density
@@ -770,20 +773,21 @@ def main():
             reachable = outside_density / hot[worst][1]
             size = smallest(lambda width: density_fits(width, reachable))
             note += f"; full at {100 * reachable:.0f}% density"
-        limits.append((f"routing outside the band, {worst}", size, note))
+        limits.append((f"routing outside the band, {worst}", size, note, True))
     limit_rows = []
     first = None
-    for name, size, note in limits:
+    for name, size, note, binding in limits:
         if size is None:
             limit_rows.append([name, "", "", "", note])
             continue
         area = size[0] * size[1]
-        if first is None or area > first[1]:
+        if binding and (first is None or area > first[1]):
             first = (name, area, size)
         limit_rows.append([name, f"{size[0]:.3f} x {size[1]:.3f}", um2(area), share(area, die_area), note])
     text += table(f"Smallest outline at height {args.aspect:g} times width", ["limit", "die, um", "um2",
                                                                            "of this die", "arithmetic"], limit_rows,
-                  "Each limit alone, with the outline snapped to whole sites and rows; the largest binds first.")
+                  "Each limit alone, with the outline snapped to whole sites and rows; the largest binds first. The "
+                  "row with the band as dense as the rest is no limit but shows what the band's density costs.")
     sweep = []
     for percent in range(55, 81, 5):
         size = smallest(lambda width: density_fits(width, percent / 100))
