@@ -15,7 +15,7 @@ from power_breakdown import UNITS, Structure
 from through_spacing import Reader, Shapes, read_def_vias, read_lef
 
 KINDS = ["logic", "registers", "clock gates", "repair buffers", "clock tree", "spares"]
-REPAIR = re.compile(r"^((rebuffer|split|hold|input|output|load_slew|wire|max_length|fanout)\d+|\w+_port)$")
+REPAIR = re.compile(r"^((rebuffer|split|hold|input|output|load_slew|wire|max_length|fanout)\d+|\w+_port\d*)$")
 SPARE = re.compile(r"^spare_g\d+_")
 CLOCK_NAME = re.compile(r"^(clkbuf_|clkload)")
 FILL = re.compile(r"^(FILLER|DECAP)")
