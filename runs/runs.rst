@@ -426,3 +426,14 @@ run 17's layout.
      - 61,101 cells, release 2.0's layout
      - caa22c6
      - ``35_release_2_0.rst``
+   * - 37
+     - area analysis of release 2.0's layout (``make area-breakdown``), no change
+     -
+     -
+     -
+     - release 2.0's: 29 grid cells over the adjusted capacity, all in the through band
+     -
+     - 9,776.0 um2 of cells and taps and 4,213.4 um2 of macros on 25,192.1 um2; the breakdown supports 21,479.5 um2
+       (85.3%)
+     - 2a46ae6
+     - ``37_area_analysis.rst``
