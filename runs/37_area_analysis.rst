@@ -5,7 +5,7 @@ Before any change for the compact derivative, release 2.0's final layout
 (final DEF MD5 93887ade, the released one, with its floorplan summary, route
 log, congestion report and global-route database from the main checkout's
 ``build/flow/taps5``) was copied into ``build/release-2.0`` and broken down
-with the scripts of commit 2a46ae6::
+with the scripts of commit daf8739::
 
    make area-breakdown AREA_FLOW=build/release-2.0
    make area-breakdown-fault AREA_FLOW=build/release-2.0
@@ -598,4 +598,23 @@ Not done
 - Timing, IR drop and power at a smaller outline were not estimated.
 - Fill in the global-route tables counts blockages and wires together. The
   supply grid's share of each grid cell was not split out.
-- The placement picture and the congestion map are not part of this record.
+
+Pictures
+--------
+
+.. image:: ../doc/images/placement.png
+   :width: 600
+
+Release 2.0's placement by unit, as the plan shows it (Floorplan), drawn
+by ``make placement-picture`` from the same final DEF.
+
+.. image:: ../doc/images/congestion.png
+   :width: 400
+
+The global router's usage against the adjusted capacity over release 2.0's
+layout, all layers, drawn by ``make congestion-picture`` in a router session
+that routes the final layout's placement again from
+``build/flow/taps5/global_route.def`` (the through bus keeps its spacing
+rule, which the DEF carries). The hot column is the through band, from the
+north pins to the south pins, and the lanes' regions below the estimator
+stay under about 80%.

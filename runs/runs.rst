@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the flow at ``TAPS = 5`` (run 1 also at 3 and 7). From run 18 to run 21, the layout is release 1.0's with the release 1.1 ECO; from run 22 to run 24, it is release 1.2's new layout, and the trial layouts that judged its changes are recorded in ``23_power_breakdown.rst``; from run 25 to run 30, it is release 1.2's layout with release 1.3's metal-only ECO, whose trials are recorded in ``25_spare_eco.rst``; from run 31 on, it is release 2.0's new layout, closed at 909 ps, and its timing is given at the 1,100 MHz grade's period where the row says so. Timing
+One row per run of the flow at ``TAPS = 5`` (run 1 also at 3 and 7). From run 18 to run 21, the layout is release 1.0's with the release 1.1 ECO; from run 22 to run 24, it is release 1.2's new layout, and the trial layouts that judged its changes are recorded in ``23_power_breakdown.rst``; from run 25 to run 30, it is release 1.2's layout with release 1.3's metal-only ECO, whose trials are recorded in ``25_spare_eco.rst``; from run 31 to run 37, it is release 2.0's new layout, closed at 909 ps, and its timing is given at the 1,100 MHz grade's period where the row says so; from run 38 on, it is release 3.0's compact layout at 1.0 GHz, beside release 2.0's, which stays as it is. Timing
 is in ps at SS for setup and at FF for hold; TNS is setup TNS at SS. The
 commit is the one that holds the scripts and RTL of the run. Records of the
 runs that decided something are beside this table. The bench runs at three
@@ -435,5 +435,15 @@ run 17's layout.
      -
      - 9,776.0 um2 of cells and taps and 4,213.4 um2 of macros on 25,192.1 um2; the breakdown supports 21,479.5 um2
        (85.3%)
-     - 2a46ae6
+     - daf8739
      - ``37_area_analysis.rst``
+   * - 38
+     - trial outlines at 90%, 85% (two netlists) and 82% of release 2.0's die, routed at 4 threads
+     - +15.9 to +17.7 at global route
+     - 0
+     - +5.2 to +8.6 at global route
+     - 0 in every trial
+     - 0
+     - 85%: 133.488 x 160.38 um, 9,302.0 um2 of cells after routing
+     - 682c82c with 79d142b's flow
+     - ``38_compact_outline.rst``
