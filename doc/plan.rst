@@ -986,3 +986,127 @@ grade's clock.
 
 The placement picture (Floorplan) is release 2.0's, with the spare cells in
 black.
+
+Release 3.0
+-----------
+
+Release 3.0 adds ``viana_tsc_compact``, a layout of release 2.0's RTL for
+the chip's cost-down receive variant (8 GS/s, core clock 1.0 GHz), whose
+slot leaves each of its four calibrators at most 85% of release 2.0's die.
+It is signed off at 1.0 GHz only, with every other target the
+requirements', by ``signoff/viana_tsc_compact.toml`` and its limits
+``signoff/viana_tsc_compact.limits.toml``. Release 2.0's layout and its two
+grades stay as they are, and ``make signoff`` signs off all three
+configurations.
+
+The compact outline
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan script takes a share of the frozen outline's 25,192.1 um2
+(``DIE_PERCENT``, 85 for ``LAYOUT_VERSION`` 3.0) and returns the widest die
+on the 0.054 um site grid whose height, 1.2 times the width rounded up to
+whole 0.27 um rows, keeps the area within it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Compact
+   * - Die, um
+     - 144.882 x 173.88
+     - 133.488 x 160.38
+   * - Die area, um2
+     - 25,192.1
+     - 21,408.8 (85.0%, limit 21,413.3)
+   * - Height over width
+     - 1.2001
+     - 1.2015
+   * - Core, um (1.08 um margin)
+     - 142.722 x 171.72
+     - 131.328 x 158.22
+   * - Core area, um2
+     - 24,508.2
+     - 20,778.7
+   * - Cells as scan flops, taps, macros at the floorplan, um2
+     - 8,838.8 + 148.4 + 4,213.4
+     - 8,638.6 + 136.7 + 4,213.4
+   * - Fill at the floorplan
+     - 53.6%
+     - 62.5%
+
+Run 37 broke release 2.0's die into its parts. Half of the sites beside the
+macros held fill, global routing used 27% of the tracks that it may use,
+and every grid cell over capacity lay in the through band. Two limits came
+out of it. The through band keeps its 30 um (the bus needs 24.7 um of M5
+tracks at its pins) and its cells, so the other cells must stand denser;
+at release 2.0's densest bin this gives 85.3%. The north row is a hard
+limit: the four history SRAMs with their two pin channels (78.9 um), the
+band (30.0 um) and the coefficient SRAM with its channel (19.7 um) need
+128.7 um of core, which an outline 1.2 times taller than wide reaches at
+81.6%. Pin pitch binds nowhere: the south edge's 291 pins need 26.3 um of
+M5 tracks.
+
+Run 38 then laid out 90%, 85% and 82% through routing. Each routed with no
+overflow and met 1,000 ps at global route, so the density estimate was
+pessimistic and the north row is the binding limit. The outline is 85%:
+the specification's goal, with the north row 2.6 um wider than it must be.
+A die under 81.6% would need another macro arrangement, such as a history
+pair moved to the west edge, which the block's users did not ask for.
+
+Floorplan rules
+~~~~~~~~~~~~~~~
+
+The compact floorplan keeps release 2.0's rules, each derived from the
+core's edges: the history SRAMs in two back-to-back pairs along the north
+edge with 5.94 um pin channels, the coefficient SRAM in the north-east
+corner with its pins west, the through band and its two fenced stages, the
+lanes' pins in eight bands on the west edge and the corrected samples in
+eight bands on the east edge. The band moves with the coefficient SRAM to
+81.9 to 111.9 um, so the bus runs straight from its north pins to its
+south pins as before. The scan and test pins of the south edge are placed
+where they stand on the frozen outline and mapped piece by piece onto the
+compact one, core edges to core edges and band edges to band edges, so
+that no pin changes sides of the band. Every edge then keeps release 2.0's
+pin order, which sign-off's ``[frozen]`` section checks against release
+2.0's layout (ports and pin order; pins and outline move).
+
+Synthesis closes to 1,000 ps with the area goal, the compact layout's only
+grade, which gave 2% less cell area after routing than release 2.0's
+netlist at the same slack at global route (run 38). Global placement aims
+at a density of 0.70 (``PLACE_DENSITY``), against 0.60 for release 2.0,
+since the cells, taps and macros fill 62.5% of the core at the floorplan
+and 64% once placed. The floorplan check holds the compact floorplan's fill
+to 62.5% within one point, and ``make utilization`` measures it on the
+floorplan's DEF against the same band.
+
+The power grid keeps its layers, widths and pitches (M5 and M6 straps at
+5.4 um, M7 to M9 at 21.6 um), laid over the smaller core, and IR drop is
+computed again by sign-off. Spare cells follow release 1.2's rule with
+21 um tiles (``SPARE_TILE``) where release 2.0 uses 24 um: the compact core
+has fewer tiles with 150 logic cells, and 24 um tiles gave 39 groups
+against the plan's 48. The layout places 54 groups of 18 cells (972 cells),
+26 over the estimator and 28 elsewhere. The floorplan check holds every
+layout from release 1.2 on to at least 48 groups of 864 cells.
+
+.. image:: images/placement_compact.png
+   :width: 600
+
+The compact layout's placement by unit, drawn as the picture in Floorplan.
+The lanes again form one region each without fences, and the estimator
+and configuration logic keep their places below and beside the SRAM row.
+The congestion map of its global routes (``make congestion-picture``,
+``doc/images/congestion_compact.png``) shows the same hot column in the
+through band as release 2.0's. All 20 grid cells that cut into the router's
+reserve lie in the band, and none at the lanes' boundaries (``make
+area-breakdown`` on the compact layout, run 38).
+
+``make signoff`` builds release 2.0's layout, release 1.3's (for release
+2.0's frozen check) and the compact layout side by side, then signs off the
+compact configuration, the 1.0 GHz grade and the 1,100 MHz grade one after
+another, with the own checks of both layouts beside them. The compact
+layout's hand-off views are written into ``build/flow/compact/views`` at
+1.0 GHz only, and ``make lef-check`` on it compares its LEF with release
+2.0's (``scripts/lef_compare.py``): pin names, directions, uses, layers,
+edges and order must be equal, and the footprint and the pins' moves are
+reported.
