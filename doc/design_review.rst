@@ -752,8 +752,14 @@ numbered run), which the record and release runs repeat.
        fail on the assertion. On that copy the override sweep's second write
        lands on the trim edge of channel 4's update. The bench's own checks pass on
        that copy, because the sweep's channels are frozen. At 1.0 GHz no
-       bench run puts a write on those edges with the hold taken away, the
-       nearest landing on the load edge.
+       run of the locked bench puts a write on those edges with the hold
+       taken away, the nearest landing on the load edge. Release 3.0 adds a
+       directed case of the project's own outside the locked bench (``make
+       param-write-edges``, run by ``make assertion-faults``): it aims a
+       DELAY write at an update's add edge and another at the next
+       update's trim edge, and fails when either misses its edge. At
+       1.0 ns and 0.909 ns it passes on ``rtl/`` and fails on the planted
+       fault with the assertion once for each edge.
    * - R49
      - Spare cells' inputs and outputs. The 11 cells taken are 8
        ``AND2x2`` and 3 ``INVx2``. One inverter and then two in parallel
