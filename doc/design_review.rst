@@ -1115,3 +1115,227 @@ Not run in the review: sign-off in full in either grade, ``make test``,
 outline, pin section and SRAM places were compared instead, equal), IR
 drop, the release 1.3 rebuild and the mutants. Hold was read at FF and
 setup at SS only, and shift mode only for the crossings.
+
+Release 3.0 review
+------------------
+
+Release 3.0 adds ``viana_tsc_compact``, release 2.0's RTL in a new layout
+at 85% of release 2.0's die (133.488 x 160.38 um, 21,408.8 um2), closed and
+signed off at 1.0 GHz only. It was reviewed at commit 7bce3f6, apart from
+the work on the change, on the compact layout built at that commit
+(``build/flow/compact_s``, spare tiles of 21 um, 54 spare groups, final
+DEF MD5 ff35f28b) with its hand-off views, against release 2.0's layout
+(final DEF MD5 93887ade) at the same 1.0 GHz constraints. Commit b7bd863
+later moved the south edge's scan pins, and the layout it gives (final
+DEF MD5 87fe780e, the one that the plan and the record run name) was
+checked again where noted. Timing was read from the hand-off netlist with
+one corner's SPEF and ``TSC_CORE_PERIOD_PS=1000`` in each timer run.
+The review's benches and scripts are not in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R69
+     - The outline's arithmetic. The north row needs 78.948 um for the
+       four history SRAMs with their two pin channels (from the core's
+       west edge to 80.028 um), the 30 um band, 3 um of spare and the
+       coefficient SRAM's 16.72 um, a core of 128.668 um and a die of
+       130.842 x 157.14 um (81.6%), as run 37 gives. The compact core is
+       131.328 um wide, so the row keeps 5.640 um beside the band in place
+       of release 2.0's 17.034 um: 1.890 um west of the band and 0.810 um
+       between the band and the coefficient SRAM's channel. The band snaps
+       to 29.970 um (30.024 in release 2.0) and still holds the 257 bus
+       pins at two M5 tracks (24.672 um). On the final DEF every signal
+       pin is on its layer's 48 nm track grid. West has 162 M4 pins at
+       0.240 um or more apart (a lane's 18 pins at 0.576 to 0.624 um), east 185
+       M4 pins at 0.240 um or more (the corrected samples at 0.432 to
+       0.480 um),
+       north 257 M5 pins at 0.096 um, and south 291 M5 pins with two pairs
+       of scan pins on neighbouring tracks, as release 2.0 has one. The
+       pins take at most 19.7% of an edge (26.30 um of M5 on the south
+       edge), against 18.2% in release 2.0. Every through-bus input is
+       across from its output. Passed.
+     - none
+     - None needed.
+     - Review pin and outline scripts on both final DEFs; run 37's
+       outline table.
+   * - R70
+     - Pin order on the south edge of layout ff35f28b. Chains 9 to 12's
+       scan pins fall inside the band's span at the narrower core, so
+       chains 9 and 10 move to the band's west side and 11 and 12 to its
+       east side, where release 2.0 has chain 10 east of the band, and
+       ``scan_en`` and ``test_mode`` land after ``scan_out[4]`` in place
+       of around ``scan_in[4]``. ``signoff run
+       signoff/viana_tsc_compact.toml --only frozen`` on that layout
+       failed pin_order with 13 changes (for example ``scan_in[10]`` was
+       after ``dac_out_valid_o`` and is after ``scan_in[9]``), and the
+       sign-off of the first compact layout failed the same way. The
+       floorplan check and ``signoff run --early``, which CI runs, do not
+       compare pin order, so the fault shows only in the whole sign-off or
+       in ``make lef-check``.
+     - high
+     - Fixed in commit b7bd863 (the south pins mapped band to band). On
+       layout 87fe780e the order on all four edges equals release 2.0's
+       (review script), and its ``lef_compare.txt`` passes with no
+       difference. A check of pin order before routing, in the floorplan
+       check, is still Open.
+     - Review sign-off run ``--only frozen`` and pin-order script.
+   * - R71
+     - Density by region. Run 37's model keeps the band at 55.0% and puts
+       the cells beside it at 65.2% for this outline. The compact final
+       layouts have it the other way: the band holds 2,995.5 um2 of cells
+       in 4,741.9 um2 (63.2%, 62.9% on 87fe780e) against release 2.0's
+       2,836.7 in 5,155.7 (55.0%), and the core beside the band and
+       outside the macros and channels is at 59.0% (release 2.0 48.2%).
+       Cells exclude fill and count taps, as run 37 counts them (release
+       2.0 totals the same 9,776.0 um2). Run 37 found every cell over the
+       adjusted capacity inside the band, and R78 finds the compact hot
+       spots there too.
+     - low
+     - Open. The plan's release 3.0 section should state the measured
+       split rather than the model's, since the band took 8 points where
+       the model gave it none.
+     - Review density script on placed cells of both final DEFs.
+   * - R72
+     - The through bus at the new height, 1.0 GHz constraints. At SS the
+       input to stage one keeps +188.1 ps (``dac_in_data_i[189]``,
+       release 2.0 +222.3), stage one to stage two +457.7 ps
+       (+431.9), and stage two to the output +328.3 ps (+294.2). At FF
+       hold keeps +33.5 ps at stage one's inputs (+22.3), +83.4 ps between
+       the stages (+87.4) and +45.4 ps at the outputs (+49.8). On
+       87fe780e the three setup figures are +205.8, +444.9 and +325.3 ps.
+       Both 500 ps budgets and the run between the stages are met with
+       margin. Passed.
+     - none
+     - None needed.
+     - Review timer runs, one corner each, on the compact and release
+       2.0 hand-off netlists and SPEF.
+   * - R73
+     - Static IR drop at full load. Sign-off of the first compact layout
+       (39 spare groups, the same netlist, floorplan and grid) gave
+       0.887% on VDD (6.21 mV) and 0.741% on VSS at 34.91 mW, against
+       release 2.0's 0.84% (5.90 mV). On layout 87fe780e the record
+       run's IR tool log gives VDD a worst drop of 6.39 mV (0.91%); its
+       VSS run and its report had not ended when this was written. No
+       figure was taken on ff35f28b. Passed.
+     - none
+     - None needed; the record run's report replaces these figures.
+     - Sign-off report of the first compact layout; the record run's VDD
+       log.
+   * - R74
+     - Power ratios at the new wire lengths. ``make power`` with TT
+       parasitics extracted from layout ff35f28b gave full load 27.44 mW,
+       partial load 14.95 mW (54.5%, limit 55%) and idle 3.58 mW (13.1%,
+       limit 15%). Release 2.0 had 54.1% (15.23 of 28.13 mW) and 13.1%.
+       Full load fell 2.4%, partial load 1.9%, so the partial-load margin
+       shrank from 0.9 to 0.5 point.
+     - low
+     - Open. The README and the plan's release 3.0 section should give
+       the compact layout's margin, and the release layout's own
+       measurement (87fe780e, not run here) must be the one recorded.
+     - Review ``make power`` on layout ff35f28b, POWER_THREADS=2.
+   * - R75
+     - Clock skew and insertion delay. At SS the core clock reaches its
+       10,332 register and SRAM clock pins between 183.9 and 290.0 ps
+       (mean 231.0), release 2.0 between 192.4 and 311.8 ps (mean 241.1);
+       at FF between 107.4 and 164.9 ps (release 2.0 114.8 and 179.6).
+       ``report_clock_skew`` on the core clock, which counts the clock
+       gates' early pins, gives 213.3 ps for setup at SS (211.0) and
+       76.0 ps for hold at FF (80.4). The config clock's 218 pins lie
+       within 23.3 ps at SS (21.3). Passed.
+     - none
+     - None needed.
+     - Review timer runs.
+   * - R76
+     - Scan chains on the new placement. ``scripts/scan_shift.py`` on the
+       final netlist passed: 15 core chains of 688 or 689 flops and the
+       config chain of 216, 10,541 scan flops, the shift simulation of
+       1,713 cycles without a wrong bit. The flop-to-flop wire of all
+       chains (Manhattan, on placed origins) is 18,311 um against 20,133
+       um in release 2.0, and the longest hop is 72.1 um in chain 14,
+       from ``u_cfg_cdc`` to lane 5 (release 2.0: 80.1 um, the same chain
+       and units); every other chain's longest hop is 22.2 um or less.
+       On 87fe780e: 18,043 um and 72.8 um. Passed.
+     - none
+     - None needed.
+     - ``scripts/scan_shift.py`` and a review hop script.
+   * - R77
+     - Hold at FF with shorter wires. The worst hold slack is +10.2 ps at
+       the SI pins of ``u_through.out_data`` (release 2.0 +9.7 ps at the
+       same endpoints at 1.0 GHz), with the ten worst between +10.2 and
+       +11.5 ps. Stage one's D pins keep +33.5 ps. Passed.
+     - none
+     - None needed.
+     - Review timer runs at FF, functional mode.
+   * - R78
+     - Congestion. Global route on layout ff35f28b uses 30.2% of the
+       capacity (release 2.0 26.8%), with a total overflow of 135 (103)
+       and at most 3 horizontal and 8 vertical (1 and 8), M3
+       the fullest layer at 37.1%, and 1.1% of the die above 100%
+       (0.7%). The router's report lists 40 congested grid cells (29),
+       39 of them vertical. Every one lies in the band's span, x from
+       87.5 to 105.7 um, where the bus's vertical runs cross the lanes:
+       21 in lane 3, 11 above lane 0 between the SRAMs, the rest in lanes 0, 4, 5 and
+       6. Only 3 lie within 1 um of a lane boundary, so the lanes' fan-out
+       to the taps shows no hot spot of its own. The tightest area
+       (94.6, 22.8) to (96.9, 25.1) um straddles the boundary of lanes 5
+       and 6 at 110%. On 87fe780e: 74 tracks over, 20 cells, all in the
+       band's span. Detailed routing ends with 0 violations. Passed.
+     - none
+     - None needed; see R71 for the band's density.
+     - ``route.log`` and ``route_congestion.rpt`` of both layouts.
+   * - R79
+     - A reset of each domain alone on the final netlist. A review
+       testbench drives the compact final netlist with the kit's cell
+       models and the project's SRAM models, 1 ns and 4 ns clocks, data
+       every cycle and a random through bus checked every cycle. Core
+       reset alone: at the third edge ``dsp_valid_o`` and
+       ``dsp_sample_o`` are 0, ``adc_trim_o`` is 32 on every channel and
+       ``adc_ref_sel_o`` 0. A read 8 config cycles into the reset gets
+       CORE_RESET. A STEP read whose word is taken at the first config
+       edge after ``rst_n`` rises gets CORE_RESET, and the next read, at
+       the fifth edge, gets OK with STEP's reset value. The first
+       ``dsp_valid_o`` comes at the tenth core edge after the rise. Config
+       reset alone: ready and valid are low 50 ps after the fall, a write
+       cut by the reset does not land, ``dsp_valid_o`` stays high and no
+       control output is unknown, a read offered from the release is taken at the second
+       rising edge and returns the value written before, and a write
+       offered from a second release lands. Passed on layouts ff35f28b
+       and 87fe780e and on release 2.0's netlist, with the same lines as
+       on ``rtl/``. A copy with ``cfg_in_ready_o`` inverted fails. Not
+       reached: shift mode, and resets of under three edges.
+     - none
+     - None needed.
+     - Review testbench, gate level, zero delay.
+   * - R80
+     - A read whose only word is taken less than about two config
+       cycles (8 ns) after ``rst_n`` falls gets no response while the
+       core is in reset (200 config cycles in the testbench). Its response comes after the
+       core leaves reset, OK with STEP's reset value, so the read was
+       performed after the reset. Offered two config cycles after the
+       fall, a read gets CORE_RESET, and so does a write offered at once,
+       whose data word is taken a config cycle after its header.
+       The interface document allows CORE_RESET, ABORTED or the normal
+       response in that window, but not a response held for the whole
+       reset, which a parent's config master may time out on. A write
+       whose last word falls in the same window was not tried. If it is
+       performed after the reset, a map register would leave the reset
+       off its reset value. The behaviour is the RTL's and release
+       2.0's too.
+     - low
+     - Open. A directed case for a write in that window. The interface
+       document's core reset section should state the wait.
+     - Review testbench on ``rtl/`` and both netlists.
+
+Not run in the review: sign-off in full, ``make test``, ``make ci``,
+timing in shift mode, setup at FF and TT, hold at SS and TT, the
+operand-isolation check on the power run's trace, timing, power and IR
+drop on layout 87fe780e beyond setup at SS and the record run's VDD log
+(its FF and TT parasitics in the lead's folder were older than its
+layout), and IR drop on VSS for either compact layout.
