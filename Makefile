@@ -232,9 +232,9 @@ model-checks:
 	$(PYTHON) model/rounding_sweep.py --processes 4
 
 # the README's test command: the model's cases, the bench with coverage and mutants (and the bench at the 1,100 MHz
-# grade's period), the four-state reset
-# simulation and its fault, the RTL assertions on planted faults, the LMS unit's trim with back above hi and
-# release 1.2's unit on it, the bench's trim case with back above hi and release 1.2's RTL on it, then the layouts
+# grade's period), the four-state reset simulation and its fault, the config-side write in a core reset's window,
+# the RTL assertions on planted faults, the LMS unit's trim with back above hi and release 1.2's unit on it, the
+# bench's trim case with back above hi and release 1.2's RTL on it, then the layouts
 .PHONY: test-function
 test:
 	$(MAKE) -j5 --output-sync=recurse test-function $(CI_PARTS)
@@ -245,7 +245,7 @@ test-function:
 	$(MAKE) model-checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 	signoff run signoff/viana_tsc_1100.toml --only design,bench --out build/signoff_function_1100
-	$(MAKE) reset-x reset-x-fault assertion-faults lms-step lms-step-fault lms-rounding script-cases
+	$(MAKE) reset-x reset-x-fault reset-window-write assertion-faults lms-step lms-step-fault lms-rounding script-cases
 	$(MAKE) lms-step LMS_STEP_ARGS=+back_above_hi
 	$(MAKE) lms-step-back-fault
 	$(MAKE) trim-back

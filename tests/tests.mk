@@ -79,6 +79,32 @@ param-write-edges:
 	$(call param_edges,1.0)
 	$(call param_edges,$(GRADE_1100_NS))
 
+# a STEP write whose last word is taken from 48 ns before to 16 ns after rst_n falls, in steps of 250 ps, each
+# in its own core reset of 200 config cycles: every outcome must be one that the interface document allows, at
+# 1.0 ns and at the 1,100 MHz grade's period. The copy whose register file misses the core reset must fail on
+# STEP after the reset, and a sweep that starts inside the window must fail on its span.
+RESET_WINDOW_RUN = $(BENCH_SIM) $(SIM_TOP) reset_window_write_tb $(SIM_SOURCES) $(SIM_MODELS) tests/reset_window_write_tb.sv
+RESET_WINDOW_BUILD = $(TEST_BUILD)/reset_window_write
+
+define reset_window
+	$(RESET_WINDOW_RUN) +period_ns=$(1) > $(RESET_WINDOW_BUILD)/rtl_$(1).log 2>&1 || (tail -20 $(RESET_WINDOW_BUILD)/rtl_$(1).log; exit 1)
+	grep -qx "RESET-WINDOW-WRITE PASS" $(RESET_WINDOW_BUILD)/rtl_$(1).log
+	grep -E "^(window|responses held)" $(RESET_WINDOW_BUILD)/rtl_$(1).log
+	cd $(RESET_WINDOW_BUILD)/register_reset_lost && ! $(RESET_WINDOW_RUN) +period_ns=$(1) +step_ps=1000 > fault_$(1).log 2>&1
+	grep -q "STEP holds neither its reset value nor the written value after the reset" $(RESET_WINDOW_BUILD)/register_reset_lost/fault_$(1).log
+endef
+
+.PHONY: reset-window-write
+reset-window-write:
+	rm -rf $(RESET_WINDOW_BUILD)
+	mkdir -p $(RESET_WINDOW_BUILD)/register_reset_lost
+	cp -r rtl sim tests $(RESET_WINDOW_BUILD)/register_reset_lost/
+	patch -s -p1 -d $(RESET_WINDOW_BUILD)/register_reset_lost < tests/faults/register_reset_lost.patch
+	$(call reset_window,1.0)
+	$(call reset_window,$(GRADE_1100_NS))
+	! $(RESET_WINDOW_RUN) +period_ns=1.0 +first_ps=0 +last_ps=4000 +step_ps=1000 > $(RESET_WINDOW_BUILD)/narrow.log 2>&1
+	grep -q "first offset answered ABORTED, so the sweep starts inside the window" $(RESET_WINDOW_BUILD)/narrow.log
+
 # the bench at three and seven taps, on cases that the model writes for each into the build folder;
 # outside make test, and failing when any run fails. Each run's plusargs come from design.json with their spaces
 # as colons, and a run that names a case folder gets the build folder's copy of it.
