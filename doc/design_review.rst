@@ -1329,9 +1329,20 @@ The review's benches and scripts are not in the repository.
        off its reset value. The behaviour is the RTL's and release
        2.0's too.
      - low
-     - Open. A directed case for a write in that window. The interface
-       document's core reset section should state the wait.
-     - Review testbench on ``rtl/`` and both netlists.
+     - The directed case ``make reset-window-write`` (in ``make test``)
+       sweeps a STEP write's last word from 48 ns before to 16 ns after
+       ``rst_n`` falls, in steps of 250 ps, each in a core reset of 200
+       config cycles. On ``rtl/`` at 1.0 ns and 0.909 ns every outcome is
+       one the interface document allows. A write whose last word is
+       taken 2.0 to 10.25 ns after the fall is held through the reset,
+       performed once after the core leaves it and answered OK about
+       50 ns later, and STEP then keeps the written value (32 and 34 of
+       257 offsets). A copy whose register file misses the core reset
+       fails. The interface document's core reset section now states the
+       wait. The behaviour itself is unchanged, since ``rtl/`` stays
+       release 2.0's. The case was not run on the netlists.
+     - ``make reset-window-write``; review testbench on ``rtl/`` and both
+       netlists.
 
 Not run in the review: sign-off in full, ``make test``, ``make ci``,
 timing in shift mode, setup at FF and TT, hold at SS and TT, the

@@ -719,7 +719,12 @@ response if the core had finished it before the reset. A request is never
 performed twice. The config side sees the core out of reset a few
 ``cfg_clk`` cycles after the core leaves it, and requests before that get
 CORE_RESET. A request whose last word comes within a few ``cfg_clk`` cycles
-of the reset's start may get CORE_RESET, ABORTED or its normal response. A
+of the reset's start may get CORE_RESET, ABORTED or its normal response.
+A request whose last word is taken up to about two ``cfg_clk`` cycles after
+``rst_n`` falls can be held for the whole core reset: the core performs it
+after leaving reset and sends its normal response about 50 ns later. A write
+in that window therefore takes effect after the reset, and a config master
+must wait out the reset for its response. A
 core reset does not change the coefficient SRAM, including a word whose
 write is in flight when the reset comes, which keeps its old or its new
 value. Its contents are undefined after power-up until written.
