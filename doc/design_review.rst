@@ -1198,9 +1198,8 @@ The review's benches and scripts are not in the repository.
        adjusted capacity inside the band, and R78 finds the compact hot
        spots there too.
      - low
-     - Open. The plan's release 3.0 section should state the measured
-       split rather than the model's, since the band took 8 points where
-       the model gave it none.
+     - The plan's release 3.0 section (Floorplan rules) states the
+       measured split on the final layout 87fe780e beside the model's.
      - Review density script on placed cells of both final DEFs.
    * - R72
      - The through bus at the new height, 1.0 GHz constraints. At SS the

@@ -1076,7 +1076,12 @@ grade, which gave 2% less cell area after routing than release 2.0's
 netlist at the same slack at global route (run 38). Global placement aims
 at a density of 0.70 (``PLACE_DENSITY``), against 0.60 for release 2.0,
 since the cells, taps and macros fill 62.5% of the core at the floorplan
-and 64% once placed. The floorplan check holds the compact floorplan's fill
+and 64% once placed. Placement did not share the density as run 37's
+model did, which kept the band at release 2.0's 55.0% and put the rest at
+65.2%. On the final layout the band's cells fill 62.9% of it, and the core
+beside it, outside the macros and their channels, 59.0% (release 2.0: 55.0%
+and 48.2%, design review R71). The band is therefore the densest region
+and holds every congested grid cell, as it does in release 2.0. The floorplan check holds the compact floorplan's fill
 to 62.5% within one point, and ``make utilization`` measures it on the
 floorplan's DEF against the same band.
 
