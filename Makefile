@@ -143,9 +143,18 @@ $(FLOW)/placed.png: $(FLOW)/placed.odb
 # spare cells from release 1.2 on, at least its plan's 48 groups of 18 cells
 SPARE_PLAN = $(if $(filter 1.0 1.1,$(LAYOUT_VERSION)),,--spares 48 864)
 
-check: $(FLOW)/placed.odb
-	$(PYTHON) flow/check_floorplan.py $(SPARE_PLAN) $(FLOW)
-	$(PYTHON) flow/check_floorplan.py $(SPARE_PLAN) --expect-failure tests/cases/floorplan_faults.json $(FLOW)
+# The compact layout's pins keep release 2.0's edges and order. Release 2.0's plan is that of the frozen outline,
+# which floorplan.py derives from the ports alone, so it is drawn again from the compact layout's own netlist
+# rather than read from release 2.0's flow folder, which CI builds at the same time.
+FROZEN_PLAN = $(if $(filter 3.%,$(LAYOUT_VERSION)),$(FLOW)/frozen/plan.tcl)
+
+$(FLOW)/frozen/plan.tcl: $(FLOW)/synth.v flow/floorplan.py
+	@mkdir -p $(FLOW)/frozen
+	$(PYTHON) flow/floorplan.py $(FLOW)/synth.v $@ $(FLOW)/frozen/floorplan.json $(CELL_LEFS)
+
+check: $(FLOW)/placed.odb $(FROZEN_PLAN)
+	$(PYTHON) flow/check_floorplan.py $(SPARE_PLAN) $(if $(FROZEN_PLAN),--frozen-plan $(FROZEN_PLAN)) $(FLOW)
+	$(PYTHON) flow/check_floorplan.py $(SPARE_PLAN) $(if $(FROZEN_PLAN),--frozen-plan $(FROZEN_PLAN)) --expect-failure tests/cases/floorplan_faults.json $(FLOW)
 
 equiv: $(FLOW)/placed.odb
 	$(EQUIV) $(FLOW) $(RTL)

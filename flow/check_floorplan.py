@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Hold the placed design and the flow's settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py [--spares GROUPS CELLS] FLOW_FOLDER
-       check_floorplan.py [--spares GROUPS CELLS] --expect-failure FAULTS.json FLOW_FOLDER
+Usage: check_floorplan.py [--spares GROUPS CELLS] [--frozen-plan PLAN.tcl] FLOW_FOLDER
+       check_floorplan.py [--spares GROUPS CELLS] [--frozen-plan PLAN.tcl] --expect-failure FAULTS.json FLOW_FOLDER
 
 The second form plants each fault of the file in the parsed design and passes only if every one is caught.
+A compact layout's pins are held to the edges and order of the frozen outline's plan, which --frozen-plan gives.
 """
 import json
 import os
@@ -37,6 +38,7 @@ EDGES = [
     ("dac_in_", "north"), ("dac_out_", "south"),
     ("scan_", "south"), ("test_mode", "south"),
 ]
+SIDES = ("west", "east", "south", "north")
 
 
 def lef_masters():
@@ -102,12 +104,50 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def edge_of(x, y, die):
+    x0, y0, x1, y1 = die
+    if x <= x0 + 0.1:
+        return "west"
+    if x >= x1 - 0.1:
+        return "east"
+    if y <= y0 + 0.1:
+        return "south"
+    if y >= y1 - 0.1:
+        return "north"
+    return None
+
+
+def edge_order(places, die):
+    """Pin names on each edge, west to east along the north and south edges and south to north along the others."""
+    order = {side: [] for side in SIDES}
+    for name, (x, y) in sorted(places.items(), key=lambda item: (item[1][1], item[1][0])):
+        edge = edge_of(x, y, die)
+        if edge in ("west", "east"):
+            order[edge].append(name)
+    for name, (x, y) in sorted(places.items(), key=lambda item: (item[1][0], item[1][1])):
+        edge = edge_of(x, y, die)
+        if edge in ("south", "north"):
+            order[edge].append(name)
+    return order
+
+
+def frozen_order(path):
+    text = pathlib.Path(path).read_text()
+    die = [float(value) for value in re.search(r"^set die_area \{(.*?)\}", text, re.M).group(1).split()]
+    places = {name: (float(x), float(y)) for name, x, y in re.findall(r"^\s+\{(\S+) M\d (\S+) (\S+)\}$", text, re.M)}
+    if not places:
+        sys.exit(f"check_floorplan: {path} places no pin")
+    return edge_order(places, die)
+
+
 class Checker:
-    def __init__(self, design, plan, masters, spares=None):
+    def __init__(self, design, plan, masters, spares=None, frozen=None):
         self.design = design
         self.plan = plan
         self.masters = masters
         self.spares_wanted = spares
+        self.frozen = frozen
+        self.compared = None
         self.failures = []
         self.passed = 0
 
@@ -206,19 +246,10 @@ class Checker:
 
     # pins by edge, the through bus in its band, east pins below the coefficient SRAM
     def pins(self):
-        x0, y0, x1, y1 = self.design["die"]
         band = self.plan["through_band_um"]
         coef_bottom = self.plan["coef_place"][1]
         for name, pin in self.design["pins"].items():
-            edge = None
-            if pin["x"] <= x0 + 0.1:
-                edge = "west"
-            elif pin["x"] >= x1 - 0.1:
-                edge = "east"
-            elif pin["y"] <= y0 + 0.1:
-                edge = "south"
-            elif pin["y"] >= y1 - 0.1:
-                edge = "north"
+            edge = edge_of(pin["x"], pin["y"], self.design["die"])
             want = next((side for prefix, side in EDGES if unescape(name).startswith(prefix)), None)
             self.expect(want == edge, f"pins: {unescape(name)} is on the {edge} edge, not the {want}")
             layer = "M4" if edge in ("west", "east") else "M5"
@@ -234,6 +265,36 @@ class Checker:
                 partner = self.design["pins"].get(name.replace("dac_in_", "dac_out_").replace("_i", "_o", 1))
                 self.expect(partner is not None and abs(partner["x"] - pin["x"]) < 0.001,
                             f"pins: {unescape(name)} does not stand across from its output")
+
+    # the compact layout's pins on release 2.0's edges, in its order along each
+    def pin_order(self):
+        if self.plan.get("outline") != "compact":
+            return
+        self.expect(self.frozen is not None, "pin order: no plan of the frozen outline to compare with (--frozen-plan)")
+        if self.frozen is None:
+            return
+        places = {unescape(name): (pin["x"], pin["y"]) for name, pin in self.design["pins"].items()}
+        ours = edge_order(places, self.design["die"])
+        self.compared = {}
+        for side in SIDES:
+            have, want = ours[side], self.frozen[side]
+            missing = set(want) - set(have)
+            extra = set(have) - set(want)
+            self.expect(not missing, f"pin order: {len(missing)} of the frozen plan's {side} pins are off the {side} edge, "
+                        f"such as {min(missing, default='')}")
+            self.expect(not extra, f"pin order: {len(extra)} pins on the {side} edge are on another edge in the frozen plan, "
+                        f"such as {min(extra, default='')}")
+
+            # a change of order at each pin that follows another pin than in the plan
+            have = [name for name in have if name not in extra]
+            want = [name for name in want if name not in missing]
+            ours_before = dict(zip(have, ["the corner"] + have))
+            plan_before = dict(zip(want, ["the corner"] + want))
+            changed = [name for name in have if ours_before[name] != plan_before[name]]
+            first = changed[0] if changed else None
+            self.expect(not changed, f"pin order: {len(changed)} of the {side} edge's {len(want)} pins follow another pin than in "
+                        f"the frozen plan, such as {first} after {ours_before.get(first)}, which the plan puts after {plan_before.get(first)}")
+            self.compared[side] = len(want)
 
     # through-bus stages inside their fences
     def fences(self):
@@ -448,6 +509,9 @@ def plant(design, plan, fault):
         design["die"] = fault["die"]
     if "move" in fault:
         design["pins"][fault["move"]]["x"] += fault["by"]
+    if "swap" in fault:
+        first, second = (design["pins"][name] for name in fault["swap"])
+        first["x"], first["y"], second["x"], second["y"] = second["x"], second["y"], first["x"], first["y"]
     if "drop_spare_groups" in fault:
         groups = sorted({re.match(r"(spare_g\d+)_", unescape(name)).group(1) for name in design["components"]
                          if re.match(r"spare_g\d+_", unescape(name))})
@@ -456,12 +520,13 @@ def plant(design, plan, fault):
                 del design["components"][name]
 
 
-def judge(design, plan, masters, spares=None):
-    checker = Checker(design, plan, masters, spares)
+def judge(design, plan, masters, spares=None, frozen=None):
+    checker = Checker(design, plan, masters, spares, frozen)
     utilization = checker.outline()
     checker.macros()
     checker.keepouts()
     checker.pins()
+    checker.pin_order()
     checker.fences()
     lengths = checker.chains()
     checker.settings()
@@ -477,6 +542,10 @@ def main():
     if arguments[0] == "--spares":
         spares = (int(arguments[1]), int(arguments[2]))
         arguments = arguments[3:]
+    frozen = None
+    if arguments[0] == "--frozen-plan":
+        frozen = frozen_order(arguments[1])
+        arguments = arguments[2:]
     if arguments[0] == "--expect-failure":
         faults = json.loads(pathlib.Path(arguments[1]).read_text())
         arguments = arguments[2:]
@@ -485,7 +554,7 @@ def main():
     masters = lef_masters()
     if faults is None:
         design = parse_def(flow / "placed.def")
-        checker, utilization, lengths = judge(design, plan, masters, spares)
+        checker, utilization, lengths = judge(design, plan, masters, spares, frozen)
         shown = {}
         for failure in checker.failures:
             kind = failure.split(":")[0]
@@ -495,21 +564,29 @@ def main():
             elif shown[kind] == 6:
                 print(f"FAIL {kind}: and more")
         print(f"utilization {utilization:.3f}, chains {lengths}")
+        if checker.compared:
+            print("pin order against the frozen plan: " + ", ".join(f"{side} {count}" for side, count in checker.compared.items()) + " pins")
         print(f"check_floorplan: {checker.passed} passed, {len(checker.failures)} failed")
         sys.exit(1 if checker.failures else 0)
     missed = 0
+    skipped = 0
     for fault in faults:
+        if "swap" in fault and plan.get("outline") != "compact":
+            print(f"skipped {fault['name']}: only the compact layout's pin order is compared")
+            skipped += 1
+            continue
         design = parse_def(flow / "placed.def")
         planted = json.loads(json.dumps(plan))
         plant(design, planted, fault)
         if "drop_spare_groups" in fault and spares is None:
             print(f"skipped {fault['name']}: this layout has no spare cells")
+            skipped += 1
             continue
-        checker, _, _ = judge(design, planted, masters, spares)
+        checker, _, _ = judge(design, planted, masters, spares, frozen)
         caught = bool(checker.failures)
         missed += not caught
         print(f"{'caught' if caught else 'MISSED'} {fault['name']}: {checker.failures[0] if caught else 'no failure'}")
-    print(f"check_floorplan: {len(faults) - missed} faults caught, {missed} missed")
+    print(f"check_floorplan: {len(faults) - missed - skipped} faults caught, {missed} missed" + (f", {skipped} skipped" if skipped else ""))
     sys.exit(1 if missed else 0)
 
 
