@@ -490,7 +490,7 @@ class Checker:
             self.expect(buffered, f"ports: {unescape(name)} has no buffer of its own")
 
 
-def plant(design, plan, fault):
+def plant(design, plan, fault, spares=None):
     if "orient" in fault:
         for component in design["components"].values():
             if component["master"] == fault["master"]:
@@ -512,10 +512,11 @@ def plant(design, plan, fault):
     if "swap" in fault:
         first, second = (design["pins"][name] for name in fault["swap"])
         first["x"], first["y"], second["x"], second["y"] = second["x"], second["y"], first["x"], first["y"]
-    if "drop_spare_groups" in fault:
+    # spare groups removed down to the given number under the plan's, whatever the layout places
+    if "spare_groups_short" in fault:
         groups = sorted({re.match(r"(spare_g\d+)_", unescape(name)).group(1) for name in design["components"]
                          if re.match(r"spare_g\d+_", unescape(name))})
-        for group in groups[-fault["drop_spare_groups"]:]:
+        for group in groups[spares[0] - fault["spare_groups_short"]:]:
             for name in [name for name in design["components"] if unescape(name).startswith(group + "_")]:
                 del design["components"][name]
 
@@ -575,13 +576,13 @@ def main():
             print(f"skipped {fault['name']}: only the compact layout's pin order is compared")
             skipped += 1
             continue
-        design = parse_def(flow / "placed.def")
-        planted = json.loads(json.dumps(plan))
-        plant(design, planted, fault)
-        if "drop_spare_groups" in fault and spares is None:
+        if "spare_groups_short" in fault and spares is None:
             print(f"skipped {fault['name']}: this layout has no spare cells")
             skipped += 1
             continue
+        design = parse_def(flow / "placed.def")
+        planted = json.loads(json.dumps(plan))
+        plant(design, planted, fault, spares)
         checker, _, _ = judge(design, planted, masters, spares, frozen)
         caught = bool(checker.failures)
         missed += not caught
