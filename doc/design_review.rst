@@ -1183,9 +1183,17 @@ The review's benches and scripts are not in the repository.
      - Fixed in commit b7bd863 (the south pins mapped band to band). On
        layout 87fe780e the order on all four edges equals release 2.0's
        (review script), and its ``lef_compare.txt`` passes with no
-       difference. A check of pin order before routing, in the floorplan
-       check, is still Open.
-     - Review sign-off run ``--only frozen`` and pin-order script.
+       difference. From commit 4b6cc84 the floorplan check compares pin
+       order before routing: for the compact layout ``make check`` draws
+       the frozen outline's plan again from the layout's own netlist and
+       holds every pin of the placed DEF to that plan's edge and to its
+       order along the edge (west 162, east 185, south 291 and north 257
+       pins, equal). A planted swap of ``scan_in[3]`` and ``scan_out[3]``
+       fails it, and so do the south pins of the plan before b7bd863,
+       with 13 changes.
+     - Review sign-off run ``--only frozen`` and pin-order script; ``make
+       check`` with its pin-order fault case, which CI's compact part
+       runs.
    * - R71
      - Density by region. Run 37's model keeps the band at 55.0% and puts
        the cells beside it at 65.2% for this outline. The compact final
