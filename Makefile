@@ -220,11 +220,19 @@ ci-releases: release-1.1-layout
 	$(RELEASE_1_0_MAKE) check
 	$(RELEASE_1_1_MAKE) eco-target-fault eco-frozen-check
 
+# once placed, release 2.0's early checks of each grade and its routing to the final DEF run side by side: they
+# read the placed database and write apart
 ci-early:
-	$(MAKE) check early equiv
+	$(MAKE) check
+	$(MAKE) -j3 --output-sync=recurse ci-early-1000 ci-early-1100 release-2.0-layout
+
+.PHONY: ci-early-1000 ci-early-1100
+ci-early-1000:
+	$(MAKE) early equiv
+
+ci-early-1100:
 	$(MAKE) early SIGNOFF_CONFIG=signoff/viana_tsc_1100.toml
 	$(MAKE) reset-assertion RESET_NETLIST=$(FLOW)/synth.v
-	$(MAKE) release-2.0-layout
 
 ci-compact:
 	$(COMPACT_MAKE) check early equiv SIGNOFF_CONFIG=signoff/viana_tsc_compact.toml
