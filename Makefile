@@ -257,11 +257,17 @@ test:
 	$(MAKE) -j5 --output-sync=recurse test-function $(CI_PARTS)
 
 test-function:
+	$(MAKE) -j2 --output-sync=recurse test-signoff test-cases
+
+.PHONY: test-signoff test-cases
+test-signoff:
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) grade-design
-	$(MAKE) model-checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 	signoff run signoff/viana_tsc_1100.toml --only design,bench --out build/signoff_function_1100
+
+test-cases:
+	$(MAKE) model-checks
 	$(MAKE) reset-x reset-x-fault reset-window-write assertion-faults lms-step lms-step-fault lms-rounding script-cases
 	$(MAKE) lms-step LMS_STEP_ARGS=+back_above_hi
 	$(MAKE) lms-step-back-fault
