@@ -37,3 +37,22 @@ viana_tsc_1100,setup_slack_ns,0.021553
 viana_tsc_1100,synth_cells,52074
 viana_tsc_1100,timed_endpoints,44302
 viana_tsc_1100,wire_length_um,397458
+viana_tsc_compact,bench_adc_stop_end_ns,33615
+viana_tsc_compact,bench_adc_stop_start_ns,17231
+viana_tsc_compact,bench_latency_cycles,8
+viana_tsc_compact,bench_samples_per_cycle,8
+viana_tsc_compact,bench_window_end_ns,35019
+viana_tsc_compact,bench_window_start_ns,18379
+viana_tsc_compact,cell_area_um2,9426.55
+viana_tsc_compact,core_area_um2,20778.7
+viana_tsc_compact,die_area_um2,21408.8
+viana_tsc_compact,excepted_endpoints,12772
+viana_tsc_compact,exceptions,8
+viana_tsc_compact,hold_slack_ns,0.009961
+viana_tsc_compact,max_delays_ns,15
+viana_tsc_compact,period_ns,1
+viana_tsc_compact,power_mw,34.8766
+viana_tsc_compact,setup_slack_ns,0.028986
+viana_tsc_compact,synth_cells,50584
+viana_tsc_compact,timed_endpoints,44302
+viana_tsc_compact,wire_length_um,368559
