@@ -1243,9 +1243,10 @@ The review's benches and scripts are not in the repository.
        Full load fell 2.4%, partial load 1.9%, so the partial-load margin
        shrank from 0.9 to 0.5 point.
      - low
-     - Open. The README and the plan's release 3.0 section should give
-       the compact layout's margin, and the release layout's own
-       measurement (87fe780e, not run here) must be the one recorded.
+     - Recorded. The record run's own checks on the release layout
+       87fe780e (run 40) gave full load 27.25 mW, partial load 14.75 mW
+       (54.1%, 0.9 point of margin) and idle 3.52 mW (12.9%), and the
+       README and the plan's release 3.0 section give them.
      - Review ``make power`` on layout ff35f28b, POWER_THREADS=2.
    * - R75
      - Clock skew and insertion delay. At SS the core clock reaches its

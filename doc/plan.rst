@@ -1085,9 +1085,15 @@ and holds every congested grid cell, as it does in release 2.0. The floorplan ch
 to 62.5% within one point, and ``make utilization`` measures it on the
 floorplan's DEF against the same band.
 
+Shorter wires lower full-load standard-cell power by 3.1% (27.25 against
+28.13 mW at TT, run 40), and partial load by the same share, so the
+partial-load ratio stays at 54.1% with 0.9 point of margin, and idle is
+12.9%.
+
 The power grid keeps its layers, widths and pitches (M5 and M6 straps at
 5.4 um, M7 to M9 at 21.6 um), laid over the smaller core, and IR drop is
-computed again by sign-off. Spare cells follow release 1.2's rule with
+computed again by sign-off: 0.91% on VDD and 0.70% on VSS at 34.88 mW of
+full-load power (run 40), against release 2.0's 0.84% and 0.69%. Spare cells follow release 1.2's rule with
 21 um tiles (``SPARE_TILE``) where release 2.0 uses 24 um: the compact core
 has fewer tiles with 150 logic cells, and 24 um tiles gave 39 groups
 against the plan's 48. The layout places 54 groups of 18 cells (972 cells),
