@@ -1,14 +1,17 @@
 viana_tsc release history
 =========================
 
-viana_tsc has had five releases. Releases 1.0 to 1.3 run at a core clock of
-1.0 GHz, and release 2.0 is signed off at 1.0 GHz and at 1,100 MHz on one
-layout. Release 1.0 was built from synthesis. Releases 1.1 to 1.3 changed
+viana_tsc has had six releases. Releases 1.0 to 1.3 run at a core clock of
+1.0 GHz, release 2.0 is signed off at 1.0 GHz and at 1,100 MHz on one
+layout, and release 3.0 adds ``viana_tsc_compact``, release 2.0's RTL in a
+layout at 85% of its die, signed off at 1.0 GHz beside release 2.0's two
+grades. Release 1.0 was built from synthesis. Releases 1.1 to 1.3 changed
 the one before for a finding of the viana_tsc design review: release 1.1 by
 a functional ECO on release 1.0's routed layout, release 1.2 by a new
 placement and clock tree at release 1.1's outline and pins, and release 1.3
 by a metal-only ECO on release 1.2's spare cells. Release 2.0 is a new
-layout at release 1.3's outline and pins, closed at 909 ps. The repository holds no tag for any release, so
+layout at release 1.3's outline and pins, closed at 909 ps, and release 3.0
+a second layout of the same RTL at a smaller outline. The repository holds no tag for any release, so
 a release is the commit given below. Run numbers are those of the Runs
 table, and each run that decided something has a record beside it in
 ``runs/``.
@@ -55,6 +58,14 @@ table, and each run that decided something has a record beside it in
        1.3's outline and pins; R48's assertion
      - run 35, on clean clones of 21e86d7, one grade each
      - run 36
+     - run 41, in release 3.0's release run, on the same final DEF
+   * - 3.0
+     - e1f5e28
+     - ``viana_tsc_compact``: release 2.0's RTL in a new layout at 85% of
+       its die, signed off at 1.0 GHz; release 2.0's layout and grades
+       unchanged
+     - run 40, on a clean clone of cf87768, all three configurations
+     - run 41
      - the current release
 
 ``make release-1.0`` to ``make release-1.3`` rebuild each earlier release from the
@@ -63,6 +74,54 @@ files of its commit, starting from an empty build folder in
 run did, and hold its final DEF to the released one. They run outside CI
 and need the repository's history. Release 1.1's own checks fail there on
 its partial-load ratio, as released (56.1%, R34).
+
+Release 3.0
+-----------
+
+Release 3.0 adds ``viana_tsc_compact`` for the chip's cost-down receive
+variant (8 GS/s, core clock 1.0 GHz), whose slot leaves each calibrator at
+most 85% of release 2.0's die. It is release 2.0's RTL in a new layout of
+133.488 x 160.38 um (21,408.8 um2, 85.0%, height 1.2015 times the width),
+signed off at 1.0 GHz by its own configuration with the requirements'
+targets. Release 2.0's layout (final DEF MD5 93887ade) and its two grades
+are unchanged and sign off again in the same run. Its results are the
+README's targets table.
+
+Run 37 broke release 2.0's die into its parts before any change: half of
+the sites beside the macros held fill, global routing used 27% of the
+tracks it may use, and every congested grid cell lay in the through band.
+The north row of SRAMs, with the band and the pin channels, is the first
+limit (81.6% of the die), ahead of routing demand, pin pitch and timing.
+Run 38 routed outlines at 90%, 85% and 82%, each with no overflow and
+1,000 ps met at global route, and chose 85% (the viana_tsc plan, Release
+3.0). The compact floorplan keeps release 2.0's rules, each derived from
+the core's edges, and maps the south edge's scan pins piece by piece so
+that every edge keeps release 2.0's pin order. Synthesis closes to 1,000 ps
+with the area goal, placement aims at a density of 0.70, and spare cells
+stand in 21 um tiles to keep release 1.2's plan of 48 groups (54 groups,
+972 cells). The first compact layout's sign-off (run 39) found the south
+edge's pin order changed, which commit b7bd863 fixed, and the floorplan
+check now compares pin order before routing (design review R70).
+
+The compact layout meets every target. Setup at SS keeps +29.0 ps, against
+release 2.0's +112.6 ps at 1.0 GHz (release 2.0 closed to 909 ps), and hold
+at FF +10.0 ps. Partial load is 54.1% of full load (14.75 of 27.25 mW) and
+idle 12.9% (release 2.0: 54.1% and 13.1%), and IR drop at full load is 0.91% on VDD
+(0.84% in release 2.0). Its hand-off views are written into
+``build/flow/compact/views``, and the integration notes' section on the
+compact layout gives what a parent changes.
+
+The RTL, the locked bench and release 2.0's layout are unchanged. Two
+directed cases join ``make test``: parameter writes aimed at an update's
+add and trim edges at both periods (R48), and a config write in a core
+reset's window (R80).
+
+Runs: run 37 is the area analysis, run 38 the trial outlines, run 39 the
+first compact sign-off, run 40 the ``--record`` run of all three
+configurations in one ``make signoff`` on a clean clone of cf87768 with an
+empty build folder, and run 41 the release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of e1f5e28 with an empty
+build folder, begun after run 40 had ended.
 
 Release 2.0
 -----------
