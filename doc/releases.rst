@@ -121,7 +121,11 @@ first compact sign-off, run 40 the ``--record`` run of all three
 configurations in one ``make signoff`` on a clean clone of cf87768 with an
 empty build folder, and run 41 the release run, ``make signoff
 SIGNOFF_FLAGS=--release`` on a clean clone of e1f5e28 with an empty
-build folder, begun after run 40 had ended.
+build folder, begun after run 40 had ended. Its first start lost the
+1.0 GHz sign-off to the machine's memory limit while a CI run shared the
+machine, and the second start ran alone. A clean clone of commit d057777,
+which adds the README and release history to release 3.0, passed
+``.ci/run`` with an empty HOME in 15 min 32 s, alone on the machine.
 
 Release 2.0
 -----------
