@@ -447,3 +447,33 @@ run 17's layout.
      - 85%: 133.488 x 160.38 um, 9,302.0 um2 of cells after routing
      - 682c82c with 79d142b's flow
      - ``38_compact_outline.rst``
+   * - 39
+     - first compact sign-off, in the main checkout, on the layout with 39 spare groups and the south pins before b7bd863
+     - +23.6
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 21,408.8 um2 die; failed frozen (13 changes of south pin order) and record (no rows); its DRC, power, IR and gate-level checks read a layout rebuilt during the run and are not relied on
+     - 79d142b's flow
+     - ``39_release_3_0.rst``
+   * - 40
+     - record run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of cf87768: SIGNOFF PASS in all three configurations, 29 checks each, record written for all three; OWN CHECKS PASSED for both layouts
+     - compact +29.0; release 2.0 +112.6 at 1.0 ns, +21.6 at 0.909 ns
+     - 0
+     - compact +10.0; release 2.0 +9.5
+     - 0
+     - 0
+     - compact 59,224 cells on 21,408.8 um2 (final DEF MD5 87fe780e); release 2.0 61,101 cells (93887ade)
+     - cf87768
+     - ``39_release_3_0.rst``
+   * - 41
+     - release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of e1f5e28 (second start, alone; the first lost its 1.0 GHz sign-off to the memory limit beside a CI run): SIGNOFF PASS in all three configurations, 30 checks each, record 21 of 21; OWN CHECKS PASSED for both layouts
+     - as run 40
+     - 0
+     - as run 40
+     - 0
+     - 0
+     - as run 40
+     - e1f5e28
+     - ``39_release_3_0.rst``
