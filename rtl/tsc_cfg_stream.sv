@@ -127,8 +127,6 @@ module tsc_cfg_stream (
       header_next <= 1'b1;
       word_index <= '0;
       count <= '0;
-      send_op <= '0;
-      send_address <= '0;
       send <= 1'b0;
       status <= OK;
       answer_index <= '0;
@@ -142,9 +140,7 @@ module tsc_cfg_stream (
         TAKE: begin
           if (taken) begin
             if (header_next) begin
-              send_op <= cfg_in_data_i[31:28];
               count <= cfg_in_data_i[27:24];
-              send_address <= cfg_in_data_i[11:0];
               word_index <= 5'd1;
             end else if (word_index != 5'd31) begin
               word_index <= word_index + 5'd1;
@@ -196,6 +192,16 @@ module tsc_cfg_stream (
     end
   end
 
+  // The command words have no reset. A config reset drops the request line at the same edge, while the
+  // core may still take the words on its synchronized request for two or three of its cycles, so they
+  // must hold; the next header rewrites them.
+  always_ff @(posedge control_clk) begin
+    if (state == TAKE & taken & header_next) begin
+      send_op <= cfg_in_data_i[31:28];
+      send_address <= cfg_in_data_i[11:0];
+    end
+  end
+
   always_comb begin
     case (answer_index[1:0])
       2'd0: answer_word = send_data[31:0];
@@ -205,18 +211,17 @@ module tsc_cfg_stream (
     endcase
   end
 
-  // request data words in, response data words back in the same register
+  // request data words in, response data words back in the same register, without reset like the
+  // command words
   tsc_clock_gate u_data_gate (
     .clk(clk),
-    .enable(data_taken | receive | rst),
+    .enable(data_taken | receive),
     .test_en(test_en),
     .gclk(data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    if (rst) begin
-      send_data <= '0;
-    end else if (receive) begin
+    if (receive) begin
       send_data <= receive_data;
     end else begin
       case (data_slot)

@@ -34,6 +34,7 @@ module tsc_lms (
   input  logic [31:0] update_offset,
   output logic        update_busy,
   output logic        visit_ending,
+  output logic        visit_end,
   input  logic        mode_reload,
   input  logic        mode_target,
   output logic        mode_switch,
@@ -76,7 +77,6 @@ module tsc_lms (
   logic [3:0] log2_len;
   logic [7:0] settle;
   logic [12:0] visit_last;
-  logic [12:0] visit_before_last;
   logic [2:0] duty;
   logic step_two;
 
@@ -148,6 +148,7 @@ module tsc_lms (
   assign part_end = position == visit_last;
   assign slot_end = part_end & repeat_count == duty;
   assign ending = counted & visiting & part_end;
+  assign visit_end = ending;
 
   assign reload = ~enabled | restart;
 
@@ -195,7 +196,6 @@ module tsc_lms (
       log2_len <= 4'd8;
       settle <= 8'd16;
       visit_last <= 13'd271;
-      visit_before_last <= 13'd270;
       duty <= '0;
       step_two <= 1'b0;
       tag_visit <= 1'b0;
@@ -217,7 +217,6 @@ module tsc_lms (
         log2_len <= visit_log2_len;
         settle <= visit_settle;
         visit_last <= 13'(visit_settle) + (13'd1 << visit_log2_len) - 13'd1;
-        visit_before_last <= 13'(visit_settle) + (13'd1 << visit_log2_len) - 13'd2;
         duty <= visit_duty;
         step_two <= half_rate;
       end
@@ -229,8 +228,8 @@ module tsc_lms (
       tag_channel <= channel;
       tag_log2_len <= log2_len;
 
-      // the next valid word may end a visit
-      visit_ending <= ~reload & repeat_next == 3'd0 & (position_next == visit_last | position_next == visit_before_last);
+      // the next valid word ends a visit
+      visit_ending <= ~reload & repeat_next == 3'd0 & position_next == visit_last;
     end
   end
 
@@ -421,7 +420,9 @@ module tsc_lms (
   assign load_entry = entry_index(selected_delay, reload_load ? switch_half_rate : half_rate);
   assign load_gain = selected_gain;
   assign load_offset = selected_offset;
-  assign load_wait = config_load ? 6'(APPLY_LEAD + 1) : (reload_load ? 6'(RELOAD_WAIT) : remaining);
+  // a write applies as a visit end on the word seen in the cycle that performed it, which is never a visit's
+  // last word, so the two never take effect on one word
+  assign load_wait = config_load ? 6'(APPLY_LEAD) : (reload_load ? 6'(RELOAD_WAIT) : remaining);
   assign load_latency = config_load ? trim_latency : context_latency;
 
   // parameters of one channel for the update pipeline, the loader and register reads

@@ -34,7 +34,7 @@ module tsc_regs #(
   output logic [15:0]  param_wdata,
   input  logic [15:0]  param_rdata,
   input  logic         update_busy,
-  input  logic         visit_ending,
+  input  logic         visit_end,
   input  logic         loader_busy,
   output logic         mode_reload,
   output logic         mode_target,
@@ -143,12 +143,12 @@ module tsc_regs #(
     end
   end
 
-  // a write of a channel parameter waits for the loader and for a visit end in progress or about to
-  // happen, so its apply cycle never meets one; reads of the shared parameter and sum selects wait
-  // while the update pipeline holds them
+  // a write of a channel parameter waits for the loader, for a visit end in progress and for a cycle
+  // that sees a visit end, whose word it would otherwise share; reads of the shared parameter and sum
+  // selects wait while the update pipeline holds them
   assign mode_change = writing & request_address == 12'h001 & request_data[0] != half_rate;
   assign mode_target = request_data[0];
-  assign mode_reload = executing & check_status == OK & mode_change & ~reloading & ~update_busy & ~visit_ending & ~loader_busy;
+  assign mode_reload = executing & check_status == OK & mode_change & ~reloading & ~update_busy & ~visit_end & ~loader_busy;
 
   // a change of rate reloads every lane first, and answers on the word that switches mode and taps
   always_comb begin
@@ -157,7 +157,7 @@ module tsc_regs #(
       if (mode_change) begin
         ready = mode_switch;
       end else if (writing & parameter_register) begin
-        ready = ~update_busy & ~visit_ending & ~loader_busy;
+        ready = ~update_busy & ~visit_end & ~loader_busy;
       end else if (reading & (parameter_register | sum_register)) begin
         ready = ~update_busy;
       end else if (coef_op) begin

@@ -116,6 +116,7 @@ module viana_tsc #(
   logic [63:0] hist_data;
 
   logic visit_ending;
+  logic visit_end;
   logic load_request;
   logic load_config;
   logic [2:0] load_channel;
@@ -415,6 +416,7 @@ module viana_tsc #(
     .update_offset(update_offset),
     .update_busy(update_busy),
     .visit_ending(visit_ending),
+    .visit_end(visit_end),
     .mode_reload(mode_reload),
     .mode_target(mode_target),
     .mode_switch(mode_switch),
@@ -508,7 +510,7 @@ module viana_tsc #(
     .param_wdata(param_wdata),
     .param_rdata(param_rdata),
     .update_busy(update_busy),
-    .visit_ending(visit_ending),
+    .visit_end(visit_end),
     .loader_busy(loader_busy),
     .mode_reload(mode_reload),
     .mode_target(mode_target),
