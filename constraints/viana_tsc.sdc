@@ -116,8 +116,11 @@ set_input_delay {*}$config -max [dict get $budget test] -add_delay $test_inputs
 set_input_delay {*}$config -min 0 -add_delay $test_inputs
 
 # crossings
-# clk and cfg_clk are asynchronous. The handshake holds the command and response words stable while the
-# request is up, so data and request need only arrive within one core period, ahead of the two-stage synchronizer.
+# clk and cfg_clk are asynchronous. The config side holds the command words from its request until its next
+# header, and a config reset leaves them, so they are stable while the core sees the request, which falls at least
+# two cfg_clk cycles before the next header. The core holds the response words from its acknowledge until the
+# request falls, and a core reset that changes them while they are taken turns the response into ABORTED. Data and
+# request therefore need only arrive within one core period, ahead of the two-stage synchronizer.
 set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # hold has no meaning between asynchronous clocks; the bound above keeps the setup side
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

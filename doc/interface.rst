@@ -286,8 +286,9 @@ first word.
 
 A write that changes ``half_rate`` also changes the entry index of every
 channel. The core performs it like a parameter write (it waits for the
-loader and for a visit end in progress), stops the visit sequence, and
-reloads the scaled taps of all eight lanes from their DELAY and GAIN with the
+loader, for a visit end's update and for a cycle that does not capture a
+visit's last word, but never for a valid word), stops the visit sequence,
+which abandons the coming visit, and reloads the scaled taps of all eight lanes from their DELAY and GAIN with the
 new mode's index. It then switches the sample path's mode and the taps of
 all eight lanes on one word, and responds. The reload takes about 130
 cycles, and ``adc_ref_sel_o`` is 0 while the sequence is stopped for it. Offsets and trims do not change. A write that leaves ``half_rate`` as
@@ -439,14 +440,17 @@ Configuration writes
 
 A write of DELAY, GAIN, OFFSET or TRIM of channel ``c`` is accepted only
 while EST_CTRL.run is clear or channel ``c`` is frozen; otherwise it gets
-REFUSED and changes nothing. An accepted write is applied like a visit end:
-with ``w`` the cycle in which the core performs the write, the sample path
-and ``adc_trim_o`` change on word ``w + K`` as above, using the channel's
-DELAY, GAIN and OFFSET after the write. ``w`` lies between the request's last
-word and the response. A write is never refused for a visit end that is in
-progress: the core performs it when the loader is free, and while the next
-valid word could end a visit it waits for that word, so that two channels
-never take effect on one word.
+REFUSED and changes nothing. An accepted write is applied like the end of a
+visit whose last word is ``w - 1``, with ``w`` the cycle in which the core
+performs the write: the sample path and ``adc_trim_o`` change on word
+``w - 1 + K`` as above, using the channel's DELAY, GAIN and OFFSET after the
+write. ``w`` lies between the request's last word and the response. A write
+is never refused for a visit end that is in progress. The core performs it
+once the loader is free and no visit end's update is under way, and never in
+a cycle ``w`` whose word ``w - 1`` is the last word of a visit, so that two
+channels never take effect on one word. None of this waits for a valid word:
+the core performs the write at most 100 cycles after it takes the request,
+whatever ``adc_valid_i`` does.
 
 Configuration
 -------------
@@ -737,7 +741,11 @@ low, from the moment it falls. The rest of the config side takes its reset
 values at the third rising ``cfg_clk`` edge after the fall. A packet being received is
 discarded, even if its last word was offered after the fall, and a response
 not yet sent is dropped. A request that the core is performing is
-completed (a write may take effect) but its response is dropped. The config
+completed (a write may take effect) but its response is dropped. A request
+whose last word was taken before the third edge, but which the core had not
+begun, is performed whole or not at all, and its response is dropped: the
+config side keeps the command words through its reset, and the core may
+still take them within three core cycles of that edge. The config
 side leaves reset at the second rising ``cfg_clk`` edge after ``cfg_rst_n``
 rises; the first word taken after that is a header. The core is not
 affected.

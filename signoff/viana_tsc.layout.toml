@@ -37,15 +37,15 @@ from = ["u_cfg_cdc.acknowledge", "u_cfg_cdc.reset_flag"]
 to = ["u_cfg_cdc.u_config_sync.first"]
 reason = "acknowledge line and core reset flag of the four-phase handshake, into the config side"
 
-# command and response words, held stable while the request is up
+# command and response words, held stable while the other side takes them
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_stream.send_op", "u_cfg_stream.send_address", "u_cfg_stream.send_data"]
 gated_by = ["u_cfg_cdc.u_core_sync.q"]
-reason = "command word, held by the config side from request to acknowledge and taken by the core on the synchronized request"
+reason = "command word, held by the config side from its request until the next header, which a config reset does not change and which comes at least two cfg_clk cycles after the request line falls, and taken by the core on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.request_data", "u_cfg_cdc.receive_status"]
 gated_by = ["u_cfg_cdc.u_config_sync.q"]
-reason = "response word, held by the core from acknowledge until the request falls and taken by the config side on the synchronized acknowledge"
+reason = "response word, held by the core from acknowledge until the request falls and taken by the config side on the synchronized acknowledge; a core reset that changes it while it is taken turns the response into ABORTED"
