@@ -18,9 +18,10 @@ RELEASE_1_0 = build/flow/release-1.0
 RELEASE_1_1 = build/flow/release-1.1
 RELEASE_1_2 = build/flow/release-1.2
 RELEASE_1_3 = build/flow/release-1.3
-# release 1.3's RTL is rtl/ with release 2.0's changes (releases/rtl-2.0.patch) taken back; release 1.2's takes back
-# release 1.3's change (releases/rtl-1.3.patch) too, release 1.1's release 1.2's changes (releases/rtl-1.2.patch),
-# and release 1.0's the rounding ECO's patch
+# release 3.0's RTL is rtl/ with release 3.1's changes (releases/rtl-3.1.patch) taken back, and release 1.3's takes
+# back release 2.0's changes (releases/rtl-2.0.patch) too; release 1.2's takes back release 1.3's change
+# (releases/rtl-1.3.patch) as well, release 1.1's release 1.2's changes (releases/rtl-1.2.patch), and release 1.0's
+# the rounding ECO's patch
 RELEASE_1_3_RTL = $(patsubst rtl/%,$(RELEASE_1_3)/src/rtl/%,$(SOURCE_RTL))
 RELEASE_1_2_RTL = $(patsubst rtl/%,$(RELEASE_1_2)/src/rtl/%,$(SOURCE_RTL))
 RELEASE_1_1_RTL = $(patsubst rtl/%,$(RELEASE_1_1)/src/rtl/%,$(SOURCE_RTL))
@@ -202,29 +203,34 @@ release-patch:
 	  git diff $(RELEASE_1_2_COMMIT) $(RELEASE_1_3_COMMIT) -- rtl/; } > releases/rtl-1.3.patch
 	{ printf '%s\n' "release 2.0's changes to rtl/ against release 1.3 (commit $(RELEASE_1_3_COMMIT)), written by make release-patch;" \
 	  "make takes them back (patch -R) to rebuild releases 1.3, 1.2, 1.1 and 1.0 from this checkout"; \
-	  git diff $(RELEASE_1_3_COMMIT) -- rtl/; } > releases/rtl-2.0.patch
+	  git diff $(RELEASE_1_3_COMMIT) $(RELEASE_3_0_COMMIT) -- rtl/; } > releases/rtl-2.0.patch
+	{ printf '%s\n' "release 3.1's changes to rtl/ against release 3.0 (commit $(RELEASE_3_0_COMMIT)), written by make release-patch;" \
+	  "make takes them back (patch -R) to rebuild releases 1.3, 1.2, 1.1 and 1.0 and to run the directed tests on release 3.0's RTL"; \
+	  git diff $(RELEASE_3_0_COMMIT) -- rtl/; } > releases/rtl-3.1.patch
 
-# continuous integration, four parts side by side: releases 1.0 and 1.1 rebuilt (each final DEF byte for byte)
-# with release 1.0's floorplan check and release 1.1's ECO target and exception checks; release 2.0's flow with its
-# floorplan check, early sign-off in both grades, the placed netlist's equivalence with the RTL, the reset pins'
-# fanout in the synthesized netlist and the final DEF byte for byte; release 1.2's layout with its floorplan check,
-# and on it release 1.3's ECO on the spares (final DEF byte for byte) with the ECO's failing cases, its equivalence
-# with release 1.3's RTL and the GDS comparison; and the compact layout through placement with its floorplan check,
-# early sign-off and the placed netlist's equivalence with the RTL
-CI_PARTS = ci-releases ci-early ci-eco ci-compact
-.PHONY: $(CI_PARTS)
+# continuous integration, three parts side by side: the full-size layout's flow with its floorplan check, early
+# sign-off in both grades, the placed netlist's equivalence with the RTL, the reset pins' fanout in the synthesized
+# netlist and the final DEF byte for byte; release 1.2's layout with its floorplan check, and on it release 1.3's ECO
+# on the spares (final DEF byte for byte), which sign-off's frozen check and the LEF check compare with, with the
+# ECO's failing cases, its equivalence with release 1.3's RTL and the GDS comparison; and the compact layout through
+# placement with its floorplan check, early sign-off and the placed netlist's equivalence with the RTL
+CI_PARTS = ci-early ci-eco ci-compact
+.PHONY: $(CI_PARTS) ci-releases
 ci:
-	$(MAKE) -j4 --output-sync=recurse $(CI_PARTS)
+	$(MAKE) -j3 --output-sync=recurse $(CI_PARTS)
 
+# releases 1.0 and 1.1 rebuilt (each final DEF byte for byte) with release 1.0's floorplan check and release 1.1's
+# functional ECO, its target and exception checks. No layout of release 3.1 needs that ECO, so this part is outside
+# CI and make signoff; it last ran in CI at release 3.0's commit.
 ci-releases: release-1.1-layout
 	$(RELEASE_1_0_MAKE) check
 	$(RELEASE_1_1_MAKE) eco-target-fault eco-frozen-check
 
-# once placed, release 2.0's early checks of each grade and its routing to the final DEF run side by side: they
+# once placed, the full-size layout's early checks of each grade and its routing to the final DEF run side by side: they
 # read the placed database and write apart
 ci-early:
 	$(MAKE) check
-	$(MAKE) -j3 --output-sync=recurse ci-early-1000 ci-early-1100 release-2.0-layout
+	$(MAKE) -j3 --output-sync=recurse ci-early-1000 ci-early-1100 release-3.1-layout
 
 .PHONY: ci-early-1000 ci-early-1100
 ci-early-1000:
@@ -254,7 +260,7 @@ model-checks:
 # bench's trim case with back above hi and release 1.2's RTL on it, then the layouts
 .PHONY: test-function
 test:
-	$(MAKE) -j5 --output-sync=recurse test-function $(CI_PARTS)
+	$(MAKE) -j4 --output-sync=recurse test-function $(CI_PARTS)
 
 test-function:
 	$(MAKE) -j2 --output-sync=recurse test-signoff test-cases
@@ -300,10 +306,11 @@ $(FLOW)/route.odb: $(FLOW)/route.inputs
 eco: $(FLOW)/eco.odb
 
 
-$(RELEASE_1_3_RTL) &: $(SOURCE_RTL) releases/rtl-2.0.patch
+$(RELEASE_1_3_RTL) &: $(SOURCE_RTL) releases/rtl-3.1.patch releases/rtl-2.0.patch
 	rm -rf $(RELEASE_1_3)/src
 	mkdir -p $(RELEASE_1_3)/src/rtl
 	cp $(SOURCE_RTL) $(RELEASE_1_3)/src/rtl/
+	patch -R -s -p1 -d $(RELEASE_1_3)/src < releases/rtl-3.1.patch
 	if grep -q '^diff --git' releases/rtl-2.0.patch; then patch -R -s -p1 -d $(RELEASE_1_3)/src < releases/rtl-2.0.patch; fi
 
 $(RELEASE_1_2_RTL) &: $(RELEASE_1_3_RTL) releases/rtl-1.3.patch
@@ -427,18 +434,36 @@ release-1.3-layout: $(RELEASE_1_3)/final.odb
 release-1.3-check:
 	echo "$(RELEASE_1_3_DEF_MD5)  $(RELEASE_1_3)/final.def" | md5sum --check --strict
 
-# release 2.0's layout is $(FLOW) at head, and later changes to the scripts must leave it byte for byte
-RELEASE_2_0 = build/flow/taps5
+# Release 3.1's full-size layout is $(FLOW) at head, a new implementation of release 3.1's RTL with release 2.0's
+# plan and steps, and later changes to the scripts must leave it byte for byte. Release 2.0's and release 3.0's
+# layouts, of the RTL before release 3.1, are rebuilt and signed off at release 3.0's commit (make release-3.0).
+RELEASE_FULL = build/flow/taps5
+RELEASE_FULL_DEF_MD5 = e028cb02480f3b68dc1fc819bc62be3b
+RELEASE_FULL_MAKE = $(MAKE) FLOW=$(RELEASE_FULL) RTL="$(SOURCE_RTL)" ECO_START= LAYOUT_VERSION=2.0
+
+.PHONY: release-3.1-layout release-3.1-check
+release-3.1-layout:
+	$(RELEASE_FULL_MAKE) finish
+	$(MAKE) release-3.1-check
+
+release-3.1-check:
+	echo "$(RELEASE_FULL_DEF_MD5)  $(RELEASE_FULL)/final.def" | md5sum --check --strict
+
+# release 3.0 as released, like releases 1.0 to 1.3 above: release 2.0's layout (both grades) and the compact one,
+# signed off, each final DEF the released one
+RELEASE_3_0_COMMIT = e1f5e28
+RELEASE_3_0_TREE = build/release-3.0
 RELEASE_2_0_DEF_MD5 = 93887ade027b449ea1fc5b26d85b19de
-RELEASE_2_0_MAKE = $(MAKE) FLOW=$(RELEASE_2_0) RTL="$(SOURCE_RTL)" ECO_START= LAYOUT_VERSION=2.0
-
-.PHONY: release-2.0-layout release-2.0-check
-release-2.0-layout:
-	$(RELEASE_2_0_MAKE) finish
-	$(MAKE) release-2.0-check
-
-release-2.0-check:
-	echo "$(RELEASE_2_0_DEF_MD5)  $(RELEASE_2_0)/final.def" | md5sum --check --strict
+# the run records give the compact layout's MD5 to its first eight digits
+RELEASE_3_0_DEF_MD5 = 87fe780e
+.PHONY: release-3.0
+release-3.0:
+	rm -rf $(RELEASE_3_0_TREE)
+	mkdir -p $(RELEASE_3_0_TREE)/build
+	git archive $(RELEASE_3_0_COMMIT) | tar -x -C $(RELEASE_3_0_TREE)
+	$(MAKE) -C $(RELEASE_3_0_TREE) signoff > $(RELEASE_3_0_TREE)/signoff.log 2>&1 || { tail -30 $(RELEASE_3_0_TREE)/signoff.log; exit 1; }
+	echo "$(RELEASE_2_0_DEF_MD5)  $(RELEASE_3_0_TREE)/build/flow/taps5/final.def" | md5sum --check --strict
+	test "$$(md5sum < $(RELEASE_3_0_TREE)/build/flow/compact/final.def | cut -c1-8)" = $(RELEASE_3_0_DEF_MD5)
 
 # slack that the stage holds on its extracted wires, in ps; a larger margin forces a round. Register paths read at
 # most 0.5 ps better here than at sign-off on run 13, so hold keeps 6 ps for sign-off's 5 (inputs: flow/eco.tcl);
@@ -756,8 +781,8 @@ lef-check: $(VIEWS_DIR)/viana_tsc.lef $(RELEASE_1_3)/final.def
 	cmp $(RELEASE_1_3)/views/viana_tsc.lef $(VIEWS_DIR)/viana_tsc.lef
 else
 lef-check: $(VIEWS_DIR)/viana_tsc.lef
-	$(RELEASE_2_0_MAKE) views-lef
-	$(PYTHON) scripts/lef_compare.py $(RELEASE_2_0)/views/viana_tsc.lef $(VIEWS_DIR)/viana_tsc.lef --out $(FLOW)/lef_compare.txt
+	$(RELEASE_FULL_MAKE) views-lef
+	$(PYTHON) scripts/lef_compare.py $(RELEASE_FULL)/views/viana_tsc.lef $(VIEWS_DIR)/viana_tsc.lef --out $(FLOW)/lef_compare.txt
 	@cat $(FLOW)/lef_compare.txt
 endif
 

@@ -2,11 +2,12 @@ include = ["signoff/viana_tsc_compact.limits.toml", "signoff/viana_tsc.layout.to
 design = "design.json"
 patience = 2
 
-# release 3.0's compact layout of release 2.0's RTL, at 1.0 GHz only
+# the compact layout, at 1.0 GHz only
 [vars]
 flow = "build/flow/compact"
 
-# a new outline: the ports and their order on each edge stay release 2.0's, the pins move with the edges
+# a new outline: the ports and their order on each edge stay those of the full-size layout (release 2.0's), the
+# pins move with the edges
 [frozen]
 start = "build/flow/taps5/final.def"
 keep = ["ports", "pin_order"]
