@@ -222,7 +222,7 @@ corrected word keeps the two fraction bits of ``x'``, so a pass-through lane
 outputs ``4x - rnd(offset, 5)``.
 
 ``dsp_sample_o`` carries ``y`` for word ``n`` in cycle ``n + LATENCY``, with
-``dsp_valid_o`` equal to word ``n``'s ``adc_valid_i``. ``LATENCY`` is 8 cycles
+``dsp_valid_o`` high where word ``n`` counts as valid. ``LATENCY`` is 8 cycles
 for ``TAPS`` of 3 and 5, and 9 for 7: the DSP captures the corrected word at
 the eighth (ninth) rising edge after the edge that captured the ADC word.
 While ``dsp_valid_o`` is low, every field of ``dsp_sample_o`` is zero. In
@@ -235,13 +235,16 @@ MODE.adc_stop stops the ADC port registers, to save their clock power while
 the ADC is off. From the second word captured after the write, every word
 counts as invalid, whatever ``adc_valid_i`` says, until a write clears the
 bit; words captured from the second cycle after that write count again.
+A write that also changes ``half_rate`` changes ``adc_stop`` on the word that
+switches the mode, so that the bit acts from the third word in the new mode.
 
 Taps and gain
 ~~~~~~~~~~~~~
 
 The coefficient SRAM holds 256 entries, indexed by a channel's delay code
 (see below). An entry is 128 bits wide and holds seven 18-bit
-fields; field ``f`` is bits ``18f+17:18f`` and bits 127:126 are unused. Field
+fields; field ``f`` is bits ``18f+17:18f``. Bits 127:126 are not used by
+the loader and read back as written. Field
 ``f`` is the tap for stream offset ``f - 3``, in units of ``2**-16``. A lane
 with ``TAPS`` taps uses fields ``3-H`` to ``3+H``: lane tap ``j`` is field
 ``3 - H + j``.
@@ -275,7 +278,7 @@ Half-rate mode
 With MODE.half_rate set, only the even sub-ADCs (0, 2, 4, 6) carry samples.
 Odd channels count as disabled: their ``x'`` is zero, their lanes are
 stopped and their output fields are zero. Lane ``k`` (even) uses samples
-``k + 2(j - H)``. ``dsp_valid_o`` still follows ``adc_valid_i``.
+``k + 2(j - H)``. ``dsp_valid_o`` still marks the words that count as valid.
 
 A write to MODE takes effect at a word boundary. Each input word's odd
 samples are zeroed by that word's own mode, and each output word's tap
@@ -290,7 +293,9 @@ loader and for a visit end in progress), stops the visit sequence, and
 reloads the scaled taps of all eight lanes from their DELAY and GAIN with the
 new mode's index. It then switches the sample path's mode and the taps of
 all eight lanes on one word, and responds. The reload takes about 130
-cycles, and ``adc_ref_sel_o`` is 0 while the sequence is stopped for it. Offsets and trims do not change. A write that leaves ``half_rate`` as
+cycles. With ``s`` the cycle in which the core starts the write,
+``adc_ref_sel_o`` is 0 from cycle ``s + 3`` until the sequence restarts.
+Offsets and trims do not change. A write that leaves ``half_rate`` as
 it is acts at once. The estimator restarts its visit sequence after either
 (see `Visit sequence`_).
 
@@ -322,12 +327,21 @@ reference.
 
 A visit end uses the freeze bits, STEP, TRIM_CTRL and ``T_lat`` as they were
 in the cycle that captured the visit's last word ``m``. Clearing EST_CTRL.run, or
-writing MODE or VISIT, abandons the current slot (its sums are discarded,
-nothing is written to the history and no visit is counted), and the sequence
-restarts with the first channel of the mode then in force at the first valid
-word captured after the write, if the run bit is then set. A MODE write that
-changes ``half_rate`` stops the sequence when the core starts it, and the
-restart follows its response. At reset ``adc_ref_sel_o`` is 0.
+writing MODE or VISIT, abandons the current slot. With ``w`` the cycle in
+which the core performs the write, a visit whose last word is word ``w`` or
+earlier is completed. Otherwise the slot's sums are discarded, nothing is
+written to the history and no visit is counted. The sequence restarts with
+the first channel of the mode then in force at the first valid word from
+``w + 1`` on, if the run bit is then set. A MODE write that changes
+``half_rate`` stops the sequence in the cycle ``s`` in which the core starts
+it, so that only a visit whose last word is word ``s - 1`` or earlier is
+completed. The sequence then restarts at the first valid word after the word
+that switches the mode, also where a config reset drops the write's response.
+
+``adc_ref_sel_o`` is 0 while the sequence is stopped: in reset, during the
+history clear, while EST_CTRL.run is clear (from cycle ``w + 1``, with the
+write that clears it performed in cycle ``w``) and during a half-rate reload
+(see `Half-rate mode`_).
 
 Correlator
 ~~~~~~~~~~
@@ -371,10 +385,11 @@ one, so the sums cover the channel's last 128 visits. The channel's visit
 count then increments; when it first wraps to 0 the channel's bit of
 STATUS.window_full is set.
 
-After each core reset the four history SRAMs are written with zeros, row by
-row, which takes 256 cycles. STATUS.clearing is set meanwhile, and the
-visit sequence and history reads wait for it. Running sums and visit counts
-reset to zero.
+After each core reset the four history SRAMs are written with zeros, one
+row in each of cycles 0 to 255. STATUS.clearing is set meanwhile. Word 256
+is the first word that the visit sequence can count, and a history read
+reaches the SRAMs from cycle 256 on. Running sums and visit counts reset to
+zero.
 
 LMS update
 ~~~~~~~~~~
@@ -386,6 +401,10 @@ scaled by the step exponents of STEP and rounded with ``rnd``:
 - ``DELAY = min(max(DELAY + rnd(R_skew, mu_skew), 0), 65535)``
 - ``GAIN = sat(GAIN - rnd(R_gain, mu_gain), 16)``
 - ``OFFSET = sat(OFFSET + rnd(R_off, mu_off), 16)``
+
+The visit end of a frozen channel leaves its lane's taps, offset and trim as
+they are, even where its coefficient entry has been written since the lane
+was loaded.
 
 Release 1.1 changed these updates from ``R >> mu``, which rounds toward
 minus infinity, to ``rnd(R, mu)``.
@@ -408,6 +427,9 @@ the central range of TRIM_CTRL:
   set and nothing else changes.
 - ``i < lo``: if TRIM is below 63, TRIM increases by 1 and DELAY increases
   by ``back * 256`` (not above 65535); else the trim_limit bit is set.
+
+The rule for ``i > hi`` is applied first, so where ``lo`` is above ``hi`` a
+code between them takes the step down.
 
 A larger trim code is taken to sample later, so a large positive digital
 delay is traded for an earlier analog sampling instant.
@@ -573,7 +595,8 @@ is taken and discarded up to its ``last`` word. Its response (BAD_OP or
 BAD_LENGTH) follows that word. A packet whose ``last`` comes early gets
 BAD_LENGTH after that word. The next word is again a header.
 
-``cfg_in_ready_o`` is high while a packet is being received. After a
+``cfg_in_ready_o`` is high whenever the config side is out of reset and holds
+no request, between packets as well as while one is being received. After a
 packet's ``last`` word it is low until the last word of the response has
 been taken, so the block holds one request at a time. The response header
 and its data words go out on consecutive cycles while ``cfg_out_ready_i``
@@ -709,23 +732,49 @@ first valid word's lanes 0 and 1 see zeros as their earlier neighbours.
 
 The core leaves reset at the second rising edge after ``rst_n`` rises: words
 driven in the first two cycles after ``rst_n`` rises are not captured, and
-the word driven in the third cycle is word 0. The history clear then runs
-for 256 cycles. The through bus keeps running.
+the word driven in the third cycle is word 0. The history clear follows
+(see `History and running sums`_). The through bus keeps running.
 
-Seen from the config side, a core reset works as follows. A request that is
-complete while the core is in reset gets CORE_RESET. A request that the core
-held when the reset came gets exactly one response: ABORTED, or its normal
-response if the core had finished it before the reset. A request is never
-performed twice. The config side sees the core out of reset a few
-``cfg_clk`` cycles after the core leaves it, and requests before that get
-CORE_RESET. A request whose last word comes within a few ``cfg_clk`` cycles
-of the reset's start may get CORE_RESET, ABORTED or its normal response.
-A request whose last word is taken up to about two ``cfg_clk`` cycles after
-``rst_n`` falls can be held for the whole core reset: the core performs it
-after leaving reset and sends its normal response about 50 ns later. A write
-in that window therefore takes effect after the reset, and a config master
-must wait out the reset for its response. A
-core reset does not change the coefficient SRAM, including a word whose
+Seen from the config side, a core reset works as in the table below. Across
+a core reset a request gets exactly one response and is never performed
+twice. Its response depends on the rising ``cfg_clk`` edge at which its last
+word is taken, counted from the fall of ``rst_n`` or from the edge at which
+the core leaves reset (the first rising ``cfg_clk`` edge after either is the
+first). The counts hold while three ``clk`` periods are shorter than one
+``cfg_clk`` period, as with the clocks of the port table.
+
+.. list-table:: Requests across a core reset
+   :header-rows: 1
+
+   * - Last word taken
+     - Response
+   * - before ``rst_n`` falls
+     - the normal response if the core finished the request at least four
+       ``cfg_clk`` cycles before the fall, ABORTED if it finished it less than
+       two cycles before or not at all, and either in between
+   * - at the first edge after the fall
+     - ABORTED with the request not performed, or as at the second edge
+   * - at the second edge after the fall
+     - held through the core reset: the core performs the request after
+       leaving reset and sends its normal response (a register write about
+       50 ns after the core leaves reset)
+   * - at the third edge after the fall
+     - as at the second edge, or CORE_RESET
+   * - from the fourth edge after the fall to the second after the core
+       leaves reset
+     - CORE_RESET
+   * - at the third edge after the core leaves reset
+     - CORE_RESET, or performed as usual
+   * - from the fourth edge after the core leaves reset on
+     - performed as usual
+
+A write that is held takes effect after the reset, and a config master must
+wait out the reset for its response. Where ``rst_n`` is low for less than
+three ``cfg_clk`` cycles the rows can overlap, a request in two of them gets
+a response that one of them allows, and requests are performed as usual only
+from the sixth edge after the fall.
+
+A core reset does not change the coefficient SRAM, including a word whose
 write is in flight when the reset comes, which keeps its old or its new
 value. Its contents are undefined after power-up until written.
 
