@@ -288,14 +288,15 @@ in the new mode lies between the request's last word and the response's
 first word.
 
 A write that changes ``half_rate`` also changes the entry index of every
-channel. The core performs it like a parameter write (it waits for the
-loader, for a visit end's update and for a cycle that does not capture a
-visit's last word, but never for a valid word), stops the visit sequence,
-which abandons the coming visit, and reloads the scaled taps of all eight lanes from their DELAY and GAIN with the
-new mode's index. It then switches the sample path's mode and the taps of
-all eight lanes on one word, and responds. The reload takes about 130
-cycles. With ``s`` the cycle in which the core starts the write,
-``adc_ref_sel_o`` is 0 from cycle ``s + 3`` until the sequence restarts.
+channel. The core performs it like a parameter write: it waits for the
+loader and for a visit end's update, and does not start in a cycle ``s``
+whose word ``s - 1`` is a visit's last word, but never waits for a valid
+word. It stops the visit sequence, which abandons the coming visit, and
+reloads the scaled taps of all eight lanes from their DELAY and GAIN with
+the new mode's index. It then switches the sample path's mode and the taps
+of all eight lanes on one word, and responds. The reload takes 145 cycles,
+from cycle ``s`` to the switch, and ``adc_ref_sel_o`` is 0 from cycle
+``s + 3`` until the sequence restarts.
 Offsets and trims do not change. A write that leaves ``half_rate`` as
 it is acts at once. The estimator restarts its visit sequence after either
 (see `Visit sequence`_).
