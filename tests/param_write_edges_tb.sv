@@ -244,7 +244,7 @@ module param_write_edges_tb;
     if (watching) begin
       if (dut.u_regs.executing && request_cycle < 0) begin
         request_cycle = cycle;
-        other_hold = dut.visit_ending | dut.loader_busy;
+        other_hold = dut.visit_end | dut.loader_busy;
       end
       if (dut.param_write && performed_cycle < 0)
         performed_cycle = cycle;
@@ -329,7 +329,7 @@ module param_write_edges_tb;
         hit_channel[offset] = add_channel;
       end
       else if (request_cycle == edge_cycle) begin
-        $display("%s edge, attempt %0d: missed (visit_ending or loader_busy also held the write)", name, attempt);
+        $display("%s edge, attempt %0d: missed (visit_end or loader_busy also held the write)", name, attempt);
       end
       else begin
         $display("%s edge, attempt %0d: missed (update %s cycles and request %s cycles from the plan)", name, attempt,
