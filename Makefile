@@ -273,6 +273,7 @@ test-cases:
 	$(MAKE) lms-step-back-fault
 	$(MAKE) trim-back
 	$(MAKE) lanes-clock-idle
+	$(MAKE) config-requests config-requests-3.0
 
 # trial synthesis at 3, 5 and 7 taps
 trial:

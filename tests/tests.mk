@@ -105,6 +105,75 @@ reset-window-write:
 	! $(RESET_WINDOW_RUN) +period_ns=1.0 +first_ps=0 +last_ps=4000 +step_ps=1000 > $(RESET_WINDOW_BUILD)/narrow.log 2>&1
 	grep -q "first offset answered ABORTED, so the sweep starts inside the window" $(RESET_WINDOW_BUILD)/narrow.log
 
+# configuration requests while the sample stream stops (parameter writes and MODE writes that change half_rate,
+# with adc_valid_i low from a visit's last word or the word before) and a config reset that falls while the core may
+# still take the command words: both cases pass on rtl/ at every TAPS value, at 1.0 ns and at the 1,100 MHz grade's
+# period. The copy whose register file no longer holds a write in a cycle that sees a visit end must fail on a write
+# that takes effect on a visit end's word.
+CONFIG_REQUESTS_BUILD = $(TEST_BUILD)/config_requests
+STREAM_GAP_RUN = $(BENCH_SIM) $(SIM_TOP) stream_gap_requests_tb $(SIM_SOURCES) $(SIM_MODELS) tests/stream_gap_requests_tb.sv
+CONFIG_RESET_RUN = $(BENCH_SIM) $(SIM_TOP) config_reset_command_tb $(SIM_SOURCES) $(SIM_MODELS) tests/config_reset_command_tb.sv
+
+define config_requests
+	$(STREAM_GAP_RUN) -DBENCH_TAPS=$(2) +period_ns=$(1) > $(CONFIG_REQUESTS_BUILD)/stream_gap_$(2)_$(1).log 2>&1 || (tail -20 $(CONFIG_REQUESTS_BUILD)/stream_gap_$(2)_$(1).log; exit 1)
+	grep -qx "STREAM-GAP-REQUESTS PASS" $(CONFIG_REQUESTS_BUILD)/stream_gap_$(2)_$(1).log
+	grep -E "^(core period|longest response|resume sweep)" $(CONFIG_REQUESTS_BUILD)/stream_gap_$(2)_$(1).log
+	$(CONFIG_RESET_RUN) -DBENCH_TAPS=$(2) +period_ns=$(1) > $(CONFIG_REQUESTS_BUILD)/config_reset_$(2)_$(1).log 2>&1 || (tail -20 $(CONFIG_REQUESTS_BUILD)/config_reset_$(2)_$(1).log; exit 1)
+	grep -qx "CONFIG-RESET-COMMAND PASS" $(CONFIG_REQUESTS_BUILD)/config_reset_$(2)_$(1).log
+	grep -E "^(core period|second config reset)" $(CONFIG_REQUESTS_BUILD)/config_reset_$(2)_$(1).log
+endef
+
+define write_hold_fault
+	cd $(CONFIG_REQUESTS_BUILD)/write_visit_end_hold_lost && ! $(STREAM_GAP_RUN) +period_ns=$(1) > stream_gap_$(1).log 2>&1
+	grep -m 1 "the write takes effect on word .*, the change word of the visit that ends on word" $(CONFIG_REQUESTS_BUILD)/write_visit_end_hold_lost/stream_gap_$(1).log
+endef
+
+.PHONY: config-requests config-requests-3.0
+config-requests:
+	rm -rf $(CONFIG_REQUESTS_BUILD)
+	mkdir -p $(CONFIG_REQUESTS_BUILD)/write_visit_end_hold_lost
+	$(call config_requests,1.0,3)
+	$(call config_requests,1.0,5)
+	$(call config_requests,1.0,7)
+	$(call config_requests,$(GRADE_1100_NS),3)
+	$(call config_requests,$(GRADE_1100_NS),5)
+	$(call config_requests,$(GRADE_1100_NS),7)
+	cp -r rtl sim tests $(CONFIG_REQUESTS_BUILD)/write_visit_end_hold_lost/
+	patch -s -p1 -d $(CONFIG_REQUESTS_BUILD)/write_visit_end_hold_lost < tests/faults/write_visit_end_hold_lost.patch
+	$(call write_hold_fault,1.0)
+	$(call write_hold_fault,$(GRADE_1100_NS))
+	@echo "CONFIG-REQUESTS PASS"
+
+# the same cases on release 3.0's RTL (rtl/ with release 3.1's changes taken back) must fail on each of the three
+# faults: no response within the bound to the eight parameter writes, to the two ID reads after a config reset and
+# to the four MODE writes with the stream held low from word m or m-1, and B taken as op 0 at address 0, which the
+# RTL's own assertion reports
+CONFIG_REQUESTS_3_0 = $(TEST_BUILD)/config_requests_3.0
+
+define config_requests_3_0
+	cd $(CONFIG_REQUESTS_3_0) && ! $(STREAM_GAP_RUN) -DBENCH_TAPS=$(2) +period_ns=$(1) > stream_gap_$(2)_$(1).log 2>&1
+	test $$(grep -c "^ERROR.* 3 write, valid low from word m\(-1\)\?: no response within" $(CONFIG_REQUESTS_3_0)/stream_gap_$(2)_$(1).log) -eq 8
+	test $$(grep -c "^ERROR.*, then a config reset and a REG_READ of ID: no response within" $(CONFIG_REQUESTS_3_0)/stream_gap_$(2)_$(1).log) -eq 2
+	test $$(grep -c "^ERROR.*MODE write of half_rate [01], valid low from word m\(-1\)\?: no response within" $(CONFIG_REQUESTS_3_0)/stream_gap_$(2)_$(1).log) -eq 4
+	cd $(CONFIG_REQUESTS_3_0) && ! $(CONFIG_RESET_RUN) -DBENCH_TAPS=$(2) +period_ns=$(1) > config_reset_$(2)_$(1).log 2>&1
+	grep -q "history read requested for op 0 at address 000" $(CONFIG_REQUESTS_3_0)/config_reset_$(2)_$(1).log
+	grep -q "the core took op 0 at address 000, which no request sent" $(CONFIG_REQUESTS_3_0)/config_reset_$(2)_$(1).log
+	grep -E "^(STREAM-GAP-REQUESTS|CONFIG-RESET-COMMAND) FAIL" $(CONFIG_REQUESTS_3_0)/stream_gap_$(2)_$(1).log $(CONFIG_REQUESTS_3_0)/config_reset_$(2)_$(1).log
+endef
+
+config-requests-3.0:
+	rm -rf $(CONFIG_REQUESTS_3_0)
+	mkdir -p $(CONFIG_REQUESTS_3_0)
+	cp -r rtl sim tests $(CONFIG_REQUESTS_3_0)/
+	patch -R -s -p1 -d $(CONFIG_REQUESTS_3_0) < releases/rtl-3.1.patch
+	$(call config_requests_3_0,1.0,3)
+	$(call config_requests_3_0,1.0,5)
+	$(call config_requests_3_0,1.0,7)
+	$(call config_requests_3_0,$(GRADE_1100_NS),3)
+	$(call config_requests_3_0,$(GRADE_1100_NS),5)
+	$(call config_requests_3_0,$(GRADE_1100_NS),7)
+	@echo "CONFIG-REQUESTS-3.0 FAIL on each fault, as required"
+
 # the bench at three and seven taps, on cases that the model writes for each into the build folder;
 # outside make test, and failing when any run fails. Each run's plusargs come from design.json with their spaces
 # as colons, and a run that names a case folder gets the build folder's copy of it.
