@@ -1358,3 +1358,130 @@ operand-isolation check on the power run's trace, timing, power and IR
 drop on layout 87fe780e beyond setup at SS and the record run's VDD log
 (its FF and TT parasitics in the lead's folder were older than its
 layout), and IR drop on VSS for either compact layout.
+
+Release 3.1 RTL change
+----------------------
+
+Commit 1059988 changes release 3.0's RTL for three faults that
+simulation at the ports found. Each was run as a directed case that drives
+``viana_tsc`` at its ports, on ``rtl/`` at that commit and on release 3.0's
+RTL (``rtl/`` with ``releases/rtl-3.1.patch`` taken back), at TAPS 3, 5
+and 7 and at 1.0 ns and 0.909 ns. The figures do not depend on TAPS. In
+the first two cases VISIT is 0x108, so a slot is 257 valid words, ``m`` is
+the last word of the next visit, and only channel 3 carries a sample, so
+that its own parameters show on ``dsp_sample_o`` and ``adc_trim_o``. A
+visit's last word is read from ``adc_ref_sel_o``, which names the next
+channel from word ``m + 2`` on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R81
+     - A parameter write that waits for a valid word. With EST_CTRL.run
+       set and channel 3 frozen, a write of channel 3's DELAY, GAIN,
+       OFFSET or TRIM whose last word is taken a few cycles after word
+       ``m``, with ``adc_valid_i`` low from word ``m`` on or from ``m-1``
+       on. On release 3.0's RTL none of the eight writes was answered in
+       3,000 cycles, and each was answered 82 cycles (86 at 0.909 ns)
+       after valid words resumed. A config reset while such a write
+       waited did not free the port: a REG_READ of ID sent after it got no
+       response in 3,000 cycles either, and got it 86 (90) cycles after
+       valid words resumed. With the stream low from ``m-2`` on, the
+       writes were answered after 48 ns. While the ADC sends no valid
+       word, not even a write that clears EST_CTRL.run can be sent.
+     - high
+     - Commit 1059988. The register file holds a parameter write only in
+       a cycle that sees a visit end (``visit_end``), beside
+       ``update_busy`` and ``loader_busy``, and the write's loader job
+       waits one cycle less. A write performed in cycle ``w`` therefore
+       applies like a visit end whose last word is ``w - 1``, the word
+       the core holds in that cycle, which is never a visit's last word.
+       On ``rtl/`` the eight writes and the two ID reads are answered 44
+       to 48 ns after their last word with the stream still low. The
+       bound is 154 ns (144.4 ns at 0.909 ns), 12 config cycles for the
+       crossing both ways and twice 53 core cycles, the 49 for which a
+       visit end seen in the write's first cycle holds it through the
+       update and the loader job and four for the request's own accept.
+       With the stream resumed 4 to 24 cycles after the write's last word
+       (105 writes at each period), the longest response is 96 ns
+       (92 ns). A write that began in the cycle that saw the visit end
+       (5 at 1.0 ns, 3 or 4 at 0.909 ns, counted inside the core) applies
+       48 words after the visit's last word, writes performed in the
+       cycle before it apply on the word before it (5 and 7), and no
+       write takes effect on a visit end's change word. After the config
+       reset the ID read is answered after 48 ns (44 ns) and DELAY reads
+       the written value.
+     - ``make config-requests`` on ``rtl/`` and ``make
+       config-requests-3.0``, which must fail on the ten missing
+       responses, both in ``make test``. A copy without the
+       ``visit_end`` hold (``tests/faults/write_visit_end_hold_lost.patch``)
+       fails at both periods on writes that take effect on a visit end's
+       change word, and on OFFSET writes whose change is lost there.
+   * - R82
+     - A MODE write that changes ``half_rate`` waits the same way. With
+       every channel estimated on a zero stream, a MODE write that sets
+       ``half_rate``, and one that clears it, their last word taken a few
+       cycles after word ``m``, with the stream low from ``m`` or from
+       ``m-1`` on. On release 3.0's RTL none of the four was answered in
+       3,000 cycles, and each was answered 226 to 232 cycles after valid
+       words resumed. From ``m-2`` on, they were answered after the reload,
+       192 ns (180 ns) after their last word.
+     - high
+     - Commit 1059988: the reload waits only for a cycle that sees a
+       visit end, where it waited while the position stood at a visit's
+       last two words. On ``rtl/`` all six are answered after 192 ns (176 to
+       180 ns), within a bound of 442 ns (406.1 ns) that adds eight lane
+       reloads of 18 cycles to R81's core part. MODE reads the new value,
+       and the first slot end after the response moves ``adc_ref_sel_o``
+       from 0 to 2 at half rate and to 1 at full rate.
+     - ``make config-requests`` and ``make config-requests-3.0``, which
+       must fail on the four missing responses.
+   * - R83
+     - A config reset that clears the command words while the core may
+       still take them. After a core reset, once STATUS is answered OK, a
+       HIST_READ (A) that waits for the history clear; a config reset of
+       three edges ten config cycles after A's last word; at once a
+       REG_READ of ID (B), whose request line rises while the core holds
+       A; and a second config reset whose third edge is placed from 8 ns
+       before to 6 ns after the edge that ends A's response cycle, in
+       steps of 250 ps, each of the 57 offsets in its own core reset. On
+       release 3.0's RTL the core took B after that edge as op 0 at
+       address 0x000, which no request sent, on 8 offsets at each period
+       and TAPS value, and the RTL's assertion reported a history read
+       for op 0 at address 000. These are the offsets whose third edge
+       lies within a core cycle of A's end: 0.77 ns before to 0.23 ns
+       after it at 1.0 ns, 0.91 ns before to 0.88 ns after at 0.909 ns.
+       In silicon each bit of the words may be old or new, so a request
+       can be performed as another op at another address with no
+       response to tell the host.
+     - high
+     - Commit 1059988: ``send_op``, ``send_address`` and ``send_data``
+       have no reset, and the next header rewrites them. On ``rtl/`` the
+       core takes B whole (op 2 at 0x000) on the same 8 offsets, takes it
+       before the reset edge on 20 (19 at 0.909 ns) and drops it unperformed
+       on 29 (30). The assertion does not fire, every command the core
+       takes is one that was sent, and an ID read after the second reset
+       is answered OK after 44 to 48 ns with no other response.
+     - ``make config-requests`` and ``make config-requests-3.0``, which
+       must fail on the assertion and on the command taken. The commands
+       taken and the end of A are read inside the core, because no port
+       shows them.
+
+On ``rtl/`` at commit 1059988, sign-off's lock, design, bench, coverage
+and mutants checks passed, and the 1,100 MHz grade's bench. Coverage is
+99.64% of lines (1,117 of 1,121) and 98.24% of branches (391 of 398), the
+same percentages as release 3.0's (1,121 of 1,125 and 390 of 397 there).
+Mutants are 30 of 30 and 18 of 20. The control draw
+follows the changed RTL and now holds a survivor that changes no port,
+``hist_request`` with its status term stuck at 1, which ``make
+assertion-faults`` covers with ``tests/faults/history_request_invalid.patch``.
+The same sign-off version on release 3.0's RTL gives 30 of 30, with mutant
+11 set aside by rule where release 3.0's record counts it as a survivor,
+and 19 of 20. Not run: the cases on the netlists or
+layouts, and the whole sign-off.
