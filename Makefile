@@ -221,7 +221,7 @@ ci:
 
 # releases 1.0 and 1.1 rebuilt (each final DEF byte for byte) with release 1.0's floorplan check and release 1.1's
 # functional ECO, its target and exception checks. No layout of release 3.1 needs that ECO, so this part is outside
-# CI and make signoff; it last ran in CI at release 3.0's commit.
+# CI and make signoff; it last ran in CI at release 3.0's commit, and runs at release 3.1's too.
 ci-releases: release-1.1-layout
 	$(RELEASE_1_0_MAKE) check
 	$(RELEASE_1_1_MAKE) eco-target-fault eco-frozen-check
@@ -455,8 +455,7 @@ release-3.1-check:
 RELEASE_3_0_COMMIT = e1f5e28
 RELEASE_3_0_TREE = build/release-3.0
 RELEASE_2_0_DEF_MD5 = 93887ade027b449ea1fc5b26d85b19de
-# the run records give the compact layout's MD5 to its first eight digits
-RELEASE_3_0_DEF_MD5 = 87fe780e
+RELEASE_3_0_DEF_MD5 = 87fe780ef436c2619994e4c76ccc9fde
 .PHONY: release-3.0
 release-3.0:
 	rm -rf $(RELEASE_3_0_TREE)
@@ -464,7 +463,7 @@ release-3.0:
 	git archive $(RELEASE_3_0_COMMIT) | tar -x -C $(RELEASE_3_0_TREE)
 	$(MAKE) -C $(RELEASE_3_0_TREE) signoff > $(RELEASE_3_0_TREE)/signoff.log 2>&1 || { tail -30 $(RELEASE_3_0_TREE)/signoff.log; exit 1; }
 	echo "$(RELEASE_2_0_DEF_MD5)  $(RELEASE_3_0_TREE)/build/flow/taps5/final.def" | md5sum --check --strict
-	test "$$(md5sum < $(RELEASE_3_0_TREE)/build/flow/compact/final.def | cut -c1-8)" = $(RELEASE_3_0_DEF_MD5)
+	echo "$(RELEASE_3_0_DEF_MD5)  $(RELEASE_3_0_TREE)/build/flow/compact/final.def" | md5sum --check --strict
 
 # slack that the stage holds on its extracted wires, in ps; a larger margin forces a round. Register paths read at
 # most 0.5 ps better here than at sign-off on run 13, so hold keeps 6 ps for sign-off's 5 (inputs: flow/eco.tcl);
