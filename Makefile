@@ -54,10 +54,13 @@ COMPACT_DIE_PERCENT = 85
 COMPACT_PLACE_DENSITY = 0.70
 # spare-cell tiles of 21 um give the compact core 53 groups; 24 um gave it 39, under release 1.2's plan of 48
 COMPACT_SPARE_TILE = 21
+# release 3.1's full-size placement leaves 47 tiles of 24 um with enough logic for a group, one under the plan's
+# 48, so its tiles are 23 um (51 groups, against release 2.0's 50 at 24 um)
+FULL_SPARE_TILE = 23
 COMPACT_MAKE = $(MAKE) FLOW=$(COMPACT) ECO_START= LAYOUT_VERSION=3.0
 DIE_PERCENT ?= $(if $(filter 3.%,$(LAYOUT_VERSION)),$(COMPACT_DIE_PERCENT))
 PLACE_DENSITY ?= $(if $(filter 3.%,$(LAYOUT_VERSION)),$(COMPACT_PLACE_DENSITY))
-SPARE_TILE ?= $(if $(filter 3.%,$(LAYOUT_VERSION)),$(COMPACT_SPARE_TILE))
+SPARE_TILE ?= $(if $(filter 3.%,$(LAYOUT_VERSION)),$(COMPACT_SPARE_TILE),$(if $(filter 2.%,$(LAYOUT_VERSION)),$(FULL_SPARE_TILE)))
 
 PERIOD_STAMP = $(if $(filter-out 1000,$(FLOW_PERIOD_PS)),FLOW_PERIOD_PS=$(FLOW_PERIOD_PS))
 OUTLINE_STAMP = $(if $(DIE_PERCENT),DIE_PERCENT=$(DIE_PERCENT))
@@ -439,7 +442,7 @@ release-1.3-check:
 # plan and steps, and later changes to the scripts must leave it byte for byte. Release 2.0's and release 3.0's
 # layouts, of the RTL before release 3.1, are rebuilt and signed off at release 3.0's commit (make release-3.0).
 RELEASE_FULL = build/flow/taps5
-RELEASE_FULL_DEF_MD5 = e028cb02480f3b68dc1fc819bc62be3b
+RELEASE_FULL_DEF_MD5 = 3100e52d20de2e08399efe26539b155b
 RELEASE_FULL_MAKE = $(MAKE) FLOW=$(RELEASE_FULL) RTL="$(SOURCE_RTL)" ECO_START= LAYOUT_VERSION=2.0
 
 .PHONY: release-3.1-layout release-3.1-check
