@@ -1121,3 +1121,35 @@ layout's hand-off views are written into ``build/flow/compact/views`` at
 2.0's (``scripts/lef_compare.py``): pin names, directions, uses, layers,
 edges and order must be equal, and the footprint and the pins' moves are
 reported.
+
+Release 3.1
+-----------
+
+Release 3.1 mends three faults of configuration requests (the viana_tsc
+design review, R81 to R83) and implements both layouts again from the new
+RTL. The change adds no register stage and moves no unit. A parameter
+write and a half-rate MODE write are held on ``visit_end``, a visit end
+seen in the current cycle, where they were held on the registered
+``visit_ending`` while the position stood at a visit's last two words, so
+the captured word's valid bit joins the register file's ready term through
+one gate. The parameter write's loader job waits ``APPLY_LEAD`` cycles, one
+less, so that it applies like a visit end on the word seen in the cycle
+that performs it. The config stream's command registers (``send_op``,
+``send_address``, ``send_data``) lose their reset. Latency stays at 8
+cycles, and the floorplans, outlines, pins, power grids, macro places,
+clock-tree settings and synthesis periods above are kept.
+
+The one setting that changed is the full-size layout's spare tile. With
+24 um tiles its new placement left 47 tiles with 150 logic cells, one group
+under release 1.2's plan of 48, so ``FULL_SPARE_TILE`` is 23 um for
+``LAYOUT_VERSION`` 2.0, which gives 51 groups of 18 cells (918 cells)
+against release 2.0's 50 at 24 um. The compact layout keeps 21 um and
+places 51 groups too.
+
+The figures that the plan derives stay within their bands on the new
+layouts (run 45): the full-size floorplan fills 53.48% of the core and the
+compact one 62.07%; the partial-load ratio is 54.1% in both grades of the
+full-size layout and 54.5% in the compact one, and idle is 12.8% and
+13.2%; IR drop at full load is 0.89% (1.0 GHz), 0.97% (1,100 MHz) and
+0.97% (compact) on VDD. The compact layout's partial-load ratio keeps half
+a point of margin to its limit of 55%, where release 3.0's kept 0.9.

@@ -1,17 +1,19 @@
 viana_tsc release history
 =========================
 
-viana_tsc has had six releases. Releases 1.0 to 1.3 run at a core clock of
-1.0 GHz, release 2.0 is signed off at 1.0 GHz and at 1,100 MHz on one
-layout, and release 3.0 adds ``viana_tsc_compact``, release 2.0's RTL in a
+viana_tsc has had seven releases. Releases 1.0 to 1.3 run at a core clock
+of 1.0 GHz, release 2.0 is signed off at 1.0 GHz and at 1,100 MHz on one
+layout, release 3.0 adds ``viana_tsc_compact``, release 2.0's RTL in a
 layout at 85% of its die, signed off at 1.0 GHz beside release 2.0's two
-grades. Release 1.0 was built from synthesis. Releases 1.1 to 1.3 changed
+grades, and release 3.1 mends three faults of configuration requests in
+both layouts. Release 1.0 was built from synthesis. Releases 1.1 to 1.3 changed
 the one before for a finding of the viana_tsc design review: release 1.1 by
 a functional ECO on release 1.0's routed layout, release 1.2 by a new
 placement and clock tree at release 1.1's outline and pins, and release 1.3
 by a metal-only ECO on release 1.2's spare cells. Release 2.0 is a new
-layout at release 1.3's outline and pins, closed at 909 ps, and release 3.0
-a second layout of the same RTL at a smaller outline. The repository holds no tag for any release, so
+layout at release 1.3's outline and pins, closed at 909 ps, release 3.0
+a second layout of the same RTL at a smaller outline, and release 3.1 both
+layouts implemented again from a changed RTL. The repository holds no tag for any release, so
 a release is the commit given below. Run numbers are those of the Runs
 table, and each run that decided something has a record beside it in
 ``runs/``.
@@ -66,14 +68,80 @@ table, and each run that decided something has a record beside it in
        unchanged
      - run 40, on a clean clone of cf87768, all three configurations
      - run 41
+     - ``make release-3.0`` not run as a whole; its compact layout rebuilt
+       with the released DEF in run 42
+   * - 3.1
+     - c949a49
+     - three faults of configuration requests mended (R81 to R83); both
+       layouts implemented again, the full-size one with 23 um spare tiles
+     - run 45, on a clean clone of 3966ef3, all three configurations
+     - run 46
      - the current release
 
-``make release-1.0`` to ``make release-1.3`` rebuild each earlier release from the
-files of its commit, starting from an empty build folder in
-``build/release-1.0`` to ``build/release-1.3``, sign it off as its release
+``make release-1.0`` to ``make release-1.3`` and ``make release-3.0``
+rebuild each earlier release from the files of its commit, starting from an empty build folder in
+``build/release-1.0`` to ``build/release-3.0``, sign it off as its release
 run did, and hold its final DEF to the released one. They run outside CI
 and need the repository's history. Release 1.1's own checks fail there on
 its partial-load ratio, as released (56.1%, R34).
+
+Release 3.1
+-----------
+
+Release 3.1 mends three faults of release 3.0's RTL that simulation at the
+ports found (the viana_tsc design review, R81 to R83), and adds no feature.
+
+- A parameter write waited without bound for a valid ADC word: the
+  register file held it while the visit position stood at a visit's last
+  two words, which only valid words move, so with ``adc_valid_i`` low the
+  write and the config port behind it waited, and a config reset did not
+  free the port. It is now held only in a cycle that sees a visit end, and
+  applies like a visit end on the word seen in the cycle that performs it,
+  which is never a visit's last word.
+- A MODE write that changes ``half_rate`` waited the same way before its
+  reload, and now waits only for a cycle that sees a visit end.
+- A config reset cleared the command words at the edge at which the
+  request line fell, while the core could still take them for two or three
+  of its cycles, so a request sent behind one that a config reset had
+  dropped could be performed as op 0 at address 0. The command registers
+  now have no reset.
+
+The interface document states the new rules (Configuration writes,
+Half-rate mode, Config reset). ``make config-requests`` runs the three cases
+at every TAPS value and both grades' periods on ``rtl/``, and ``make
+config-requests-3.0`` runs them on release 3.0's RTL
+(``releases/rtl-3.1.patch`` taken back), where each must fail; both are in
+``make test``. The locked bench passes unchanged.
+
+Both layouts were implemented again from the new RTL with release 3.0's
+plans, scripts and settings, except the full-size layout's spare tile,
+23 um where it was 24, so that its new placement keeps release 1.2's plan
+of 48 spare groups (51 groups where the 24 um tiles gave 47). The LEFs are unchanged: the full-size
+layout's is release 1.3's byte for byte and the compact layout's equals
+release 3.0's. Every target is met in the three configurations, and the
+README's targets table gives run 45's figures. Setup at SS keeps +116.3 ps
+at 1.0 GHz and +25.3 ps at 1,100 MHz on the full-size layout and +24.8 ps
+on the compact one, and hold at FF +10.0 ps and +9.95 ps. The partial-load
+ratio is 54.1% on the full-size layout and 54.5% on the compact one (54.1%
+in release 3.0), within the limit of 55%.
+
+Release 1.1's functional ECO, which no layout of release 3.1 needs, left CI
+and ``make signoff``: ``make ci-releases`` rebuilds releases 1.0 and 1.1
+with their ECO checks, and passed in CI at release 3.0's commit e1f5e28 and
+in the main checkout at release 3.1 (run 42). Release 1.3's metal-only ECO
+stays in both, since sign-off's frozen check and the LEF check compare the
+full-size layout with release 1.3's. ``make release-3.0`` rebuilds release
+3.0 from e1f5e28's files and holds both of its final DEFs to the released
+ones.
+
+Runs: run 42 built the new layouts in the main checkout, run 43 was the
+first ``--record`` run (on a clean clone of 8e07e9d), run 44 the CI run on
+its record, which found the full-size layout one spare group short, run 45
+the ``--record`` run of all three configurations on a clean clone of
+3966ef3, and run 46 the release run, ``make signoff SIGNOFF_FLAGS=--release``
+on a clean clone of c949a49 with an empty build folder, begun after run 45
+had ended. A clean clone of commit 3966ef3 passed ``.ci/run``
+with an empty HOME in 7 min (419 s), alone on the machine.
 
 Release 3.0
 -----------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run of the flow at ``TAPS = 5`` (run 1 also at 3 and 7). From run 18 to run 21, the layout is release 1.0's with the release 1.1 ECO; from run 22 to run 24, it is release 1.2's new layout, and the trial layouts that judged its changes are recorded in ``23_power_breakdown.rst``; from run 25 to run 30, it is release 1.2's layout with release 1.3's metal-only ECO, whose trials are recorded in ``25_spare_eco.rst``; from run 31 to run 37, it is release 2.0's new layout, closed at 909 ps, and its timing is given at the 1,100 MHz grade's period where the row says so; from run 38 on, it is release 3.0's compact layout at 1.0 GHz, beside release 2.0's, which stays as it is. Timing
+One row per run of the flow at ``TAPS = 5`` (run 1 also at 3 and 7). From run 18 to run 21, the layout is release 1.0's with the release 1.1 ECO; from run 22 to run 24, it is release 1.2's new layout, and the trial layouts that judged its changes are recorded in ``23_power_breakdown.rst``; from run 25 to run 30, it is release 1.2's layout with release 1.3's metal-only ECO, whose trials are recorded in ``25_spare_eco.rst``; from run 31 to run 37, it is release 2.0's new layout, closed at 909 ps, and its timing is given at the 1,100 MHz grade's period where the row says so; from run 38 to run 41, it is release 3.0's compact layout at 1.0 GHz, beside release 2.0's, which stays as it is; from run 42 on, it is release 3.1's full-size and compact layouts of the changed RTL. Timing
 is in ps at SS for setup and at FF for hold; TNS is setup TNS at SS. The
 commit is the one that holds the scripts and RTL of the run. Records of the
 runs that decided something are beside this table. The bench runs at three
@@ -477,3 +477,53 @@ run 17's layout.
      - as run 40
      - e1f5e28
      - ``39_release_3_0.rst``
+   * - 42
+     - both layouts of release 3.1's RTL to the final DEF in the main checkout; ``signoff run --only slack`` on the compact layout and at 1,100 MHz; releases 1.0 to 1.3 rebuilt through the new patch chain
+     - compact +24.8; full-size +29.2 at 0.909 ns (sign-off slack)
+     - 0
+     - compact +9.95; full-size +9.9
+     - 0
+     - 0
+     - full-size final DEF MD5 e028cb02, compact 1f1e229e
+     - cec999b
+     - ``42_release_3_1.rst``
+   * - 43
+     - record run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 8e07e9d: SIGNOFF PASS in all three configurations; OWN CHECKS PASSED for both layouts
+     - compact +24.8; full-size +120.2 at 1.0 ns, +29.2 at 0.909 ns
+     - 0
+     - compact +9.95; full-size +9.9
+     - 0
+     - 0
+     - compact 58,895 cells on 21,408.8 um2 (1f1e229e); full-size 61,245 cells (e028cb02)
+     - 8e07e9d
+     - ``42_release_3_1.rst``
+   * - 44
+     - CI on a clean clone of 4f079f1: failed, the full-size layout's floorplan check found 47 spare groups, under the plan's 48; spare tiles of 21, 22 and 23 um tried on the full-size placement (59, 53, 51 groups), 23 taken
+     - flow +20.5 at 0.909 ns with 23 um tiles; sign-off slack +25.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - full-size final DEF 3100e52d
+     - 4f079f1, 3966ef3
+     - ``42_release_3_1.rst``
+   * - 45
+     - record run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 3966ef3: SIGNOFF PASS in all three configurations, 29 checks each; OWN CHECKS PASSED for both layouts
+     - compact +24.8; full-size +116.3 at 1.0 ns, +25.3 at 0.909 ns
+     - 0
+     - compact +9.95; full-size +10.0
+     - 0
+     - 0
+     - compact 58,895 cells on 21,408.8 um2 (1f1e229e); full-size 61,240 cells on 25,192.1 um2 (3100e52d)
+     - 3966ef3
+     - ``42_release_3_1.rst``
+   * - 46
+     - release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of c949a49, started at 05:21; not ended when this row was written
+     -
+     -
+     -
+     -
+     -
+     -
+     - c949a49
+     - ``42_release_3_1.rst``
