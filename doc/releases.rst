@@ -140,7 +140,9 @@ its record, which found the full-size layout one spare group short, run 45
 the ``--record`` run of all three configurations on a clean clone of
 3966ef3, and run 46 the release run, ``make signoff SIGNOFF_FLAGS=--release``
 on a clean clone of c949a49 with an empty build folder, begun after run 45
-had ended. A clean clone of commit 3966ef3 passed ``.ci/run``
+had ended. Run 46 gave SIGNOFF PASS in all three configurations (30 checks
+each, record 21 of 21, frozen 2 of 2 and 4 of 4), OWN CHECKS PASSED for both
+layouts and the final DEFs of run 45. A clean clone of commit 3966ef3 passed ``.ci/run``
 with an empty HOME in 7 min (419 s), alone on the machine.
 
 Release 3.0

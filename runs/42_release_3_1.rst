@@ -239,5 +239,19 @@ Run 46: the release run
 -----------------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
-c949a49, whose ``build/`` started empty, started at 05:21, alone on the
-machine. It had not ended when this record was written.
+c949a49, release 3.1, whose ``build/`` started empty, from 05:21 to 06:22,
+alone on the machine. The builds gave the final DEFs 3100e52d, 1f1e229e and
+20763679, and every figure equalled run 45's::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 257 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS viana_tsc_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS viana_tsc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS viana_tsc_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   OWN CHECKS PASSED
+   OWN CHECKS PASSED
+
+The first three lines are the 1.0 GHz configuration's; the compact one had
+frozen 2 of 2 and record 21 of 21. The sign-offs ended at about 05:49, 06:08
+and 06:22, and make ended with no error (no "did not pass" line).

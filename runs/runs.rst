@@ -518,12 +518,12 @@ run 17's layout.
      - 3966ef3
      - ``42_release_3_1.rst``
    * - 46
-     - release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of c949a49, started at 05:21; not ended when this row was written
-     -
-     -
-     -
-     -
-     -
-     -
+     - release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of c949a49: SIGNOFF PASS in all three configurations, 30 checks each, record 21 of 21; OWN CHECKS PASSED for both layouts
+     - as run 45
+     - 0
+     - as run 45
+     - 0
+     - 0
+     - as run 45
      - c949a49
      - ``42_release_3_1.rst``
